@@ -1,0 +1,419 @@
+.. ====================================================================
+.. specification.rst  Design, protocol, pipeline, floorplan and budgets
+.. ====================================================================
+
+============================
+Alcovet-PFA specification
+============================
+
+1 Design
+========
+
+The peer forwarding agent (PFA) is the coherence agent of one GPU port of a
+multi-GPU bridge. It keeps a directory of the lines that a peer holds
+exclusively and orders every transaction on such a line. A read that finds an
+exclusive owner is forwarded to that owner as a snoop, and the owner's data
+goes on to the requester. A request that finds no owner goes to the home agent.
+Writebacks from owners also go home through the agent, so that a writeback and
+a forward of one line always meet in one place.
+
+The agent is one flat level, ``pfa``, in ASAP7 at 900 MHz with 8 directory
+SRAMs and 4 data-buffer SRAMs. Its ports, messages and protocol are defined in
+the Alcovet-PFA interface specification, which this document does not repeat.
+
+The units are listed in the following table.
+
+.. table:: Units
+
+   ==================  =============================================  ====================================
+   Module              Function                                       Storage
+   ==================  =============================================  ====================================
+   ``pfa_req_in``      request input register, queue, credit return   8 request places in flops
+   ``pfa_rsp_in``      response input, header queues by class, data   4 + 4 header places in flops
+                       slot allocation, completion queue              ``TABLE_ENTRIES`` completion places
+   ``pfa_lookup``      stage I arbitration, bank slices, stage R      8 x ``pfa_dir_bank``
+   ``pfa_dir_bank``    one directory bank, its write register, sweep  1 x ``pfa_sram_256x128``
+   ``pfa_ttable``      table entries, address match, stage D          ``TABLE_ENTRIES`` entries in flops
+   ``pfa_dbuf``        32 line slots, slot list, one read per cycle   4 x ``pfa_sram_128x64_2p``
+   ``pfa_snp_out``     snoop channel queue, credit counter            8 message places
+   ``pfa_fwd_out``     forward queue, data streaming, credits         8 header places
+   ``pfa_home_out``    home queue, data streaming, credits            8 header places
+   ``pfa_ring``        ring node, register handshake, registers       event counters in flops
+   ``pfa_sync``        two-flop synchronizer (kit flops)
+   ``pfa_clock_gate``  clock gate on the kit's ICG
+   ==================  =============================================  ====================================
+
+2 Addresses
+===========
+
+The 39-bit line address splits into the bank (bits 2 to 0), the set (bits 10
+to 3) and the 28-bit tag (bits 38 to 11). A directory entry is 32 bits, with
+the tag in bits 27 to 0, the owner in bits 30 to 28 and the valid bit in bit
+31. A bank word holds the four ways of one set, way w in bits 32w+31 to 32w.
+The 8 banks of 256 sets hold 8,192 lines.
+
+3 Protocol
+==========
+
+3.1 Normal operation
+--------------------
+
+The directory tracks exclusive owners only, and the home agent tracks sharers.
+Every transaction that must be ordered holds one table entry, found by its
+full line address. The outcomes for each message are tabled in the Alcovet-PFA
+interface specification, section 5. This section gives the reasons.
+
+A ``RdShared`` that finds an owner O takes the line from O (``SnpInv``). The
+requester gets the requested sectors as a clean shared copy, and home gets a
+``FwdNotice`` that names the requester as a sharer and carries O's dirty
+sectors, so that home's copy is current and home can invalidate the sharer
+later. A ``RdUnique`` that finds an owner moves ownership: O's sectors, dirty
+ones included, go to the requester, and the directory names the requester in
+the same update. The line stays tracked, so a stream of ``RdUnique`` requests
+can be forwarded without going home. When O's data does not cover the request,
+O's dirty sectors go home as a writeback ahead of the request, and the request
+then goes home as if the line had no owner.
+
+A request from the peer that the directory names as owner means that the peer
+dropped the line clean, because a peer with dirty data must write it back first
+and sends no request while that writeback is unanswered. The directory entry is
+then cleared without a snoop. Snooping the requester itself would deadlock
+against obligation 5 of the interface specification, section 5.6.
+
+3.2 Races and their outcomes
+----------------------------
+
+The following table lists every meeting of two messages on one line that the
+message model reached, with its outcome in the base revision and in the late
+change (section 11). It names each case's testbench run.
+
+.. table:: Races on one line
+
+   ==  =====================================  ====================================  ====================================
+   #   Meeting                                Base revision                         Late change
+   ==  =====================================  ====================================  ====================================
+   1   request to a line with an open entry   ``Retry``                             same
+   2   O's ``Wb`` meets an open forward to O  ``WbRetry``; O's ``SnpRsp`` carries   ``Wb`` completes a ``RdShared``
+                                              the data                              forward; entry drains the ``SnpRsp``
+   3   O's ``SnpRsp`` and O's ``Wb`` resolve  ``SnpRsp`` first, ``Wb`` is stale     same
+       in one cycle
+   4   O's ``Wb`` resolves after O's          ``Wb`` is stale (``WbAck``, dropped)  same
+       ``SnpRsp``
+   5   requester's ``Wb`` before its          ``Wb`` home, ``WbAck``, no install    same
+       completion or install
+   6   completion into a set whose four       install-pending until an entry of     same
+       lines have open entries                the set closes
+   7   snoop reaches a peer before its read   peer answers after the read ends      same
+       data (from home or a forward)          (interface obligation 5)
+   8   back-invalidate victim's owner         ``WbRetry``; data comes with the      same
+       writes back                            ``SnpRsp`` and goes home
+   9   partial data meets a full-line read    dirty sectors home, read goes home    same
+   ==  =====================================  ====================================  ====================================
+
+The message model (section 12) decides these outcomes for two peers, two lines
+and two entries with a one-way set. It leaves out credits, the bank pipeline
+and more than one sector per line.
+
+4 Lookup pipeline
+=================
+
+4.1 Lanes and stages
+--------------------
+
+Three lanes share the pipeline. The *S lane* carries snoop responses, the *W
+lane* carries writebacks, and the *P lane* carries new requests and installs.
+Each lane has one operation in each of the stages listed in the following
+table, where cycle 0 is the cycle in which a request's ``req_valid`` is high
+at the port.
+
+.. table:: Stages
+
+   =====  =====  ==================================================================================
+   Cycle  Stage  Work
+   =====  =====  ==================================================================================
+   1      I      lane head registers; bank arbitration; egress reservation; SRAM address and chip
+                 enable driven from the head registers through the bank select
+   2      R      SRAM read (218 ps), correction by the bank's write register, four-way compare,
+                 table address match
+   3      D      match corrected for last cycle's table writes, set data corrected for last cycle's
+                 bank writes, resolution in lane order S, W, P, entry and directory writes, egress
+                 queue writes
+   4      E      egress queue head into the output register (or straight in from stage D when the
+                 queue is empty and a credit is held)
+   4-5           message on the port
+   =====  =====  ==================================================================================
+
+Stages R and D never stall. An operation waits only in stage I, in its lane's
+head register.
+
+4.2 Stage I
+-----------
+
+The S and W lanes take the head of their header queue in ``pfa_rsp_in``. The P
+lane takes, in priority order, an install-pending entry that has been woken, the
+head of the completion queue, and the head of the request queue. The request
+head register is loaded straight from the port when the queue is empty, so a
+request can be in stage I in cycle 1.
+
+An operation leaves stage I when both of these hold:
+
+- Its bank is granted. A bank write from stage D of the previous cycle takes
+  its bank first. Among lanes that want a bank for the same set, one read serves
+  all. Among lanes that want it for different sets, S goes before W before P.
+- Its egress places are reserved. Each egress queue counts its free places
+  less those reserved by operations in stages R and D. A lane reserves its worst
+  case, as in the following table, and stage D gives back what it did not use.
+
+.. table:: Egress reservation by lane
+
+   =======================  =====  =====  =====
+   Operation                Snoop  Fwd    Home
+   =======================  =====  =====  =====
+   snoop response (S)       0      1      1
+   writeback (W)            1      0      1
+   request (P)              1      1      1
+   install (P)              1      0      0
+   =======================  =====  =====  =====
+
+A snoop response that needs a writeback and a read home takes one home queue
+place, which ``pfa_home_out`` sends as two headers. Ingress credits are
+returned when the operation leaves stage I. During the sweep no lane leaves
+stage I.
+
+Only requests depend on the receivers' credits: a snoop response, writeback or
+install waits only for queue places, which drain whenever the receivers return
+credits. The completion queue has ``TABLE_ENTRIES`` places, one for each entry
+that can wait for a completion, so a completion is never refused (review
+finding L1).
+
+4.3 Stage R
+-----------
+
+Each bank slice registers its SRAM's read data with the set address. If the
+bank's write register holds a write to the same set in this cycle, the write
+data replaces the read data. The compare finds, for each lane that read the
+bank, the way whose valid tag equals the lane's tag (hit), the owner in that
+way, and the invalid ways. The full set goes on to stage D, because every
+directory change is a read-modify-write of a whole set (the SRAM has no write
+mask).
+
+The table compares each line address in the P and W lanes with every entry's
+address. S-lane operations index their entry directly by the snoop's entry
+field. Each forward entry also keeps its bank, set and way, so that stage R can
+mark the ways of the set whose lines have open entries, for victim choice.
+
+4.4 Stage D
+-----------
+
+Stage D first corrects each lane's results for what stage D wrote in the
+previous cycle, which stage R could not see: the table entry whose address or
+way was written, and the bank's write register, whose set data replaces the
+lane's when the set is the same. Entry states are read directly.
+
+The lanes then resolve in order S, W, P. Each lane sees the entry and directory
+changes of the lanes before it in the same cycle, so that a snoop response and
+a writeback of the same line, or a writeback and an install of the same entry,
+meet as the interface specification section 5.5 says. Lanes at stage D in the
+same cycle left stage I together, so any two of them in one bank read the same
+set, and stage D writes at most one set to each bank. A request takes a free
+entry from those free at the start of the cycle.
+
+Stage D then writes entries, the bank write registers, the egress queues in
+lane order, the data buffer's slot use counts, and the event counts.
+
+4.5 Entry states
+----------------
+
+An entry is in one of the states listed in the following table. The encoding
+keeps a code for the late change's drain state in the base revision.
+
+.. table:: Entry states
+
+   ===========  ====  ============================================================
+   State        Code  Meaning
+   ===========  ====  ============================================================
+   FREE         0     no transaction
+   FORWARD      1     ``SnpInv`` sent to the owner for a request; waits for
+                      ``SnpRsp``
+   BACKINV      2     ``SnpInv`` sent to a victim's owner; waits for ``SnpRsp``
+   WAITCPL      3     ``RdUnique`` sent home; waits for the completion
+   INSTWAIT     4     completion received; waits for a way of the set
+   DRAIN        5     late change only: waits for an owner's ``SnpRsp``, which is
+                      dropped
+   ===========  ====  ============================================================
+
+Every entry also holds the line address, requester, requester's tag, request
+kind, requested sectors, attributes, target peer, bank way, a no-install flag,
+and a wake flag for INSTWAIT.
+
+4.6 Directory updates
+---------------------
+
+A bank write from stage D is registered in the bank slice and done in the next
+cycle, when it takes the bank ahead of every read. At most one write waits in
+each bank, so directory updates never starve and two read-modify-writes of one
+set cannot undo each other (review finding O2). The corrections of sections 4.3
+and 4.4 cover the two cycles between a read and the write it must see.
+
+After a core reset each bank slice writes all 256 sets invalid, one a cycle, in
+parallel in all banks, before any ingress credit is returned (review finding
+L2).
+
+5 Data buffer
+=============
+
+The buffer holds 32 line slots in four ``fakeregfile_128x64`` SRAMs side by
+side, each holding 64 bits of every 256-bit row. Slot s holds sector k in row
+4s+k. ``pfa_rsp_in`` takes a free slot for every response header with data and
+writes its flits as they arrive. Stage D sets the slot's use count to the
+number of egress messages that carry its data (0, 1 or 2), and a count of 0
+frees it at once. Each egress unit streams a message's sectors from the slot by
+row and lowers the count after the last flit.
+
+The buffer has one read port. A forward and a home message that need the same
+row take it in one read, and otherwise the two channels alternate. A row is
+written one cycle after its flit arrives, and no egress reads it earlier than
+three cycles after its header arrives, so a read never overtakes the write.
+
+At most 8 response headers wait in ingress, 4 operations of the S and W lanes
+are in stages R and D, and 16 messages wait in the forward and home queues, so
+at most 28 slots are in use and a free slot always exists.
+
+6 Egress
+========
+
+Each egress unit has a queue of 8 places written by stage D, up to one write
+per lane a cycle in lane order, and an output register. A header leaves when the
+channel holds a header credit, and its data flits leave against data credits.
+The credit counters are zero after reset. A message built in stage D goes into
+the output register at the end of stage D when its queue is empty and a credit
+is held, so a snoop reaches the port in cycle 4.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+The clocks and their modes are listed in the following table.
+
+.. table:: Clocks
+
+   ============  =========================  ==================  ==============================
+   Clock         Functional mode            Shift mode          Uncertainty (setup, hold)
+   ============  =========================  ==================  ==============================
+   ``clk_core``  1.111 ns (900 MHz)         10 ns               33 ps, 8 ps
+   ``clk_ring``  10 ns, asynchronous        10 ns               300 ps (3%), 0 ps
+   ============  =========================  ==================  ==============================
+
+The core clock enters at the north-east corner, where the bridge's clock spine
+ends. Its tree is built from that pin with the clock wire modelled on M5 and
+LVT clock buffers, and it must reach every register within 350 ps of insertion
+delay and 80 ps of skew at every corner.
+
+The SRAM clock pins are not balanced with the registers. They are taken off the
+macro tree and hung on the register tree about 60 ps ahead of the register
+leaves, within the 80 ps skew limit. An SRAM input then changes about 100 ps
+after the SRAM's clock edge (launch at the register leaf plus clock-to-output),
+which covers the SRAM's 50 ps hold requirement and the 8 ps hold uncertainty
+without hold buffers. Delaying the SRAM clocks instead would add the delay to
+the hold requirement. The early clock costs the stage I to SRAM path 60 ps of
+setup, which that short path has to spare, and gives the SRAM read in stage R
+60 ps more.
+
+The only paths between the clocks are the ring handshake's request, payload,
+acknowledge, read data and core-ready signals, each behind a two-flop
+synchronizer or held stable while a synchronized qualifier is high. They are
+bounded by a maximum delay of one core period, ignoring clock latency, and have
+no hold check.
+
+7.2 Resets
+----------
+
+Each reset is synchronized in its own domain by a ``pfa_sync`` and then acts
+synchronously on every register of the domain. The minimum low time of four
+cycles of the reset's clock covers the two synchronizer stages and leaves
+margin for a pulse that arrives just after an edge. Every pipeline register,
+queue and handshake flop is cleared in the first cycle in which the
+synchronized reset is high, so no longer reset is needed. The sweep that
+follows a core reset is 256 cycles, and the port credits start after it.
+
+The ring handshake crosses both resets. A core reset drops the core side's
+acknowledge and core-ready, so the ring side answers status 1 and waits for the
+acknowledge to fall before its next request. A ring reset drops the request,
+and the core side then lowers its acknowledge. Because core-ready stays low for
+the whole sweep, the ring side sees it even when the core reset is four core
+cycles long.
+
+7.3 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop after the swap. Eight chains are stitched by
+location, balanced within one flop. The ring-domain registers are at the end of
+chain 7, behind a lockup latch, and no chain ends on a synchronizer's first
+stage. ``scan_en`` is wired to the test enable of every ``pfa_clock_gate``,
+so shift reaches every register. Clock gates cover table entries, queue
+places, bank slice registers and the event counters.
+
+8 Register ring
+===============
+
+The ring node runs on ``clk_ring``. It reaches the core registers through a
+four-phase request and acknowledge handshake, with two-flop synchronizers on
+the request, the acknowledge and the core-ready level. The request's address,
+data and write bit are held while the request is high, and the read data while
+the acknowledge is high. The core acts on a request only when it is out of reset
+and the sweep is done, and the ring side answers status 1 when the synchronized
+core-ready level is low.
+
+9 Floorplan
+===========
+
+.. to be completed with the flow
+
+10 Budgets
+==========
+
+.. to be completed with the flow
+
+11 Late change
+==============
+
+The late change replaces the ``WbRetry`` for a writeback from the owner that
+matches an open ``RdShared`` forward to that owner. The writeback then
+completes the forward. Its data goes to the requester as ``FwdData`` and home
+as a ``FwdNotice``, the directory entry clears in the same update, the writer
+gets ``WbAck``, and the entry moves to DRAIN, where the owner's later
+``SnpRsp`` is dropped and closes it. Forwards of ``RdUnique``, recalls and
+back-invalidates keep ``WbRetry``. The base revision already holds the DRAIN
+code and reads its data buffer by slot for both egress channels.
+
+12 Verification
+===============
+
+12.1 Models
+-----------
+
+Two Murphi models check the protocol before the table RTL, and a
+transaction-level reference model in SystemVerilog follows this specification
+and serves as the testbench's scoreboard. The models' results are in section
+3.2.
+
+12.2 Testbench
+--------------
+
+The self-checking testbench drives eight peer models, the home agent and the
+ring master from the interface specification alone. It checks data values
+against a golden memory, single ownership, that every request ends exactly
+once, credits, message formats and register contents. Its runs are listed in
+the design review table with the findings they cover.
+
+12.3 Sign-off
+-------------
+
+The ``signoff`` command checks the bench on the RTL and the netlists,
+coverage, mutants, equivalence, crossings, timing in both modes at every
+corner, the layout, power, IR drop, DRC and LVS. The project's own scripts
+check the floorplan and scan targets, flush the scan chains, simulate the reset
+in four states, and report clock insertion and skew. The block has one level,
+so no flat timing across levels is needed.
