@@ -126,4 +126,53 @@ package pfa_pkg;
     logic [SLOT_BITS-1:0]  slot;
   } home_msg_t;
 
+  // ---------------------------------------------------------------------------
+  // Lookup pipeline operations
+  // ---------------------------------------------------------------------------
+  localparam int DIR_SET_BITS  = WAYS * 32;
+  localparam int LANES         = 3;
+  localparam int LANE_S        = 0;
+  localparam int LANE_W        = 1;
+  localparam int LANE_P        = 2;
+
+  // Lane pairs at stage D
+  localparam int PAIR_SW       = 0;
+  localparam int PAIR_SP       = 1;
+  localparam int PAIR_WP       = 2;
+
+  // Directory way: valid in bit 31, owner in bits 30:28, tag in bits 27:0
+  localparam int WAY_VALID_BIT = 31;
+  localparam int WAY_OWNER_LSB = 28;
+
+  // Snoop response
+  typedef struct packed {
+    logic [PEER_BITS-1:0]  src;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [3:0]            sectors;
+    logic [3:0]            dirty;
+    logic [LINE_BITS-1:0]  line;
+    logic [SLOT_BITS-1:0]  slot;
+  } rsp_op_t;
+
+  // Writeback; its dirty mask equals its sectors
+  typedef struct packed {
+    logic [PEER_BITS-1:0]  src;
+    logic [3:0]            sectors;
+    logic [LINE_BITS-1:0]  line;
+    logic [SLOT_BITS-1:0]  slot;
+  } wb_op_t;
+
+  // Request, or install of an entry after its completion or a wake
+  typedef struct packed {
+    logic                  install;
+    logic                  wake;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [PEER_BITS-1:0]  requester;
+    logic                  rd_unique;
+    logic [TXN_BITS-1:0]   txn;
+    logic [3:0]            sectors;
+    logic [ATTR_BITS-1:0]  attr;
+    logic [LINE_BITS-1:0]  line;
+  } pipe_op_t;
+
 endpackage
