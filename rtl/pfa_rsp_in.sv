@@ -112,7 +112,6 @@ module pfa_rsp_in
   logic       open_flit;
   logic       open_done;
 
-  logic       new_done;
   logic       new_open;
 
   assign hdr_has_data = hdr_valid_q & (hdr_q.sectors != 4'd0);
@@ -138,7 +137,6 @@ module pfa_rsp_in
   end
 
   assign slot_take = hdr_has_data;
-  assign new_done  = hdr_has_data & (first_rest == 4'd0);
   assign new_open  = hdr_has_data & (first_rest != 4'd0);
   assign open_flit = open_valid_q & flit_valid_q & ~hdr_has_data;
   assign open_done = open_flit & (open_after == 4'd0);
@@ -178,34 +176,19 @@ module pfa_rsp_in
   // ==========================================================================
   // Headers into class queues
   // ==========================================================================
-  // A header without data can arrive in the cycle in which the last flit of
-  // another header is written, so each queue takes up to two headers a cycle.
-  logic    early_valid;
-  logic    early_is_wb;
-  rsp_op_t early_op;
+  // A header enters its queue in the cycle after it arrives, before its later
+  // flits are written. Its flits arrive back to back, so flit k is written
+  // two cycles after the header and no egress read of the slot can come
+  // earlier than three cycles after it.
   logic    late_valid;
   logic    late_is_wb;
   rsp_op_t late_op;
 
   always_comb begin
-    early_valid = 1'b0;
-    early_is_wb = 1'b0;
-    early_op    = '0;
-    if (open_done) begin
-      early_valid = 1'b1;
-      early_is_wb = open_is_wb_q;
-      early_op    = open_q;
-    end
-  end
-
-  always_comb begin
-    late_valid = 1'b0;
+    late_valid = hdr_valid_q;
     late_is_wb = hdr_is_wb_q;
     late_op    = hdr_q;
-    if (hdr_valid_q && !hdr_has_data) begin
-      late_valid = 1'b1;
-    end else if (new_done) begin
-      late_valid   = 1'b1;
+    if (hdr_has_data) begin
       late_op.slot = slot_free_id;
     end
   end
@@ -220,8 +203,9 @@ module pfa_rsp_in
   logic    [1:0] class_credit;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
-    logic       push_early;
     logic       push_late;
+    logic       bypass;
+    logic       store;
     logic [1:0] write_ptr_q;
     logic [1:0] read_ptr_q;
     logic [2:0] count_q;
@@ -231,8 +215,11 @@ module pfa_rsp_in
 
     rsp_op_t [CLASS_PLACES-1:0] places;
 
-    assign push_early = early_valid & (early_is_wb == (class_index == 1));
-    assign push_late  = late_valid & (late_is_wb == (class_index == 1));
+    assign push_late = late_valid & (late_is_wb == (class_index == 1));
+
+    // An empty queue passes the header straight to stage I
+    assign bypass = push_late & (count_q == 3'd0);
+    assign store  = push_late & ~(bypass & class_pop[class_index]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -240,26 +227,26 @@ module pfa_rsp_in
         read_ptr_q  <= '0;
         count_q     <= '0;
       end else begin
-        write_ptr_q <= write_ptr_q + {1'b0, push_early} + {1'b0, push_late};
-        if (class_pop[class_index]) begin
+        if (store) begin
+          write_ptr_q <= write_ptr_q + 2'd1;
+        end
+        if (class_pop[class_index] && !bypass) begin
           read_ptr_q <= read_ptr_q + 2'd1;
         end
-        count_q <= count_q + {2'd0, push_early} + {2'd0, push_late} - {2'd0, class_pop[class_index]};
+        count_q <= count_q + {2'd0, store} - {2'd0, class_pop[class_index] & ~bypass};
       end
     end
 
     for (genvar place = 0; place < CLASS_PLACES; place++) begin : g_place
-      logic    take_early;
-      logic    take_late;
+      logic    take;
       logic    place_clk;
       rsp_op_t place_q;
 
-      assign take_early = push_early & (write_ptr_q == place[1:0]);
-      assign take_late  = push_late & ((write_ptr_q + {1'b0, push_early}) == place[1:0]);
+      assign take = store & (write_ptr_q == place[1:0]);
 
       pfa_clock_gate u_place_gate (
         .clk       (clk),
-        .enable    (take_early | take_late | rst),
+        .enable    (take | rst),
         .scan_en   (scan_en),
         .gated_clk (place_clk)
       );
@@ -267,8 +254,6 @@ module pfa_rsp_in
       always_ff @(posedge place_clk) begin
         if (rst) begin
           place_q <= '0;
-        end else if (take_early) begin
-          place_q <= early_op;
         end else begin
           place_q <= late_op;
         end
@@ -277,8 +262,8 @@ module pfa_rsp_in
       assign places[place] = place_q;
     end
 
-    assign class_head_valid[class_index] = (count_q != 3'd0);
-    assign class_head[class_index]       = places[read_ptr_q];
+    assign class_head_valid[class_index] = (count_q != 3'd0) | bypass;
+    assign class_head[class_index]       = (count_q != 3'd0) ? places[read_ptr_q] : late_op;
 
     // Credit return
     assign credit_send = sweep_done & (credit_owed_q != 3'd0);
@@ -296,10 +281,10 @@ module pfa_rsp_in
     assign class_credit[class_index] = credit_q;
 
     a_class_bound: assert property (@(posedge clk) disable iff (rst)
-      (count_q + {2'd0, push_early} + {2'd0, push_late}) <= 3'(CLASS_PLACES));
+      (count_q + {2'd0, store}) <= 3'(CLASS_PLACES));
 
     a_class_pop_valid: assert property (@(posedge clk) disable iff (rst)
-      !(class_pop[class_index] && (count_q == 3'd0)));
+      !(class_pop[class_index] && (count_q == 3'd0) && !bypass));
   end
 
   assign snp_head_valid = class_head_valid[0];
