@@ -5,7 +5,7 @@
 module pfa
   import pfa_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 40
+  parameter int TABLE_ENTRIES = 32
 ) (
   // Clocks, resets and scan
   input  logic                  clk_core,

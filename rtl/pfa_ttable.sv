@@ -5,7 +5,7 @@
 module pfa_ttable
   import pfa_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 40
+  parameter int TABLE_ENTRIES = 32
 )
 (
   input  logic                                   clk,

@@ -1,0 +1,208 @@
+.. ====================================================================
+.. design_review.rst  Review findings, fixes and the runs that cover them
+.. ====================================================================
+
+==============================
+Alcovet-PFA design review
+==============================
+
+1 Method
+========
+
+The plan was read before design work by reviewers who had no part in it and
+had only the requirements and the plan. Each worked concrete cases through it
+step by step and reported only faults that they could show with a failing case.
+A second reading of the plan found cases P1 to P6, and the design work itself
+found cases D1 and D2. The plan was fixed as stated, and the Alcovet-PFA
+specification and interface specification hold the result.
+
+Testbench runs are named by their ``+test`` argument. *Message model* and
+*pipeline model* are the two Murphi models of the specification, section 12.
+
+2 Findings
+==========
+
+The findings are listed in the following table. Severity is high where data,
+ownership or liveness is lost, and medium where a budget or a claim is wrong.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A forwarded ``RdShared`` leaves the requester with a copy that home
+       never saw. A third peer's ``RdUnique`` then goes home, nobody is
+       invalidated, and the requester reads stale data after the new owner
+       writes.
+     - high
+     - Every ``RdShared`` forward sends home a ``FwdNotice`` that names the
+       requester as a sharer and carries the owner's dirty sectors.
+     - message model; ``races``
+   * - O2
+     - A completion installs into a set whose four lines all have open
+       entries and cannot be held, and two read-modify-writes of one set
+       undo each other while lookups keep the bank busy.
+     - high
+     - Installs enter the lookup pipeline. Every directory change is a
+       read-modify-write of the whole set, written in the next cycle ahead of
+       every read, and stages R and D correct the set for writes they could
+       not see.
+     - pipeline model; ``sets``, ``hammer``
+   * - O3
+     - An owner's partial data completes a full-line read, and the requester
+       never gets the missing sectors.
+     - high
+     - Data that does not cover the request goes home as a writeback, and the
+       request continues home.
+     - message model; ``races``
+   * - O4
+     - Data flits limit full-line forwards to one in four cycles, below the
+       one-in-three claim.
+     - medium
+     - The throughput derivation counts data flits and home headers, and the
+       workload uses one- and two-sector reads.
+     - ``workload`` (``forward_bound_pct``)
+   * - O5
+     - The lookup took a cycle more than planned, because the SRAM registers
+       its own address.
+     - medium
+     - The stage I head registers drive the SRAM pins directly, and a request
+       or response passes its queue when the queue is empty.
+     - ``burst`` (7-cycle bound); placed timing of the stage I to SRAM path
+   * - L1
+     - Stage D waits for egress credit, and a home completion, which has no
+       flow control, arrives meanwhile and is lost.
+     - high
+     - Stage D never waits. Every operation reserves its egress queue places
+       in stage I, only requests depend on receiver credits, and the
+       completion queue has a place for every entry.
+     - ``starve``
+   * - L2
+     - After reset the banks hold scan data or power-up contents, so one set
+       can hold one tag twice with two owners.
+     - high
+     - A sweep writes every set invalid before the first credit.
+     - ``core_reset``, ``reset_min``; gate-level runs from random starts
+   * - L3
+     - A core reset alone in mid-traffic loses ownership and doubles credits
+       at both ends.
+     - high
+     - A core reset is a port reset. The neighbours' credit state is reset
+       with it, egress credits restart from zero, and the bridge flushes the
+       peers' copies.
+     - ``core_reset``, ``ring_reset``
+   * - L4
+     - An install into a set whose four lines have open entries has no legal
+       outcome.
+     - high
+     - The entry waits in INSTWAIT and tries again when an entry of the set
+       closes.
+     - message model (one-way set); ``sets``
+   * - L5
+     - A peer's writeback and its own snoop response reach stage D together or
+       in either order. Both complete the forward, a legal race is taken as
+       an error, or the late change's drain waits forever.
+     - high
+     - The snoop response resolves first, a later writeback from a non-owner
+       is stale and acknowledged, and a peer sends no request while its
+       writeback is unanswered.
+     - pipeline model; ``races``
+   * - B1
+     - The one-in-three forward rate was claimed for full lines, and the home
+       header lane was already full at one lookup a cycle.
+     - high
+     - As O4, and the one-request-a-cycle acceptance has its own run.
+     - ``workload``, ``burst``
+   * - B2
+     - A separate clock trunk leaves gated branches unbalanced (84 ps of skew
+       with 72 gates) and 14 ps of insertion margin.
+     - high
+     - The tree builder starts at the corner pin, with M5 clock wire and LVT
+       buffers.
+     - clock insertion and skew script on the routed database (not built yet)
+   * - B3
+     - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
+     - medium
+     - Superseded by P3: the SRAM clocks run early, so their inputs need no
+       hold buffers, and the estimate counts tree, repair and hold buffers.
+     - cell count after routing, fast-corner hold (not built yet)
+   * - B4
+     - The stage budget of 0.95 ns ignored the scan flop's 131 ps
+       clock-to-output and the skew.
+     - medium
+     - 0.78 ns of logic and wire a stage.
+     - placed timing at the slow corner with scan flops
+   * - B5
+     - With its halos the bank row was wider than the core.
+     - medium
+     - No halo on back-to-back sides or at the row ends. The east-edge
+       fallback is placed and compared.
+     - floorplan check script; first placement record
+   * - P1
+     - A new owner's writeback that arrives before its install is dropped as
+       stale, and the only current copy is lost.
+     - high
+     - A writeback from the requester of a WAITCPL entry goes home and
+       cancels the install, and one from the requester of an INSTWAIT entry
+       goes home and closes it.
+     - message model; ``races``
+   * - P2
+     - A core reset after only draining the neighbours leaves the egress
+       counters at zero with no credit to come back, and gives the link
+       adapter 16 request credits for 8 places.
+     - high
+     - The neighbours' credit state is reset with every core reset. Draining
+       may come first but does not replace the reset.
+     - ``core_reset``
+   * - P3
+     - SRAM clocks delayed by 60 ps raise their inputs' hold requirement to
+       118 ps after launch instead of covering the 50 ps.
+     - high
+     - The SRAM clock pins are hung about 60 ps ahead of the register leaves,
+       within the skew limit, and the SRAM input setup is budgeted to that
+       earlier edge.
+     - fast-corner hold and the insertion and skew script on the routed
+       database (not built yet)
+   * - P4
+     - A snoop overtakes home's exclusive data. The new owner answers without
+       data, the directory clears, and a second peer reads a stale copy.
+     - high
+     - A peer whose read of a line is outstanding answers a snoop of that line
+       only after the read ends (interface obligation 5). The message model
+       carries home's data on its own path.
+     - message model; ``races``
+   * - P5
+     - Writebacks and snoop responses have no directory read slot, and stage
+       D has no stall for them.
+     - high
+     - Snoop responses and writebacks have lanes of their own that read their
+       set in stage I, with bank arbitration there. Stages R and D never
+       stall.
+     - pipeline model; ``hammer``
+   * - P6
+     - Every forward clears its directory entry, so a sustained forward rate
+       needs a home round trip per forward and reaches about 78% of the bound.
+     - high
+     - A ``RdUnique`` to an owned line is forwarded and moves ownership in
+       the same update. The workload measures beyond the preloaded lines.
+     - ``workload``
+   * - D1
+     - With the deferral of P4, a snoop to the requester itself, for its own
+       read, waits for that read forever.
+     - high
+     - A request from the directory's owner clears the entry without a snoop,
+       because such a peer has dropped the line clean.
+     - message model; ``races``
+   * - D2
+     - A forward held its entry 126 to 127 cycles, because a response header
+       waited for its last flit and then for its queue, which leaves the
+       forward bound near 95%.
+     - medium
+     - Response headers enter stage I the cycle after they arrive, while their
+       flits are still being written.
+     - ``workload``
