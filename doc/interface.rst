@@ -534,10 +534,14 @@ on them.
    unanswered.
 5. A peer whose read of a line is outstanding answers a snoop of that line only
    after the read ends, with data or with ``Retry``, and then as rules 2 and 3
-   say.
+   say. A snoop held so keeps its place: the peer takes no later snoop channel
+   message of that line (``WbAck``, ``WbRetry`` or another snoop) before it
+   has answered the held snoop.
 6. A peer writes back only dirty sectors of a line that it owns, and drops clean
    lines without a message.
 7. A requester that gets ``Retry`` may send the request again at any time.
+8. A peer sends no request for a line that it owns. It first drops the line
+   clean or writes it back and waits for the answer.
 
 The home agent sends the data of every read it serves straight to the requester,
 and answers every ``RdUnique`` with one completion, in any order with that data.

@@ -75,8 +75,9 @@ O's dirty sectors go home as a writeback ahead of the request, and the request
 then goes home as if the line had no owner.
 
 A request from the peer that the directory names as owner means that the peer
-dropped the line clean, because a peer with dirty data must write it back first
-and sends no request while that writeback is unanswered. The directory entry is
+dropped the line clean, because a peer sends no request for a line that it
+owns, and one with dirty data must write it back first and sends no request
+while that writeback is unanswered (interface obligations 4 and 8). The directory entry is
 then cleared without a snoop. Snooping the requester itself would deadlock
 against obligation 5 of the interface specification, section 5.6.
 
@@ -110,9 +111,71 @@ change (section 11). It names each case's testbench run.
    9   partial data meets a full-line read    dirty sectors home, read goes home    same
    ==  =====================================  ====================================  ====================================
 
-The message model (section 12) decides these outcomes for two peers, two lines
-and two entries with a one-way set. It leaves out credits, the bank pipeline
-and more than one sector per line.
+3.3 Model results
+-----------------
+
+The message model covers two peers, two lines and two entries with a one-way
+set, in both revisions. It checks single writer, that every cached and
+returned copy is current, that home is never written with older data, that no
+state meets a message it does not expect, and that every entry closes and
+every read and writeback ends. The pipeline model runs stages I, R and D cycle
+by cycle for one bank and one set, with two lines and two entries, and checks
+that the directory, the table match and the way marks seen at stage D equal a
+model updated in resolution order. Their runs are listed in the following
+table (``make model``, 4 threads).
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - Revision
+     - States
+     - Time (s)
+     - Result
+   * - message
+     - base
+     - 2,997,511
+     - 216
+     - no error
+   * - message
+     - late change
+     - 3,532,263
+     - 264
+     - no error
+   * - pipeline
+     - base
+     - 3,947,505
+     - 166
+     - no error
+   * - pipeline
+     - late change
+     - 5,456,073
+     - 231
+     - no error
+
+The models found four faults in the first text, and each rule was changed:
+
+- A snoop held behind an outstanding read lost dirty data when the peer took a
+  later ``WbRetry`` for the line first and released its writeback. A held snoop
+  now keeps its place ahead of later snoop channel messages of the line
+  (interface obligation 5).
+- A peer that asked for a line it still owned was taken as having dropped it,
+  and home served stale data. A peer now sends no request for a line that it
+  owns (interface obligation 8).
+- Under the late change a partial writeback completed a ``RdShared`` forward
+  for sectors it did not carry. The late change now applies only when the
+  writeback carries every requested sector (section 11).
+- A woken install met a writeback that had closed its entry. Stage D drops such
+  an install (section 4.4).
+
+Each fault is kept as a model variant that must fail (``make -C model
+findings``). The message model leaves out a second sector, more than one write
+per line and sector, credits, the pipeline, the data buffer and reset, and its
+home queue has 2 places. The pipeline model leaves out a second way and a
+second set, more than three operations in flight, reservation stalls, and the
+protocol's ownership and data, which the message model checks. The two-sector
+message model of the late change ran 240 s (11.7 million states) without an
+error but did not finish, so that rule rests on the testbench.
 
 4 Lookup pipeline
 =================
@@ -213,7 +276,11 @@ lane's when the set is the same. Entry states are read directly.
 The lanes then resolve in order S, W, P. Each lane sees the entry and directory
 changes of the lanes before it in the same cycle, so that a snoop response and
 a writeback of the same line, or a writeback and an install of the same entry,
-meet as the interface specification section 5.5 says. Lanes at stage D in the
+meet as the interface specification section 5.5 says. An install of a woken
+INSTWAIT entry whose entry a writeback closed on its way through the pipeline
+finds the entry no longer waiting and is dropped, and no request can take that
+entry before the install reaches stage D, because both use the P lane. Lanes at
+stage D in the
 same cycle left stage I together, so any two of them in one bank read the same
 set, and stage D writes at most one set to each bank. A request takes a free
 entry from those free at the start of the cycle.
@@ -374,14 +441,94 @@ core-ready level is low.
 10 Budgets
 ==========
 
-.. to be completed with the flow
+10.1 Timing
+-----------
+
+The timing budgets are listed in the following table. Slow-corner figures
+include the 5% derate on cells and nets, 10% on the SRAMs, and the
+uncertainty.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - register to register
+     - 1,111 ps period, less 33 ps uncertainty, about 131 ps scan-flop
+       clock-to-output, about 25 ps setup and up to 80 ps skew, leaves about
+       780 ps of logic and wire
+   * - stage I to SRAM pins
+     - the SRAM clock about 60 ps early, 50 ps SRAM setup: about 800 ps
+   * - SRAM read to stage R flop
+     - 218 ps access, 240 ps derated, from a clock about 60 ps early, then
+       correction, four-way compare and table match within the same cycle
+   * - request and response inputs
+     - 450 ps input delay, so about 500 ps to the input registers, which lie
+       within about 30 um of the west pins
+   * - snoop and forward outputs
+     - 500 ps output delay, so about 450 ps from the output registers, at most
+       100 um of wire from the south pins
+   * - home inputs and outputs
+     - 600 ps each way, across the die to the north pins
+   * - ring ports
+     - 40% of 10 ns each way
+   * - clock
+     - insertion delay within 350 ps, skew within 80 ps, at every corner
+
+10.2 Latency
+------------
+
+A request is in stage I in cycle 1, R in cycle 2 and D in cycle 3. Its
+``SnpInv``, home request or ``Retry`` goes into the output register at the end
+of cycle 3 when its queue is empty and a credit is held, and is on the port in
+cycle 4, against the 7-cycle limit. A response header on the port in cycle t is
+in stage I in cycle t+1 and resolves in cycle t+3.
+
+10.3 Throughput
+---------------
+
+A forward holds its entry from its stage D in cycle d. The ``SnpInv`` is on
+the port in cycle d+1, the peer's response arrives 120 cycles later in cycle
+d+121, resolves in cycle d+124, and the entry can be taken again in cycle d+125.
+The table therefore allows ``TABLE_ENTRIES``/125 forwards a cycle, 0.256 at 32
+entries, which is 96% of entries over the peer round trip (the locked goal
+``forward_bound_pct`` is at least 95%). A ``RdUnique`` forward leaves the line
+tracked under its new owner, so the rate holds for as long as requests come.
+
+Each forward also moves one data flit per sector on the response channel,
+through the buffer and on the forward channel, each of which carries one flit
+a cycle. At 0.256 forwards a cycle with at most two sectors each, the data
+channels are at most half loaded. A ``RdShared`` forward sends one
+``FwdNotice`` home and a ``RdUnique`` forward sends nothing home, so home
+headers stay below one a cycle. The buffer's single read port serves at most
+0.77 flits a cycle in this mix.
+
+10.4 Cells and area
+-------------------
+
+The first synthesis gave 59,453 cells with 32 entries and 62,544 with 40
+(run 001), about 386 cells an entry. ``TABLE_ENTRIES`` is 32, the size
+nearest the 49,000 placed cells of the estimate. The synthesized logic area
+at 32 entries is 7,690 um2, and the 12 macros take 12,360 um2.
+
+10.5 Static IR drop
+-------------------
+
+The limit is 2% of the supply on each rail, with 2.0 mW added for each
+directory bank and 1.2 mW for each buffer SRAM (20.8 mW in all). The supply
+enters on the M9 straps of the mesh, and the drop is taken from the workload's
+power at the typical corner.
 
 11 Late change
 ==============
 
 The late change replaces the ``WbRetry`` for a writeback from the owner that
-matches an open ``RdShared`` forward to that owner. The writeback then
-completes the forward. Its data goes to the requester as ``FwdData`` and home
+matches an open ``RdShared`` forward to that owner and carries every sector
+that the forward's request asked for. The writeback then completes the
+forward. A writeback that does not cover the request is answered with
+``WbRetry`` as in the base revision, because its data alone cannot complete
+the read (review finding O3). Its data goes to the requester as ``FwdData`` and home
 as a ``FwdNotice``, the directory entry clears in the same update, the writer
 gets ``WbAck``, and the entry moves to DRAIN, where the owner's later
 ``SnpRsp`` is dropped and closes it. Forwards of ``RdUnique``, recalls and
