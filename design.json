@@ -48,6 +48,7 @@
   "bench": {
     "top": "pfa_tb",
     "files": [
+      "model/pfa_ref_pkg.sv",
       "tb/pfa_tb.sv"
     ],
     "inc": [],
@@ -55,7 +56,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=races",
+      "+test=sets",
+      "+test=hammer",
+      "+test=starve",
+      "+test=random",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

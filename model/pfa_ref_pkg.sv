@@ -335,7 +335,6 @@ package pfa_ref_pkg;
     close_t      closes[$];
     longint      wait_since;
     bit          redo;
-    int          dbg_credit;
     longint      order_same;
     longint      order_s_first;
     longint      install_waits;
@@ -407,7 +406,6 @@ package pfa_ref_pkg;
     // ------------------------------------------------------------------------
     function void add_request(longint cycle, msg_t m);
       op_t op;
-      if (m.line == trace_line) $display("[%0d] TRACE request %s", cycle, msg_text(m));
       op        = '0;
       op.m      = m;
       op.arrive = cycle;
@@ -418,7 +416,6 @@ package pfa_ref_pkg;
 
     function void add_response(longint cycle, msg_t m);
       op_t op;
-      if (m.line == trace_line) $display("[%0d] TRACE response %s", cycle, msg_text(m));
       op        = '0;
       op.m      = m;
       op.arrive = cycle;
@@ -434,7 +431,6 @@ package pfa_ref_pkg;
       foreach (lane_q[lane][i]) begin
         if (lane_q[lane][i].d < 0) begin
           lane_q[lane][i].d = cycle + CREDIT_TO_D;
-          if (dbg_credit < 40) begin dbg_credit++; $display("DBG lane %0d arrive %0d credit %0d lat %0d", lane, lane_q[lane][i].arrive, cycle, cycle - lane_q[lane][i].arrive); end
           return;
         end
       end
@@ -459,7 +455,6 @@ package pfa_ref_pkg;
       c.seq_cut = req_seq + 2;
       c.wake    = 0;
       cpl_q.push_back(c);
-      if (entry < 64 && ent[entry].line == trace_line) $display("[%0d] TRACE completion entry %0d seq_cut %0d", cycle, entry, c.seq_cut);
       if (entry < 64 && ent[entry].state == ST_WAITCPL)
         ent[entry].cpl_seen = 1;
     endfunction
@@ -474,10 +469,8 @@ package pfa_ref_pkg;
     // ------------------------------------------------------------------------
     // Outputs seen at the ports
     // ------------------------------------------------------------------------
-    logic [38:0] trace_line;
     function void observe(longint cycle, int channel, msg_t m);
       pfa_ref_line lq;
-      if (m.line == trace_line) $display("[%0d] TRACE observe ch %0d %s", cycle, channel, msg_text(m));
       lq = line_of(m.line);
       if (m.opcode == OP_SNPINV && channel == CH_SNP && int'(m.entry) >= entries)
         fail($sformatf("SnpInv names entry %0d beyond the %0d entries", m.entry, entries));
@@ -492,7 +485,6 @@ package pfa_ref_pkg;
 
     function void expect_msg(int channel, msg_t m);
       pfa_ref_line lq;
-      if (m.line == trace_line) $display("[%0d] TRACE expect ch %0d %s", now, channel, msg_text(m));
       lq = line_of(m.line);
       if (lq.seen_size(channel) > 0) begin
         compare(m, lq.seen_at(channel, 0), channel);
@@ -672,7 +664,6 @@ package pfa_ref_pkg;
         if (best_d > cycle && !final_pass)
           break;
         redo = 0;
-        if (best_lane != LANE_C && lane_q[best_lane][0].m.line == trace_line) $display("[%0d] TRACE process lane %0d d %0d %s", cycle, best_lane, best_d, msg_text(lane_q[best_lane][0].m));
         case (best_lane)
           LANE_S:  done = do_snprsp(lane_q[LANE_S][0]);
           LANE_W:  done = do_wb(lane_q[LANE_W][0]);
@@ -755,20 +746,14 @@ package pfa_ref_pkg;
         return 0;
       if (!have_retry && !have_home && pull_install(int'(lq.seen_at(CH_SNP, 0).entry), r.d))
         return 0;
-      if (line == trace_line) $display("TRACE wait? retry %0d home %0d snp %0d ev %0d ok %0d later %0d", have_retry, have_home, have_snp, evidence, retry_ok, later_request_to(line));
       if (!have_retry && !have_home && !evidence && retry_ok && later_request_to(line) && !final_pass &&
           now - lq.seen_cycle(CH_SNP) < 400)
         return 0;
-      if (line == trace_line) $display("TRACE decide retry %0d home %0d snp %0d ev %0d ok %0d owner %0d open %0d", have_retry, have_home, have_snp, evidence, retry_ok, owner, open);
       bump(EV_REQUESTS);
 
       // Retry
       if (have_retry) begin
         seen = lq.seen_at(CH_FWD, 0);
-        if (!retry_ok) begin
-          $display("DBG seq %0d closes %0d", r.seq, closes.size());
-          foreach (closes[i]) $display("DBG close %h %0d", closes[i].line, closes[i].seq_cut);
-        end
         if (!retry_ok)
           fail($sformatf("Retry to peer %0d txn %0d for %s line %h is not a legal outcome (owner %0d, open %0b, %0d entries free)",
                          m.src, m.txn, op_name(m.opcode), line, owner, open, free_now));

@@ -176,16 +176,29 @@ module pfa_rsp_in
   // ==========================================================================
   // Headers into class queues
   // ==========================================================================
-  // A header enters its queue in the cycle after it arrives, before its later
-  // flits are written. Its flits arrive back to back, so flit k is written
-  // two cycles after the header and no egress read of the slot can come
-  // earlier than three cycles after it.
+  // A header enters its queue once at most one of its flits is still to be
+  // written, so with two flits or fewer it enters the cycle after it arrives.
+  // Stage D reads a slot no earlier than three cycles after stage I, and an
+  // egress may read any requested sector first, so a later wait would let a
+  // read meet the write of a sector three or four flits on.
+  logic    early_valid;
+  logic    early_is_wb;
+  rsp_op_t early_op;
   logic    late_valid;
   logic    late_is_wb;
   rsp_op_t late_op;
+  logic    new_short;
+
+  assign new_short = ~hdr_has_data | (first_rest == 4'd0) | ($countones(first_rest) == 1);
 
   always_comb begin
-    late_valid = hdr_valid_q;
+    early_valid = open_flit & ($countones(open_rest_q) == 2);
+    early_is_wb = open_is_wb_q;
+    early_op    = open_q;
+  end
+
+  always_comb begin
+    late_valid = hdr_valid_q & new_short;
     late_is_wb = hdr_is_wb_q;
     late_op    = hdr_q;
     if (hdr_has_data) begin
@@ -203,11 +216,16 @@ module pfa_rsp_in
   logic    [1:0] class_credit;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
+    logic       push_early;
     logic       push_late;
-    logic       bypass;
-    logic       store;
-    logic [1:0] write_ptr_q;
-    logic [1:0] read_ptr_q;
+    logic       queue_empty;
+    logic       use_early;
+    logic       use_late;
+    logic       store_early;
+    logic       store_late;
+    logic       pop_place;
+    logic [2:0] write_ptr_q;
+    logic [2:0] read_ptr_q;
     logic [2:0] count_q;
     logic [2:0] credit_owed_q;
     logic       credit_q;
@@ -215,11 +233,16 @@ module pfa_rsp_in
 
     rsp_op_t [CLASS_PLACES-1:0] places;
 
-    assign push_late = late_valid & (late_is_wb == (class_index == 1));
+    assign push_early = early_valid & (early_is_wb == (class_index == 1));
+    assign push_late  = late_valid & (late_is_wb == (class_index == 1));
 
-    // An empty queue passes the header straight to stage I
-    assign bypass = push_late & (count_q == 3'd0);
-    assign store  = push_late & ~(bypass & class_pop[class_index]);
+    // An empty queue passes its oldest arriving header straight to stage I
+    assign queue_empty = (count_q == 3'd0);
+    assign use_early   = class_pop[class_index] & queue_empty & push_early;
+    assign use_late    = class_pop[class_index] & queue_empty & ~push_early & push_late;
+    assign store_early = push_early & ~use_early;
+    assign store_late  = push_late & ~use_late;
+    assign pop_place   = class_pop[class_index] & ~queue_empty;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -227,26 +250,24 @@ module pfa_rsp_in
         read_ptr_q  <= '0;
         count_q     <= '0;
       end else begin
-        if (store) begin
-          write_ptr_q <= write_ptr_q + 2'd1;
-        end
-        if (class_pop[class_index] && !bypass) begin
-          read_ptr_q <= read_ptr_q + 2'd1;
-        end
-        count_q <= count_q + {2'd0, store} - {2'd0, class_pop[class_index] & ~bypass};
+        write_ptr_q <= write_ptr_q + {2'd0, store_early} + {2'd0, store_late};
+        read_ptr_q  <= read_ptr_q + {2'd0, pop_place};
+        count_q     <= count_q + {2'd0, store_early} + {2'd0, store_late} - {2'd0, pop_place};
       end
     end
 
     for (genvar place = 0; place < CLASS_PLACES; place++) begin : g_place
-      logic    take;
+      logic    take_early;
+      logic    take_late;
       logic    place_clk;
       rsp_op_t place_q;
 
-      assign take = store & (write_ptr_q == place[1:0]);
+      assign take_early = store_early & (write_ptr_q[1:0] == place[1:0]);
+      assign take_late  = store_late & ((write_ptr_q[1:0] + {1'b0, store_early}) == place[1:0]);
 
       pfa_clock_gate u_place_gate (
         .clk       (clk),
-        .enable    (take | rst),
+        .enable    (take_early | take_late | rst),
         .scan_en   (scan_en),
         .gated_clk (place_clk)
       );
@@ -254,6 +275,8 @@ module pfa_rsp_in
       always_ff @(posedge place_clk) begin
         if (rst) begin
           place_q <= '0;
+        end else if (take_early) begin
+          place_q <= early_op;
         end else begin
           place_q <= late_op;
         end
@@ -262,8 +285,17 @@ module pfa_rsp_in
       assign places[place] = place_q;
     end
 
-    assign class_head_valid[class_index] = (count_q != 3'd0) | bypass;
-    assign class_head[class_index]       = (count_q != 3'd0) ? places[read_ptr_q] : late_op;
+    assign class_head_valid[class_index] = ~queue_empty | push_early | push_late;
+
+    always_comb begin
+      if (!queue_empty) begin
+        class_head[class_index] = places[read_ptr_q[1:0]];
+      end else if (push_early) begin
+        class_head[class_index] = early_op;
+      end else begin
+        class_head[class_index] = late_op;
+      end
+    end
 
     // Credit return
     assign credit_send = sweep_done & (credit_owed_q != 3'd0);
@@ -281,10 +313,10 @@ module pfa_rsp_in
     assign class_credit[class_index] = credit_q;
 
     a_class_bound: assert property (@(posedge clk) disable iff (rst)
-      (count_q + {2'd0, store}) <= 3'(CLASS_PLACES));
+      (count_q + {2'd0, store_early} + {2'd0, store_late}) <= 3'(CLASS_PLACES));
 
     a_class_pop_valid: assert property (@(posedge clk) disable iff (rst)
-      !(class_pop[class_index] && (count_q == 3'd0) && !bypass));
+      !(class_pop[class_index] && queue_empty && !push_early && !push_late));
   end
 
   assign snp_head_valid = class_head_valid[0];
