@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile  Physical flow of pfa through OpenROAD-flow-scripts
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+ARRANGEMENT   ?= south
+SYNTH_VARIANT ?= synth
+VARIANT       ?= $(ARRANGEMENT)
+DESIGN_JSON   ?= $(CURDIR)/design.json
+FLOW_BUILD    ?= $(CURDIR)/build/flow
+OPENROAD      ?= openroad
+
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+RESULTS       = $(FLOW_BUILD)/results/asap7/pfa/$(VARIANT)
+REPORTS       = $(FLOW_BUILD)/reports/asap7/pfa/$(VARIANT)
+SYNTH_RESULTS = $(FLOW_BUILD)/results/asap7/pfa/$(SYNTH_VARIANT)
+SYNTH_FILES   = clock_period.txt mem.json 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
+
+# Every ORFS call gets the same settings. DONT_USE_CELLS goes on the command
+# line because the platform's config overwrites the design's value.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_JSON=$(DESIGN_JSON) \
+  WORK_HOME=$(FLOW_BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(PLATFORM_DONT_USE) DFFHQx4*' \
+  $(if $(CELL_AREA_UM2),CELL_AREA_UM2=$(CELL_AREA_UM2)) \
+  $(if $(ABC_AREA),ABC_AREA=$(ABC_AREA))
+
+ORFS_LAYOUT = $(ORFS) FLOW_VARIANT=$(VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
+
+.PHONY: synth floorplan place cts route final check check-cases placed-report early clean-flow
+
+# ============================================================================
+# Stages
+# ============================================================================
+# Synthesis runs once. Each macro arrangement is a flow variant that starts
+# from the same netlist.
+synth:
+	$(ORFS) FLOW_VARIANT=$(SYNTH_VARIANT) synth
+	grep -B1 -A1 "Chip area" $(FLOW_BUILD)/reports/asap7/pfa/$(SYNTH_VARIANT)/synth_stat.txt
+
+# The arrangement starts from the synthesis results, copied in the order of
+# their make dependencies so that ORFS takes them as up to date.
+floorplan: synth
+	mkdir -p $(RESULTS)
+	if [ ! -f $(RESULTS)/1_synth.odb ] || [ $(SYNTH_RESULTS)/1_synth.odb -nt $(RESULTS)/1_synth.odb ]; then \
+	  for file in $(SYNTH_FILES); do cp $(SYNTH_RESULTS)/$$file $(RESULTS)/$$file; done; \
+	fi
+	$(ORFS_LAYOUT) floorplan
+
+place: floorplan
+	$(ORFS_LAYOUT) place
+	$(MAKE) --no-print-directory check
+
+cts: place
+	$(ORFS_LAYOUT) cts
+
+route: cts
+	$(ORFS_LAYOUT) route
+
+final: route
+	$(ORFS_LAYOUT) finish
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+CHECK     = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_floorplan.tcl
+CHECK_ENV = PFA_CONFIG=$(CURDIR)/flow/config.mk PFA_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+  PFA_ODB=$(RESULTS)/3_place.odb PFA_ARRANGEMENT=$(ARRANGEMENT)
+
+check:
+	$(CHECK_ENV) PFA_REPORT=$(REPORTS)/floorplan_check.txt $(CHECK)
+
+# Each case must be rejected by the check
+check-cases:
+	$(CHECK_ENV) CHECK="$(CHECK)" $(CURDIR)/scripts/run_cases.sh $(CURDIR)/tests/cases
+
+placed-report:
+	PFA_ODB=$(RESULTS)/3_place.odb PFA_SDC=$(CURDIR)/flow/pfa_func.sdc PFA_OUT=$(REPORTS) \
+	  PFA_CONFIG=$(CURDIR)/flow/config.mk \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/report_placed.tcl
+
+early:
+	signoff run signoff/pfa.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

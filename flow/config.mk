@@ -1,0 +1,122 @@
+# ============================================================================
+# config.mk  ORFS settings for the pfa block on ASAP7
+# ============================================================================
+
+PFA_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PFA_FLOW := $(PFA_ROOT)/flow
+DESIGN_JSON ?= $(PFA_ROOT)/design.json
+
+export DESIGN_NAME     = pfa
+export DESIGN_NICKNAME = pfa
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+PFA_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export VERILOG_FILES      = $(addprefix $(PFA_ROOT)/,$(PFA_SOURCES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PFA_FLOW)/pfa_func.sdc
+export PFA_SDC_FILE       = $(PFA_FLOW)/pfa_func.sdc
+
+# ----------------------------------------------------------------------------
+# Kit macros
+# ----------------------------------------------------------------------------
+PFA_MACROS                = fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS    = $(foreach m,$(PFA_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS    = $(foreach m,$(PFA_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY    = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Synthesis maps at the slow corner. Placement, repair and reports load both
+# corners, each with the macros' only (typical) view.
+export CORNER             = WC
+export ASAP7_USE_VT      ?= LVT RVT SLVT
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Flops must map to DFFHQN so that they can be swapped for SDFH scan flops.
+# DONT_USE_CELLS therefore adds DFFHQx4 to the platform's list. The platform
+# overwrites the design's value, so the top Makefile sets it on the command line.
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE     =
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA          ?= 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core is square, with its side s from
+#   s^2 = macro area + halo area + cell area / 0.52
+# Macro area:   8 x 16.72 x 84.0 + 4 x 8.36 x 33.6          = 12,359.6 um2
+# Halo area:    strips where a macro faces logic, taken from the bank row
+#               (top edge s x HALO_Y, eight pin edges 84 x HALO_X) and the
+#               data-buffer SRAMs (halo all round)
+# Cell area:    CELL_AREA_UM2, the placed standard-cell area. It is an estimate
+#               until RTL freeze, when the placed figure replaces it. The first
+#               synthesis (TABLE_ENTRIES 32) mapped 7,690 um2; scan flops add
+#               about 720 um2 and placement repair about 5%.
+# The side is rounded up to 2.16 um (8 rows, 45 M4 pitches), so that a macro
+# flush with a core edge keeps its M4 pins on track. The die adds a 2.16 um
+# margin for the pins on every side.
+export CELL_AREA_UM2     ?= 8800
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export PFA_CORE_MARGIN    = 2.16
+export PFA_CORE_SIDE     := $(shell awk -v cell=$(CELL_AREA_UM2) -v hx=$(MACRO_ROWS_HALO_X) -v hy=$(MACRO_ROWS_HALO_Y) 'BEGIN { \
+    macro = 8 * 16.72 * 84.0 + 4 * 8.36 * 33.6; \
+    buffer = 4 * ((8.36 + 2 * hx) * (33.6 + 2 * hy) - 8.36 * 33.6); \
+    side = sqrt(macro + buffer + 8 * 84.0 * hx + cell / 0.52); \
+    for (i = 0; i < 4; i++) side = sqrt(macro + buffer + 8 * 84.0 * hx + side * hy + cell / 0.52); \
+    printf "%.2f", 2.16 * int(side / 2.16 + 0.9999) }')
+PFA_DIE_SIDE             := $(shell awk 'BEGIN { printf "%.2f", $(PFA_CORE_SIDE) + 2 * $(PFA_CORE_MARGIN) }')
+PFA_CORE_END             := $(shell awk 'BEGIN { printf "%.2f", $(PFA_CORE_SIDE) + $(PFA_CORE_MARGIN) }')
+export DIE_AREA           = 0 0 $(PFA_DIE_SIDE) $(PFA_DIE_SIDE)
+export CORE_AREA          = $(PFA_CORE_MARGIN) $(PFA_CORE_MARGIN) $(PFA_CORE_END) $(PFA_CORE_END)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# south: eight banks in one row on the south edge. east: two rows of four on
+# the east edge. The bank channel holds the two bank slices of a pair.
+export PFA_ARRANGEMENT   ?= south
+export PFA_BANK_CHANNEL   = 9.0
+export PFA_BUFFER_CHANNEL = 6.0
+export PFA_UTILIZATION    = 0.52
+export POST_FLOORPLAN_TCL = $(PFA_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PFA_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PFA_FLOW)/pins.tcl
+export PDN_TCL            = $(PFA_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(PFA_FLOW)/pdn_check.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PFA_FLOW)/scan_stitch.tcl
+export PFA_SCAN_CHAINS    = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(PFA_FLOW)/layer_rc.tcl

@@ -1,0 +1,133 @@
+# ============================================================================
+# macros.tcl  Directory bank and data-buffer SRAM placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set side [expr {$core_x1 - $core_x0}]
+set arrangement $::env(PFA_ARRANGEMENT)
+
+# Macros are found by master and ordered by the index in their names, which
+# is the bank number and the 64-bit slice of the data buffer.
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set ordered {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend ordered [dict get $found $name]
+  }
+  return $ordered
+}
+
+# Lower-left corner in um. The pins of both masters sit on their left edge in
+# R0, so MY turns them to the right.
+proc place_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+set banks [macros_of $block fakeram_256x128]
+set buffers [macros_of $block fakeregfile_128x64]
+if {[llength $banks] != 8 || [llength $buffers] != 4} {
+  utl::error FLW 201 "expected 8 banks and 4 buffer SRAMs, found [llength $banks] and [llength $buffers]"
+}
+
+set bank_width 16.72
+set bank_height 84.0
+set buffer_width 8.36
+set buffer_height 33.6
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set grid 2.16
+
+# ============================================================================
+# Directory banks
+# ============================================================================
+# Pairs face each other across a channel that holds both bank slices, and
+# stand back to back with the next pair. Bank 2p has its pins on the right
+# (MY), bank 2p+1 on the left (R0).
+if {$arrangement eq "south"} {
+  # One row of four pairs from the west to the east core edge. The channels
+  # take what the core width leaves.
+  set channel [expr {($side - 8 * $bank_width) / 4}]
+  if {$channel < $::env(PFA_BANK_CHANNEL) - 1.0} {
+    utl::error FLW 202 "bank row needs [expr {8 * $bank_width + 4 * ($::env(PFA_BANK_CHANNEL) - 1.0)}] um, core is $side um"
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$core_x0 + $pair * (2 * $bank_width + $channel)}]
+    place_at [lindex $banks [expr {2 * $pair}]] $x $core_y0 MY
+    place_at [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $channel}] $core_y0 R0
+  }
+  set band_x0 $core_x0
+  set band_x1 $core_x1
+  set band_y0 [expr {$core_y0 + $bank_height + $halo_y}]
+  set band_y1 $core_y1
+} elseif {$arrangement eq "east"} {
+  # Two rows of two pairs against the east edge, banks 0-3 on the south edge
+  # and 4-7 on top of them. The strip that the rows leave at the north edge
+  # takes logic.
+  set channel $::env(PFA_BANK_CHANNEL)
+  set row_width [expr {4 * $bank_width + 2 * $channel}]
+  set row_x0 [expr {$core_x1 - $row_width}]
+  set rows [list $core_y0 [expr {$core_y0 + $bank_height}]]
+  if {$core_y0 + 2 * $bank_height > $core_y1} {
+    utl::error FLW 203 "two bank rows need [expr {2 * $bank_height}] um, core is $side um"
+  }
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set row [expr {$bank / 4}]
+    set pair [expr {($bank % 4) / 2}]
+    set x [expr {$row_x0 + $pair * (2 * $bank_width + $channel)}]
+    set orient MY
+    if {$bank % 2} {
+      set x [expr {$x + $bank_width + $channel}]
+      set orient R0
+    }
+    place_at [lindex $banks $bank] $x [lindex $rows $row] $orient
+  }
+  set band_x0 $core_x0
+  set band_x1 [expr {$row_x0 - $halo_x}]
+  set band_y0 $core_y0
+  set band_y1 $core_y1
+} else {
+  utl::error FLW 204 "unknown arrangement '$arrangement'"
+}
+
+# ============================================================================
+# Data buffer
+# ============================================================================
+# Two face-to-face pairs, slices 0-3 from west to east, in the middle of the
+# logic band and west of its centre, near the response ingress. Both egress
+# channels read them, so their data runs straight to the north and south pins.
+set buffer_channel $::env(PFA_BUFFER_CHANNEL)
+set pair_width [expr {2 * $buffer_width + $buffer_channel}]
+set pair_gap [expr {2 * $buffer_channel}]
+set band_width [expr {$band_x1 - $band_x0}]
+set buffer_x0 [expr {$band_x0 + 0.15 * $band_width}]
+set buffer_y [expr {($band_y0 + $band_y1 - $buffer_height) / 2}]
+set buffer_y [expr {$core_y0 + $grid * round(($buffer_y - $core_y0) / $grid)}]
+for {set pair 0} {$pair < 2} {incr pair} {
+  set x [expr {$buffer_x0 + $pair * ($pair_width + $pair_gap)}]
+  place_at [lindex $buffers [expr {2 * $pair}]] $x $buffer_y MY
+  place_at [lindex $buffers [expr {2 * $pair + 1}]] [expr {$x + $buffer_width + $buffer_channel}] $buffer_y R0
+}
+
+# ============================================================================
+# Record
+# ============================================================================
+foreach inst [concat $banks $buffers] {
+  set box [$inst getBBox]
+  utl::info FLW 205 [format "%-48s %-20s %-3s %9.3f %9.3f" [$inst getName] \
+    [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
