@@ -27,8 +27,9 @@ module pfa_dir_bank
   output logic [SET_BITS-1:0]     write_pending_set,
   output logic [DIR_SET_BITS-1:0] write_pending_data,
 
-  // Stage R set data
-  output logic [DIR_SET_BITS-1:0] read_data
+  // Stage R set data, and whether the write register replaces it
+  output logic [DIR_SET_BITS-1:0] read_data,
+  output logic                    read_replace
 );
 
   // ==========================================================================
@@ -125,7 +126,10 @@ module pfa_dir_bank
 
   // The write register is written to the SRAM at the end of this cycle, after
   // the read that stage R is using, so its data replaces a read of its set.
-  assign read_data = (write_valid_q && (write_set_q == read_set_q)) ? write_data_q : sram_rdata;
+  // The lanes apply the replacement after their tag compare, which keeps the
+  // select off the SRAM data path.
+  assign read_data    = sram_rdata;
+  assign read_replace = write_valid_q & (write_set_q == read_set_q);
 
   // ==========================================================================
   // Assertions

@@ -166,6 +166,7 @@ module pfa_lookup
   logic [BANKS-1:0][SET_BITS-1:0]    bank_write_set;
   logic [BANKS-1:0][DIR_SET_BITS-1:0] bank_write_data;
   logic [BANKS-1:0][DIR_SET_BITS-1:0] bank_read_data;
+  logic [BANKS-1:0]                  bank_read_replace;
   logic [LANES-1:0]                  lane_grant;
 
   assign bank_busy = bank_write_pending;
@@ -293,21 +294,32 @@ module pfa_lookup
   // ==========================================================================
   // Directory banks
   // ==========================================================================
-  logic [LANES-1:0][LINE_BITS-1:0] d_line;
-  logic [BANKS-1:0]                bank_write_load;
-  logic [BANKS-1:0][SET_BITS-1:0]  bank_write_load_set;
+  logic [LANES-1:0]                   d_valid_q;
+  rsp_op_t                            d_snp_q;
+  wb_op_t                             d_wb_q;
+  pipe_op_t                           d_pipe_q;
+  logic [LANES-1:0][LINE_BITS-1:0]    d_line;
+  logic [BANKS-1:0]                   bank_write_load;
+  logic [BANKS-1:0][SET_BITS-1:0]     bank_write_load_set;
   logic [BANKS-1:0][DIR_SET_BITS-1:0] bank_write_load_data;
 
+  // A bank is written only by the last valid lane in it, which carries the
+  // merged set, so set and data are steered by lane validity and the late
+  // write flags drive the load alone.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_write_load[bank]      = 1'b0;
       bank_write_load_set[bank]  = '0;
       bank_write_load_data[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (dir_write[lane] && (d_line[lane][BANK_BITS-1:0] == bank[BANK_BITS-1:0])) begin
-          bank_write_load[bank]      = 1'b1;
-          bank_write_load_set[bank]  = bank_write_load_set[bank] | d_line[lane][SET_LINE_BITS-1:BANK_BITS];
-          bank_write_load_data[bank] = bank_write_load_data[bank] | dir_write_data[lane];
+        if (d_line[lane][BANK_BITS-1:0] == bank[BANK_BITS-1:0]) begin
+          if (dir_write[lane]) begin
+            bank_write_load[bank] = 1'b1;
+          end
+          if (d_valid_q[lane]) begin
+            bank_write_load_set[bank]  = d_line[lane][SET_LINE_BITS-1:BANK_BITS];
+            bank_write_load_data[bank] = dir_write_data[lane];
+          end
         end
       end
     end
@@ -328,24 +340,21 @@ module pfa_lookup
       .write_pending      (bank_write_pending[bank]),
       .write_pending_set  (bank_write_set[bank]),
       .write_pending_data (bank_write_data[bank]),
-      .read_data          (bank_read_data[bank])
+      .read_data          (bank_read_data[bank]),
+      .read_replace       (bank_read_replace[bank])
     );
   end
 
   // ==========================================================================
   // Stage R compare
   // ==========================================================================
-  logic [LANES-1:0] d_valid_q;
-  rsp_op_t          d_snp_q;
-  wb_op_t           d_wb_q;
-  pipe_op_t         d_pipe_q;
-
   logic [LANES-1:0][LINE_BITS-1:0]    r_line;
   logic [LANES-1:0][DIR_SET_BITS-1:0] r_set;
   logic [LANES-1:0][WAYS-1:0]         r_tag_equal;
   logic [LANES-1:0][WAYS-1:0]         r_hit;
   logic [LANES-1:0]                   r_near_line;
   logic [LANES-1:0]                   r_near_set;
+  logic [LANES-1:0]                   r_write_set_equal;
   logic [2:0]                         r_same_bank;
   logic [2:0]                         r_same_line;
 
@@ -353,22 +362,44 @@ module pfa_lookup
   assign r_line[LANE_W] = r_wb_q.line;
   assign r_line[LANE_P] = r_pipe_q.line;
 
+  // The SRAM word and the bank's write register are compared separately and
+  // the result is picked after the compare.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      r_set[lane] = '0;
+      logic                    replace;
+      logic [DIR_SET_BITS-1:0] sram_set;
+      logic [DIR_SET_BITS-1:0] write_set;
+      replace   = 1'b0;
+      sram_set  = '0;
+      write_set = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (r_line[lane][BANK_BITS-1:0] == bank[BANK_BITS-1:0]) begin
-          r_set[lane] = bank_read_data[bank];
+          replace   = bank_read_replace[bank];
+          sram_set  = bank_read_data[bank];
+          write_set = bank_write_data[bank];
         end
       end
+      r_set[lane] = replace ? write_set : sram_set;
       for (int way = 0; way < WAYS; way++) begin
-        r_tag_equal[lane][way] = (r_set[lane][32*way +: TAG_BITS] == r_line[lane][LINE_BITS-1:SET_LINE_BITS]);
-        r_hit[lane][way]       = r_tag_equal[lane][way] & r_set[lane][32*way + WAY_VALID_BIT];
+        logic sram_equal;
+        logic write_equal;
+        sram_equal             = (sram_set[32*way +: TAG_BITS] == r_line[lane][LINE_BITS-1:SET_LINE_BITS]);
+        write_equal            = (write_set[32*way +: TAG_BITS] == r_line[lane][LINE_BITS-1:SET_LINE_BITS]);
+        r_tag_equal[lane][way] = replace ? write_equal : sram_equal;
+        r_hit[lane][way]       = replace ? (write_equal & write_set[32*way + WAY_VALID_BIT])
+                                         : (sram_equal & sram_set[32*way + WAY_VALID_BIT]);
       end
       // Against the P lane operation now in stage D, whose writes this lane
       // sees only from the next cycle
       r_near_line[lane] = d_valid_q[LANE_P] & (r_line[lane] == d_pipe_q.line);
       r_near_set[lane]  = d_valid_q[LANE_P] & (r_line[lane][SET_LINE_BITS-1:0] == d_pipe_q.line[SET_LINE_BITS-1:0]);
+      // Against the set that stage D may now load into this lane's bank
+      r_write_set_equal[lane] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (r_line[lane][BANK_BITS-1:0] == bank[BANK_BITS-1:0]) begin
+          r_write_set_equal[lane] = (bank_write_load_set[bank] == r_line[lane][SET_LINE_BITS-1:BANK_BITS]);
+        end
+      end
     end
   end
 
@@ -390,34 +421,37 @@ module pfa_lookup
   logic [LANES-1:0][WAYS-1:0]         d_hit_q;
   logic [LANES-1:0]                   d_near_line_q;
   logic [LANES-1:0]                   d_near_set_q;
+  logic [LANES-1:0]                   d_write_set_equal_q;
   logic [2:0]                         d_same_bank_q;
   logic [2:0]                         d_same_line_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_valid_q     <= '0;
-      d_snp_q       <= '0;
-      d_wb_q        <= '0;
-      d_pipe_q      <= '0;
-      d_set_q       <= '0;
-      d_tag_equal_q <= '0;
-      d_hit_q       <= '0;
-      d_near_line_q <= '0;
-      d_near_set_q  <= '0;
-      d_same_bank_q <= '0;
-      d_same_line_q <= '0;
+      d_valid_q           <= '0;
+      d_snp_q             <= '0;
+      d_wb_q              <= '0;
+      d_pipe_q            <= '0;
+      d_set_q             <= '0;
+      d_tag_equal_q       <= '0;
+      d_hit_q             <= '0;
+      d_near_line_q       <= '0;
+      d_near_set_q        <= '0;
+      d_same_bank_q       <= '0;
+      d_write_set_equal_q <= '0;
+      d_same_line_q       <= '0;
     end else begin
-      d_valid_q     <= r_valid_q;
-      d_snp_q       <= r_snp_q;
-      d_wb_q        <= r_wb_q;
-      d_pipe_q      <= r_pipe_q;
-      d_set_q       <= r_set;
-      d_tag_equal_q <= r_tag_equal;
-      d_hit_q       <= r_hit;
-      d_near_line_q <= r_near_line;
-      d_near_set_q  <= r_near_set;
-      d_same_bank_q <= r_same_bank;
-      d_same_line_q <= r_same_line;
+      d_valid_q           <= r_valid_q;
+      d_snp_q             <= r_snp_q;
+      d_wb_q              <= r_wb_q;
+      d_pipe_q            <= r_pipe_q;
+      d_set_q             <= r_set;
+      d_tag_equal_q       <= r_tag_equal;
+      d_hit_q             <= r_hit;
+      d_near_line_q       <= r_near_line;
+      d_near_set_q        <= r_near_set;
+      d_same_bank_q       <= r_same_bank;
+      d_write_set_equal_q <= r_write_set_equal;
+      d_same_line_q       <= r_same_line;
     end
   end
 
@@ -426,7 +460,9 @@ module pfa_lookup
   // ==========================================================================
   // The write register now holds the set that stage D wrote last cycle. Only
   // an install changes a tag, so the stage R tag compare stands for every
-  // other way and the installed way matches only the installed line.
+  // other way and the installed way matches only the installed line. The set
+  // compare against the write register was done at stage R, against the set
+  // then loaded into it.
   assign d_line[LANE_S] = d_snp_q.line;
   assign d_line[LANE_W] = d_wb_q.line;
   assign d_line[LANE_P] = d_pipe_q.line;
@@ -439,7 +475,7 @@ module pfa_lookup
       written = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (d_line[lane][BANK_BITS-1:0] == bank[BANK_BITS-1:0]) begin
-          applies = bank_write_pending[bank] & (bank_write_set[bank] == d_line[lane][SET_LINE_BITS-1:BANK_BITS]);
+          applies = bank_write_pending[bank] & d_write_set_equal_q[lane];
           written = bank_write_data[bank];
         end
       end
@@ -480,6 +516,13 @@ module pfa_lookup
 
   a_no_go_in_sweep: assert property (@(posedge clk) disable iff (rst)
     !(sweep_active_q && (lane_go != '0)));
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_write_set_check
+    a_write_set_equal: assert property (@(posedge clk) disable iff (rst)
+      bank_write_pending[d_line[lane][BANK_BITS-1:0]]
+      |-> (d_write_set_equal_q[lane]
+           == (bank_write_set[d_line[lane][BANK_BITS-1:0]] == d_line[lane][SET_LINE_BITS-1:BANK_BITS])));
+  end
 
   a_d_lanes_one_set: assert property (@(posedge clk) disable iff (rst)
     !(d_same_bank_q[PAIR_SW] && (d_line[LANE_S][SET_LINE_BITS-1:BANK_BITS] != d_line[LANE_W][SET_LINE_BITS-1:BANK_BITS])));

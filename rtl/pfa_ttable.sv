@@ -114,14 +114,20 @@ module pfa_ttable
     return set_data[32*way + WAY_VALID_BIT];
   endfunction
 
-  function automatic logic [PEER_BITS-1:0] hit_owner(input logic [DIR_SET_BITS-1:0] set_data,
-                                                     input logic [WAYS-1:0] hit);
-    logic [PEER_BITS-1:0] owner;
-    owner = '0;
+  function automatic logic [PEER_BITS-1:0] way_owner(input logic [DIR_SET_BITS-1:0] set_data, input int way);
+    return set_data[32*way + WAY_OWNER_LSB +: PEER_BITS];
+  endfunction
+
+  function automatic logic [DIR_SET_BITS-1:0] merge_set(input logic [DIR_SET_BITS-1:0] set_data,
+                                                        input logic [WAYS-1:0] valid,
+                                                        input logic [WAYS-1:0][PEER_BITS-1:0] owner);
+    logic [DIR_SET_BITS-1:0] result;
+    result = set_data;
     for (int way = 0; way < WAYS; way++) begin
-      owner = owner | (set_data[32*way + WAY_OWNER_LSB +: PEER_BITS] & {PEER_BITS{hit[way]}});
+      result[32*way + WAY_VALID_BIT]              = valid[way];
+      result[32*way + WAY_OWNER_LSB +: PEER_BITS] = owner[way];
     end
-    return owner;
+    return result;
   endfunction
 
   function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] mask);
@@ -145,32 +151,6 @@ module pfa_ttable
       end
     end
     return index;
-  endfunction
-
-  function automatic logic [DIR_SET_BITS-1:0] clear_ways(input logic [DIR_SET_BITS-1:0] set_data,
-                                                         input logic [WAYS-1:0] ways);
-    logic [DIR_SET_BITS-1:0] result;
-    result = set_data;
-    for (int way = 0; way < WAYS; way++) begin
-      if (ways[way]) begin
-        result[32*way + WAY_VALID_BIT] = 1'b0;
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [DIR_SET_BITS-1:0] write_ways(input logic [DIR_SET_BITS-1:0] set_data,
-                                                         input logic [WAYS-1:0] ways,
-                                                         input logic [TAG_BITS-1:0] tag,
-                                                         input logic [PEER_BITS-1:0] owner);
-    logic [DIR_SET_BITS-1:0] result;
-    result = set_data;
-    for (int way = 0; way < WAYS; way++) begin
-      if (ways[way]) begin
-        result[32*way +: 32] = {1'b1, owner, tag};
-      end
-    end
-    return result;
   endfunction
 
   // ==========================================================================
@@ -269,25 +249,105 @@ module pfa_ttable
     assign pipe_select_r[index]    = r_valid[LANE_P] & (r_pipe_entry == ENTRY_BITS'(index));
   end
 
+  // ==========================================================================
+  // Stage R entry reads
+  // ==========================================================================
+  typedef struct packed {
+    logic [2:0]            state;
+    logic [PEER_BITS-1:0]  requester;
+    logic [TXN_BITS-1:0]   txn;
+    logic                  rd_unique;
+    logic [3:0]            sectors;
+    logic [ATTR_BITS-1:0]  attr;
+    logic [PEER_BITS-1:0]  target;
+    logic [1:0]            way;
+  } snoop_view_t;
+
+  logic [TABLE_ENTRIES-1:0] wb_read_r;
+  snoop_view_t              snp_view_r;
+  logic                     wb_found_r;
+  logic [ENTRY_BITS-1:0]    wb_index_r;
+  logic [2:0]               wb_state_r;
+  logic [PEER_BITS-1:0]     wb_requester_r;
+  logic [PEER_BITS-1:0]     wb_target_r;
+  logic [2:0]               pipe_state_r;
+  logic                     pipe_no_install_r;
+
+  assign wb_read_r = wb_match_r & entry_open;
+
+  always_comb begin
+    snp_view_r        = '0;
+    wb_index_r        = '0;
+    wb_state_r        = '0;
+    wb_requester_r    = '0;
+    wb_target_r       = '0;
+    pipe_state_r      = '0;
+    pipe_no_install_r = 1'b0;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      snoop_view_t view;
+      view.state     = entries[index].state;
+      view.requester = entries[index].requester;
+      view.txn       = entries[index].txn;
+      view.rd_unique = entries[index].rd_unique;
+      view.sectors   = entries[index].sectors;
+      view.attr      = entries[index].attr;
+      view.target    = entries[index].target;
+      view.way       = entries[index].way;
+      snp_view_r        = snp_view_r | (view & {$bits(snoop_view_t){snp_select_r[index]}});
+      wb_index_r        = wb_index_r | (ENTRY_BITS'(index) & {ENTRY_BITS{wb_read_r[index]}});
+      wb_state_r        = wb_state_r | (entries[index].state & {3{wb_read_r[index]}});
+      wb_requester_r    = wb_requester_r | (entries[index].requester & {PEER_BITS{wb_read_r[index]}});
+      wb_target_r       = wb_target_r | (entries[index].target & {PEER_BITS{wb_read_r[index]}});
+      pipe_state_r      = pipe_state_r | (entries[index].state & {3{pipe_select_r[index]}});
+      pipe_no_install_r = pipe_no_install_r | (entries[index].no_install & pipe_select_r[index]);
+    end
+  end
+
+  assign wb_found_r = |wb_read_r;
+
   logic [TABLE_ENTRIES-1:0] snp_select_q;
   logic [TABLE_ENTRIES-1:0] wb_match_q;
   logic [TABLE_ENTRIES-1:0] pipe_match_q;
   logic [TABLE_ENTRIES-1:0] pipe_set_match_q;
   logic [TABLE_ENTRIES-1:0] pipe_select_q;
+  snoop_view_t              snp_view_q;
+  logic                     wb_found_q;
+  logic [ENTRY_BITS-1:0]    wb_index_q;
+  logic [2:0]               wb_state_q;
+  logic [PEER_BITS-1:0]     wb_requester_q;
+  logic [PEER_BITS-1:0]     wb_target_q;
+  logic [2:0]               pipe_state_q;
+  logic                     pipe_no_install_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      snp_select_q     <= '0;
-      wb_match_q       <= '0;
-      pipe_match_q     <= '0;
-      pipe_set_match_q <= '0;
-      pipe_select_q    <= '0;
+      snp_select_q      <= '0;
+      wb_match_q        <= '0;
+      pipe_match_q      <= '0;
+      pipe_set_match_q  <= '0;
+      pipe_select_q     <= '0;
+      snp_view_q        <= '0;
+      wb_found_q        <= 1'b0;
+      wb_index_q        <= '0;
+      wb_state_q        <= '0;
+      wb_requester_q    <= '0;
+      wb_target_q       <= '0;
+      pipe_state_q      <= '0;
+      pipe_no_install_q <= 1'b0;
     end else begin
-      snp_select_q     <= snp_select_r;
-      wb_match_q       <= wb_match_r;
-      pipe_match_q     <= pipe_match_r;
-      pipe_set_match_q <= pipe_set_match_r;
-      pipe_select_q    <= pipe_select_r;
+      snp_select_q      <= snp_select_r;
+      wb_match_q        <= wb_match_r;
+      pipe_match_q      <= pipe_match_r;
+      pipe_set_match_q  <= pipe_set_match_r;
+      pipe_select_q     <= pipe_select_r;
+      snp_view_q        <= snp_view_r;
+      wb_found_q        <= wb_found_r;
+      wb_index_q        <= wb_index_r;
+      wb_state_q        <= wb_state_r;
+      wb_requester_q    <= wb_requester_r;
+      wb_target_q       <= wb_target_r;
+      pipe_state_q      <= pipe_state_r;
+      pipe_no_install_q <= pipe_no_install_r;
     end
   end
 
@@ -308,7 +368,6 @@ module pfa_ttable
   logic                     pipe_last_set_match;
   logic [TABLE_ENTRIES-1:0] wb_match;
   logic [TABLE_ENTRIES-1:0] pipe_match;
-  logic [TABLE_ENTRIES-1:0] pipe_set_match;
 
   assign wb_last_match = last_write_alloc_q ? d_near_line[LANE_W]
                                             : (d_near_set[LANE_W] & |(d_hit_r[LANE_W] & last_write_victim_q));
@@ -319,68 +378,126 @@ module pfa_ttable
   always_comb begin
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
       if (last_write_valid_q && last_write_entry_q[index]) begin
-        wb_match[index]       = d_valid[LANE_W] & wb_last_match & entry_open[index];
-        pipe_match[index]     = d_valid[LANE_P] & pipe_last_match & entry_open[index];
-        pipe_set_match[index] = d_valid[LANE_P] & pipe_last_set_match;
+        wb_match[index]   = d_valid[LANE_W] & wb_last_match & entry_open[index];
+        pipe_match[index] = d_valid[LANE_P] & pipe_last_match & entry_open[index];
       end else begin
-        wb_match[index]       = wb_match_q[index] & entry_open[index];
-        pipe_match[index]     = pipe_match_q[index] & entry_open[index];
-        pipe_set_match[index] = pipe_set_match_q[index];
+        wb_match[index]   = wb_match_q[index] & entry_open[index];
+        pipe_match[index] = pipe_match_q[index] & entry_open[index];
       end
     end
   end
 
   // ==========================================================================
-  // Stage D entry reads
+  // Stage D entry correction
   // ==========================================================================
-  typedef struct packed {
-    logic [2:0]            state;
-    logic [PEER_BITS-1:0]  requester;
-    logic [TXN_BITS-1:0]   txn;
-    logic                  rd_unique;
-    logic [3:0]            sectors;
-    logic [ATTR_BITS-1:0]  attr;
-    logic [PEER_BITS-1:0]  target;
-    logic [1:0]            way;
-  } snoop_view_t;
+  // Stage R read each lane's entry before the entry writes of the previous
+  // cycle. Those are at most one per lane and are kept with their index and
+  // new values, which replace what stage R read. A P lane write takes
+  // precedence, as it does in the entry itself.
+  logic                  last_snp_write_q;
+  logic [ENTRY_BITS-1:0] last_snp_entry_q;
+  logic [2:0]            last_snp_state_q;
+  logic                  last_wb_write_q;
+  logic [ENTRY_BITS-1:0] last_wb_entry_q;
+  logic                  last_wb_close_q;
+  logic                  last_pipe_write_q;
+  logic [ENTRY_BITS-1:0] last_pipe_entry_q;
+  logic [2:0]            last_pipe_state_q;
+  entry_place_t          last_place_q;
 
-  snoop_view_t          snp_entry;
-  logic [2:0]           wb_entry_state;
-  logic [PEER_BITS-1:0] wb_entry_requester;
-  logic [PEER_BITS-1:0] wb_entry_target;
-  logic [2:0]           pipe_entry_state;
-  logic                 pipe_entry_no_install;
-  logic                 wb_found_direct;
-  logic                 pipe_found_direct;
+  logic [LANES-1:0][ENTRY_BITS-1:0] lane_entry;
+  logic [LANES-1:0][2:0]            lane_state_read;
+  logic [LANES-1:0]                 lane_snp_wrote;
+  logic [LANES-1:0]                 lane_wb_wrote;
+  logic [LANES-1:0]                 lane_pipe_wrote;
+  logic [LANES-1:0]                 lane_placed;
+  logic [LANES-1:0][2:0]            lane_state;
+
+  assign lane_entry[LANE_S]      = d_snp.entry;
+  assign lane_entry[LANE_W]      = wb_index_q;
+  assign lane_entry[LANE_P]      = d_pipe.entry;
+  assign lane_state_read[LANE_S] = snp_view_q.state;
+  assign lane_state_read[LANE_W] = wb_state_q;
+  assign lane_state_read[LANE_P] = pipe_state_q;
 
   always_comb begin
-    snp_entry             = '0;
-    wb_entry_state        = '0;
-    wb_entry_requester    = '0;
-    wb_entry_target       = '0;
-    pipe_entry_state      = '0;
-    pipe_entry_no_install = 1'b0;
-    for (int index = 0; index < TABLE_ENTRIES; index++) begin
-      snoop_view_t view;
-      view.state     = entries[index].state;
-      view.requester = entries[index].requester;
-      view.txn       = entries[index].txn;
-      view.rd_unique = entries[index].rd_unique;
-      view.sectors   = entries[index].sectors;
-      view.attr      = entries[index].attr;
-      view.target    = entries[index].target;
-      view.way       = entries[index].way;
-      snp_entry             = snp_entry | (view & {$bits(snoop_view_t){snp_select_q[index]}});
-      wb_entry_state        = wb_entry_state | (entries[index].state & {3{wb_match[index]}});
-      wb_entry_requester    = wb_entry_requester | (entries[index].requester & {PEER_BITS{wb_match[index]}});
-      wb_entry_target       = wb_entry_target | (entries[index].target & {PEER_BITS{wb_match[index]}});
-      pipe_entry_state      = pipe_entry_state | (entries[index].state & {3{pipe_select_q[index]}});
-      pipe_entry_no_install = pipe_entry_no_install | (entries[index].no_install & pipe_select_q[index]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_snp_wrote[lane]  = last_snp_write_q & (last_snp_entry_q == lane_entry[lane]);
+      lane_wb_wrote[lane]   = last_wb_write_q & (last_wb_entry_q == lane_entry[lane]);
+      lane_pipe_wrote[lane] = last_pipe_write_q & (last_pipe_entry_q == lane_entry[lane]);
+      lane_placed[lane]     = lane_pipe_wrote[lane] & last_write_valid_q;
+      if (lane_pipe_wrote[lane]) begin
+        lane_state[lane] = last_pipe_state_q;
+      end else if (lane_wb_wrote[lane] && last_wb_close_q) begin
+        lane_state[lane] = ST_FREE;
+      end else if (lane_snp_wrote[lane]) begin
+        lane_state[lane] = last_snp_state_q;
+      end else begin
+        lane_state[lane] = lane_state_read[lane];
+      end
     end
   end
 
-  assign wb_found_direct   = |wb_match;
-  assign pipe_found_direct = |pipe_match;
+  // S lane entry
+  snoop_view_t snp_entry;
+  logic        snp_target_match;
+
+  always_comb begin
+    snp_entry        = snp_view_q;
+    snp_target_match = (snp_view_q.target == d_snp.src);
+    if (lane_placed[LANE_S]) begin
+      snp_entry.requester = last_place_q.requester;
+      snp_entry.txn       = last_place_q.txn;
+      snp_entry.rd_unique = last_place_q.rd_unique;
+      snp_entry.sectors   = last_place_q.sectors;
+      snp_entry.attr      = last_place_q.attr;
+      snp_entry.target    = last_place_q.target;
+      snp_entry.way       = last_place_q.way;
+      snp_target_match    = (last_place_q.target == d_snp.src);
+    end
+    snp_entry.state = lane_state[LANE_S];
+  end
+
+  // W lane entry: the one stage R read, or the one given this line last cycle
+  logic       wb_placed_match;
+  logic       wb_found_direct;
+  logic [2:0] wb_entry_state;
+  logic       wb_target_match;
+  logic       wb_requester_match;
+
+  assign wb_placed_match    = last_write_valid_q & d_valid[LANE_W] & wb_last_match;
+  assign wb_found_direct    = wb_placed_match
+                            | (wb_found_q & ~lane_placed[LANE_W] & (lane_state[LANE_W] != ST_FREE));
+  assign wb_entry_state     = wb_placed_match ? last_pipe_state_q : lane_state[LANE_W];
+  assign wb_target_match    = wb_placed_match ? (last_place_q.target == d_wb.src) : (wb_target_q == d_wb.src);
+  assign wb_requester_match = wb_placed_match ? (last_place_q.requester == d_wb.src) : (wb_requester_q == d_wb.src);
+
+  // P lane entry of an install
+  logic [2:0] pipe_entry_state;
+  logic       pipe_entry_no_install;
+  logic       pipe_found_direct;
+
+  assign pipe_entry_state = lane_state[LANE_P];
+
+  always_comb begin
+    if (lane_placed[LANE_P] && last_write_alloc_q) begin
+      pipe_entry_no_install = 1'b0;
+    end else if (lane_wb_wrote[LANE_P] && !last_wb_close_q) begin
+      pipe_entry_no_install = 1'b1;
+    end else begin
+      pipe_entry_no_install = pipe_no_install_q;
+    end
+  end
+
+  // The entry given a new line last cycle joins after the stage R matches
+  logic [TABLE_ENTRIES-1:0] placed_entry;
+  logic                     pipe_found_read;
+  logic                     pipe_found_placed;
+
+  assign placed_entry      = last_write_entry_q & {TABLE_ENTRIES{last_write_valid_q}};
+  assign pipe_found_read   = ((pipe_match_q & ~placed_entry & entry_open) != '0);
+  assign pipe_found_placed = ((placed_entry & entry_open) != '0);
+  assign pipe_found_direct = pipe_found_read | (pipe_found_placed & d_valid[LANE_P] & pipe_last_match);
 
   // Free entry for a request
   logic [TABLE_ENTRIES-1:0] alloc_select;
@@ -398,18 +515,30 @@ module pfa_ttable
 
   assign alloc_any = |entry_free;
 
-  // Ways of the P lane's set held by open forwards
+  // Ways of the P lane's set held by open forwards, again with the entry
+  // given a new line last cycle joining at the end
+  logic [WAYS-1:0] pipe_open_ways_read;
+  logic [WAYS-1:0] pipe_open_ways_placed;
   logic [WAYS-1:0] pipe_open_ways_direct;
 
   always_comb begin
-    pipe_open_ways_direct = '0;
+    pipe_open_ways_read   = '0;
+    pipe_open_ways_placed = '0;
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
       for (int way = 0; way < WAYS; way++) begin
-        pipe_open_ways_direct[way] = pipe_open_ways_direct[way]
-                                   | (pipe_set_match[index] & entry_forward[index] & (entries[index].way == way[1:0]));
+        logic held;
+        held = entry_forward[index] & (entries[index].way == way[1:0]);
+        if (placed_entry[index]) begin
+          pipe_open_ways_placed[way] = pipe_open_ways_placed[way] | held;
+        end else begin
+          pipe_open_ways_read[way] = pipe_open_ways_read[way] | (pipe_set_match_q[index] & held);
+        end
       end
     end
   end
+
+  assign pipe_open_ways_direct = pipe_open_ways_read
+                               | (pipe_open_ways_placed & {WAYS{d_valid[LANE_P] & pipe_last_set_match}});
 
   // ==========================================================================
   // S lane: snoop responses
@@ -430,12 +559,14 @@ module pfa_ttable
   logic                    snp_dir_owner;
   logic                    snp_dir_write;
   logic [WAYS-1:0]         snp_hit_after;
+  logic [WAYS-1:0]         snp_clear_way;
+  logic [WAYS-1:0]         snp_owner_way;
   logic [WAYS-1:0]         snp_freed_way;
   logic [DIR_SET_BITS-1:0] snp_set_out;
 
   assign snp_legit = d_valid[LANE_S]
                    & ((snp_entry.state == ST_FORWARD) | (snp_entry.state == ST_BACKINV))
-                   & (snp_entry.target == d_snp.src);
+                   & snp_target_match;
   assign snp_error      = d_valid[LANE_S] & ~snp_legit;
   assign snp_backinv    = snp_legit & (snp_entry.state == ST_BACKINV);
   assign snp_covered    = (d_snp.sectors != 4'd0) & ((snp_entry.sectors & ~d_snp.sectors) == 4'd0);
@@ -452,15 +583,18 @@ module pfa_ttable
   assign snp_dir_owner = snp_fwd_unique & (d_hit[LANE_S] != '0);
   assign snp_dir_write = snp_dir_clear | snp_dir_owner;
   assign snp_hit_after = snp_dir_clear ? '0 : d_hit[LANE_S];
+  assign snp_clear_way = d_hit[LANE_S] & {WAYS{snp_dir_clear}};
+  assign snp_owner_way = d_hit[LANE_S] & {WAYS{snp_dir_owner}};
 
+  // A new owner keeps the hit way's tag, which is the line's own
   always_comb begin
-    snp_set_out = d_set[LANE_S];
-    if (snp_dir_clear) begin
-      snp_set_out = clear_ways(d_set[LANE_S], d_hit[LANE_S]);
-    end else if (snp_dir_owner) begin
-      snp_set_out = write_ways(d_set[LANE_S], d_hit[LANE_S], d_snp.line[LINE_BITS-1:SET_LINE_BITS],
-                               snp_entry.requester);
+    logic [WAYS-1:0]                snp_out_valid;
+    logic [WAYS-1:0][PEER_BITS-1:0] snp_out_owner;
+    for (int way = 0; way < WAYS; way++) begin
+      snp_out_valid[way] = way_valid(d_set[LANE_S], way) & ~snp_clear_way[way];
+      snp_out_owner[way] = snp_owner_way[way] ? snp_entry.requester : way_owner(d_set[LANE_S], way);
     end
+    snp_set_out = merge_set(d_set[LANE_S], snp_out_valid, snp_out_owner);
   end
 
   // A closed or recalled forward frees its way for victim choice
@@ -474,21 +608,26 @@ module pfa_ttable
   // ==========================================================================
   // W lane: writebacks
   // ==========================================================================
-  logic                    wb_found;
-  logic [2:0]              wb_state;
-  logic                    wb_retry;
-  logic                    wb_waitcpl;
-  logic                    wb_instwait;
-  logic                    wb_owner;
-  logic                    wb_home;
-  logic                    wb_stale;
-  logic                    wb_close;
-  logic [DIR_SET_BITS-1:0] wb_set_in;
-  logic [WAYS-1:0]         wb_hit;
-  logic [PEER_BITS-1:0]    wb_hit_owner;
-  logic                    wb_dir_write;
-  logic                    wb_dirty;
-  logic [DIR_SET_BITS-1:0] wb_set_out;
+  // Lanes of one bank read one set, so a later lane's view of it is its own
+  // set data with the valid and owner changes of the lanes ahead of it.
+  logic                           wb_found;
+  logic [2:0]                     wb_state;
+  logic                           wb_retry;
+  logic                           wb_waitcpl;
+  logic                           wb_instwait;
+  logic                           wb_owner;
+  logic                           wb_home;
+  logic                           wb_stale;
+  logic                           wb_close;
+  logic [WAYS-1:0]                wb_view_valid;
+  logic [WAYS-1:0][PEER_BITS-1:0] wb_view_owner;
+  logic [WAYS-1:0]                wb_owner_is_src;
+  logic                           snp_requester_is_wb_src;
+  logic [WAYS-1:0]                wb_hit;
+  logic [WAYS-1:0]                wb_clear_way;
+  logic                           wb_dir_write;
+  logic                           wb_dirty;
+  logic [DIR_SET_BITS-1:0]        wb_set_out;
 
   always_comb begin
     wb_found = wb_found_direct;
@@ -499,39 +638,58 @@ module pfa_ttable
     end
   end
 
-  assign wb_set_in = (d_same_bank[PAIR_SW] & snp_dir_write) ? snp_set_out : d_set[LANE_W];
-  assign wb_hit    = (d_same_line[PAIR_SW] & snp_dir_write) ? snp_hit_after : d_hit[LANE_W];
-  assign wb_hit_owner = hit_owner(wb_set_in, wb_hit);
+  assign snp_requester_is_wb_src = (snp_entry.requester == d_wb.src);
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic snp_owned;
+      snp_owned            = d_same_bank[PAIR_SW] & snp_owner_way[way];
+      wb_view_valid[way]   = way_valid(d_set[LANE_W], way) & ~(d_same_bank[PAIR_SW] & snp_clear_way[way]);
+      wb_view_owner[way]   = snp_owned ? snp_entry.requester : way_owner(d_set[LANE_W], way);
+      wb_owner_is_src[way] = snp_owned ? snp_requester_is_wb_src : (way_owner(d_set[LANE_W], way) == d_wb.src);
+    end
+  end
+
+  assign wb_hit = (d_same_line[PAIR_SW] & snp_dir_write) ? snp_hit_after : d_hit[LANE_W];
 
   assign wb_retry    = d_valid[LANE_W] & wb_found & ((wb_state == ST_FORWARD) | (wb_state == ST_BACKINV))
-                     & (wb_entry_target == d_wb.src);
-  assign wb_waitcpl  = d_valid[LANE_W] & wb_found & (wb_state == ST_WAITCPL) & (wb_entry_requester == d_wb.src);
-  assign wb_instwait = d_valid[LANE_W] & wb_found & (wb_state == ST_INSTWAIT) & (wb_entry_requester == d_wb.src);
-  assign wb_owner    = d_valid[LANE_W] & ~wb_found & (wb_hit != '0) & (wb_hit_owner == d_wb.src);
+                     & wb_target_match;
+  assign wb_waitcpl  = d_valid[LANE_W] & wb_found & (wb_state == ST_WAITCPL) & wb_requester_match;
+  assign wb_instwait = d_valid[LANE_W] & wb_found & (wb_state == ST_INSTWAIT) & wb_requester_match;
+  assign wb_owner    = d_valid[LANE_W] & ~wb_found & ((wb_hit & wb_owner_is_src) != '0);
   assign wb_home     = wb_waitcpl | wb_instwait | wb_owner;
   assign wb_stale    = d_valid[LANE_W] & ~wb_retry & ~wb_home;
   assign wb_close    = wb_instwait;
 
   assign wb_dir_write = wb_owner;
   assign wb_dirty     = wb_dir_write | (d_same_bank[PAIR_SW] & snp_dir_write);
-  assign wb_set_out   = wb_dir_write ? clear_ways(wb_set_in, wb_hit) : wb_set_in;
+  assign wb_clear_way = wb_hit & {WAYS{wb_dir_write}};
+  assign wb_set_out   = merge_set(d_set[LANE_W], wb_view_valid & ~wb_clear_way, wb_view_owner);
 
   // ==========================================================================
   // P lane: requests and installs
   // ==========================================================================
-  logic [DIR_SET_BITS-1:0] pipe_set_in;
-  logic [WAYS-1:0]         pipe_hit;
-  logic [PEER_BITS-1:0]    pipe_hit_owner;
-  logic [WAYS-1:0]         pipe_invalid_ways;
-  logic [WAYS-1:0]         pipe_open_ways;
+  logic [WAYS-1:0]                pipe_view_valid;
+  logic [WAYS-1:0][PEER_BITS-1:0] pipe_view_owner;
+  logic [WAYS-1:0]                pipe_owner_is_requester;
+  logic                           snp_requester_is_pipe_requester;
+  logic [WAYS-1:0]                pipe_hit;
+  logic [PEER_BITS-1:0]           pipe_hit_owner;
+  logic [WAYS-1:0]                pipe_invalid_ways;
+  logic [WAYS-1:0]                pipe_open_ways;
+
+  assign snp_requester_is_pipe_requester = (snp_entry.requester == d_pipe.requester);
 
   always_comb begin
-    if (d_same_bank[PAIR_WP] && wb_dirty) begin
-      pipe_set_in = wb_set_out;
-    end else if (d_same_bank[PAIR_SP] && snp_dir_write) begin
-      pipe_set_in = snp_set_out;
-    end else begin
-      pipe_set_in = d_set[LANE_P];
+    for (int way = 0; way < WAYS; way++) begin
+      logic snp_owned;
+      snp_owned                    = d_same_bank[PAIR_SP] & snp_owner_way[way];
+      pipe_view_valid[way]         = way_valid(d_set[LANE_P], way)
+                                   & ~(d_same_bank[PAIR_SP] & snp_clear_way[way])
+                                   & ~(d_same_bank[PAIR_WP] & wb_clear_way[way]);
+      pipe_view_owner[way]         = snp_owned ? snp_entry.requester : way_owner(d_set[LANE_P], way);
+      pipe_owner_is_requester[way] = snp_owned ? snp_requester_is_pipe_requester
+                                               : (way_owner(d_set[LANE_P], way) == d_pipe.requester);
     end
   end
 
@@ -545,15 +703,15 @@ module pfa_ttable
     end
   end
 
-  assign pipe_hit_owner = hit_owner(pipe_set_in, pipe_hit);
-
   always_comb begin
+    pipe_hit_owner = '0;
     for (int way = 0; way < WAYS; way++) begin
-      pipe_invalid_ways[way] = ~way_valid(pipe_set_in, way);
+      pipe_hit_owner = pipe_hit_owner | (pipe_view_owner[way] & {PEER_BITS{pipe_hit[way]}});
     end
   end
 
-  assign pipe_open_ways = pipe_open_ways_direct & ~(snp_freed_way & {WAYS{d_same_bank[PAIR_SP]}});
+  assign pipe_invalid_ways = ~pipe_view_valid;
+  assign pipe_open_ways    = pipe_open_ways_direct & ~(snp_freed_way & {WAYS{d_same_bank[PAIR_SP]}});
 
   // Request
   logic pipe_request;
@@ -578,7 +736,7 @@ module pfa_ttable
     end
   end
 
-  assign pipe_self_owner = (pipe_hit != '0) & (pipe_hit_owner == d_pipe.requester);
+  assign pipe_self_owner = ((pipe_hit & pipe_owner_is_requester) != '0);
   assign pipe_owned      = (pipe_hit != '0) & ~pipe_self_owner;
   assign pipe_forward    = pipe_request & ~pipe_found & pipe_owned & alloc_any;
   assign pipe_home       = pipe_request & ~pipe_found & ~pipe_owned & (~d_pipe.rd_unique | alloc_any);
@@ -587,19 +745,19 @@ module pfa_ttable
   assign pipe_dir_clear  = pipe_request & ~pipe_found & pipe_self_owner;
 
   // Install
-  logic            pipe_install;
-  logic [2:0]      install_state;
-  logic            install_no_write;
-  logic            install_expected;
-  logic            install_error;
-  logic            install_done;
-  logic            install_skip;
-  logic            install_in_place;
-  logic            install_invalid;
-  logic            install_victim;
-  logic            install_wait;
-  logic [WAYS-1:0] install_way;
-  logic [WAYS-1:0] victim_way;
+  logic                 pipe_install;
+  logic [2:0]           install_state;
+  logic                 install_no_write;
+  logic                 install_expected;
+  logic                 install_error;
+  logic                 install_done;
+  logic                 install_skip;
+  logic                 install_in_place;
+  logic                 install_invalid;
+  logic                 install_victim;
+  logic                 install_wait;
+  logic [WAYS-1:0]      install_way;
+  logic [WAYS-1:0]      victim_way;
   logic [PEER_BITS-1:0] victim_owner;
   logic [LINE_BITS-1:0] victim_line;
 
@@ -630,14 +788,15 @@ module pfa_ttable
   assign install_wait     = install_done & ~install_no_write & (pipe_hit == '0) & (pipe_invalid_ways == '0)
                           & (pipe_open_ways == '1);
 
-  assign victim_way   = lowest_way(~pipe_open_ways);
-  assign victim_owner = hit_owner(pipe_set_in, victim_way);
+  assign victim_way = lowest_way(~pipe_open_ways);
 
   always_comb begin
-    victim_line = d_pipe.line;
+    victim_owner = '0;
+    victim_line  = d_pipe.line;
     for (int way = 0; way < WAYS; way++) begin
+      victim_owner = victim_owner | (pipe_view_owner[way] & {PEER_BITS{victim_way[way]}});
       if (victim_way[way]) begin
-        victim_line[LINE_BITS-1:SET_LINE_BITS] = pipe_set_in[32*way +: TAG_BITS];
+        victim_line[LINE_BITS-1:SET_LINE_BITS] = d_set[LANE_P][32*way +: TAG_BITS];
       end
     end
   end
@@ -662,12 +821,19 @@ module pfa_ttable
   assign pipe_dirty       = pipe_dir_write | (d_same_bank[PAIR_WP] & wb_dirty) | (d_same_bank[PAIR_SP] & snp_dir_write);
 
   always_comb begin
-    pipe_set_out = pipe_set_in;
-    if (pipe_dir_clear) begin
-      pipe_set_out = clear_ways(pipe_set_in, pipe_hit);
-    end else if (pipe_dir_install) begin
-      pipe_set_out = write_ways(pipe_set_in, install_way, d_pipe.line[LINE_BITS-1:SET_LINE_BITS],
-                                d_pipe.requester);
+    logic [WAYS-1:0]                pipe_out_valid;
+    logic [WAYS-1:0][PEER_BITS-1:0] pipe_out_owner;
+    logic                           installed;
+    for (int way = 0; way < WAYS; way++) begin
+      installed           = pipe_dir_install & install_way[way];
+      pipe_out_valid[way] = installed | (pipe_view_valid[way] & ~(pipe_dir_clear & pipe_hit[way]));
+      pipe_out_owner[way] = installed ? d_pipe.requester : pipe_view_owner[way];
+    end
+    pipe_set_out = merge_set(d_set[LANE_P], pipe_out_valid, pipe_out_owner);
+    for (int way = 0; way < WAYS; way++) begin
+      if (pipe_dir_install && install_way[way]) begin
+        pipe_set_out[32*way +: TAG_BITS] = d_pipe.line[LINE_BITS-1:SET_LINE_BITS];
+      end
     end
   end
 
@@ -705,6 +871,8 @@ module pfa_ttable
   // ==========================================================================
   // One write bus for every entry: an allocation takes the request, a reuse
   // for a back-invalidate takes the victim and keeps the install's requester.
+  // The bus is steered by the operation kind rather than the outcome, because
+  // an entry takes it only on one of those two writes.
   always_comb begin
     place_next           = '0;
     place_next.requester = d_pipe.requester;
@@ -712,14 +880,14 @@ module pfa_ttable
     place_next.rd_unique = d_pipe.rd_unique;
     place_next.sectors   = d_pipe.sectors;
     place_next.attr      = d_pipe.attr;
-    if (pipe_alloc) begin
-      place_next.line   = d_pipe.line;
-      place_next.target = pipe_hit_owner;
-      place_next.way    = way_index(pipe_hit);
-    end else begin
+    if (d_pipe.install) begin
       place_next.line   = victim_line;
       place_next.target = victim_owner;
       place_next.way    = way_index(victim_way);
+    end else begin
+      place_next.line   = d_pipe.line;
+      place_next.target = pipe_hit_owner;
+      place_next.way    = way_index(pipe_hit);
     end
   end
 
@@ -830,7 +998,8 @@ module pfa_ttable
     assign place_write[index]  = alloc_write | (pipe_write & install_victim);
   end
 
-  // Closes and the new-line entry, for the next cycle
+  // Closes and entry writes, for the next cycle. Index, state and place are
+  // steered by the operation kind and count only with their write flag.
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid_q       <= '0;
@@ -839,6 +1008,16 @@ module pfa_ttable
       last_write_entry_q  <= '0;
       last_write_alloc_q  <= 1'b0;
       last_write_victim_q <= '0;
+      last_snp_write_q    <= 1'b0;
+      last_snp_entry_q    <= '0;
+      last_snp_state_q    <= '0;
+      last_wb_write_q     <= 1'b0;
+      last_wb_entry_q     <= '0;
+      last_wb_close_q     <= 1'b0;
+      last_pipe_write_q   <= 1'b0;
+      last_pipe_entry_q   <= '0;
+      last_pipe_state_q   <= '0;
+      last_place_q        <= '0;
     end else begin
       close_valid_q[LANE_S] <= snp_close;
       close_valid_q[LANE_W] <= wb_close;
@@ -847,9 +1026,19 @@ module pfa_ttable
       close_set_q[LANE_W]   <= d_wb.line[SET_LINE_BITS-1:0];
       close_set_q[LANE_P]   <= d_pipe.line[SET_LINE_BITS-1:0];
       last_write_valid_q    <= pipe_alloc | install_victim;
-      last_write_entry_q    <= pipe_alloc ? alloc_select : pipe_select_q;
-      last_write_alloc_q    <= pipe_alloc;
+      last_write_entry_q    <= d_pipe.install ? pipe_select_q : alloc_select;
+      last_write_alloc_q    <= ~d_pipe.install;
       last_write_victim_q   <= victim_way;
+      last_snp_write_q      <= snp_legit;
+      last_snp_entry_q      <= d_snp.entry;
+      last_snp_state_q      <= snp_new_state;
+      last_wb_write_q       <= wb_waitcpl | wb_instwait;
+      last_wb_entry_q       <= wb_placed_match ? last_pipe_entry_q : wb_index_q;
+      last_wb_close_q       <= wb_instwait;
+      last_pipe_write_q     <= pipe_alloc | (pipe_install & install_write);
+      last_pipe_entry_q     <= d_pipe.install ? d_pipe.entry : alloc_index;
+      last_pipe_state_q     <= d_pipe.install ? install_next_state : (pipe_forward ? ST_FORWARD : ST_WAITCPL);
+      last_place_q          <= place_next;
     end
   end
 
@@ -867,9 +1056,9 @@ module pfa_ttable
 
     snp_wr_valid[1]      = pipe_forward | install_victim;
     snp_wr_msg[1].opcode = OP_SNPINV;
-    snp_wr_msg[1].dst    = pipe_forward ? pipe_hit_owner : victim_owner;
-    snp_wr_msg[1].entry  = pipe_forward ? alloc_index : d_pipe.entry;
-    snp_wr_msg[1].line   = pipe_forward ? d_pipe.line : victim_line;
+    snp_wr_msg[1].dst    = d_pipe.install ? victim_owner : pipe_hit_owner;
+    snp_wr_msg[1].entry  = d_pipe.install ? d_pipe.entry : alloc_index;
+    snp_wr_msg[1].line   = d_pipe.install ? victim_line : d_pipe.line;
   end
 
   always_comb begin
@@ -881,8 +1070,8 @@ module pfa_ttable
     fwd_wr_msg[0].src     = d_snp.src;
     fwd_wr_msg[0].dst     = snp_entry.requester;
     fwd_wr_msg[0].txn     = snp_entry.txn;
-    fwd_wr_msg[0].sectors = snp_fwd_unique ? d_snp.sectors : snp_entry.sectors;
-    fwd_wr_msg[0].dirty   = snp_fwd_unique ? d_snp.dirty : 4'd0;
+    fwd_wr_msg[0].sectors = snp_entry.rd_unique ? d_snp.sectors : snp_entry.sectors;
+    fwd_wr_msg[0].dirty   = snp_entry.rd_unique ? d_snp.dirty : 4'd0;
     fwd_wr_msg[0].attr    = snp_entry.attr;
     fwd_wr_msg[0].line    = d_snp.line;
     fwd_wr_msg[0].slot    = d_snp.slot;
@@ -916,10 +1105,10 @@ module pfa_ttable
     home_wr_msg[0].slot         = d_snp.slot;
     home_wr_msg[0].rd_opcode    = snp_entry.rd_unique ? OP_RDUNIQUE : OP_RDSHARED;
     home_wr_msg[0].entry        = snp_entry.rd_unique ? d_snp.entry : '0;
-    if (snp_fwd_shared) begin
-      home_wr_msg[0].kind = HOME_NOTICE;
-    end else if (snp_home_wb) begin
+    if (snp_entry.state == ST_BACKINV) begin
       home_wr_msg[0].kind = HOME_WB;
+    end else if (snp_covered) begin
+      home_wr_msg[0].kind = HOME_NOTICE;
     end else if (snp_has_dirty) begin
       home_wr_msg[0].kind = HOME_WB_RD;
     end else begin
@@ -1063,5 +1252,62 @@ module pfa_ttable
 
   a_use_count_bound: assert property (@(posedge clk) disable iff (rst)
     (use_count[0] <= 2'd2) && (use_count[1] <= 2'd1));
+
+  a_read_unique_wb: assert property (@(posedge clk) disable iff (rst)
+    (wb_read_r & (wb_read_r - 1'b1)) == '0);
+
+  a_found_wb: assert property (@(posedge clk) disable iff (rst)
+    wb_found_direct == (wb_match != '0));
+
+  a_found_pipe: assert property (@(posedge clk) disable iff (rst)
+    pipe_found_direct == (pipe_match != '0));
+
+  // Corrected stage R reads against the entries themselves
+  for (genvar index = 0; index < TABLE_ENTRIES; index++) begin : g_read_check
+    a_snp_read: assert property (@(posedge clk) disable iff (rst)
+      snp_select_q[index] |-> (snp_entry.state == entries[index].state)
+                              && (snp_entry.requester == entries[index].requester)
+                              && (snp_entry.txn == entries[index].txn)
+                              && (snp_entry.rd_unique == entries[index].rd_unique)
+                              && (snp_entry.sectors == entries[index].sectors)
+                              && (snp_entry.attr == entries[index].attr)
+                              && (snp_entry.target == entries[index].target)
+                              && (snp_entry.way == entries[index].way));
+
+    a_wb_read: assert property (@(posedge clk) disable iff (rst)
+      wb_match[index] |-> (wb_entry_state == entries[index].state)
+                          && (wb_target_match == (entries[index].target == d_wb.src))
+                          && (wb_requester_match == (entries[index].requester == d_wb.src)));
+
+    a_pipe_read: assert property (@(posedge clk) disable iff (rst)
+      (pipe_install && pipe_select_q[index]) |-> (pipe_entry_state == entries[index].state)
+                                                 && (pipe_entry_no_install == entries[index].no_install));
+  end
+
+  // The lane views rest on these: one set per bank, one way per line, and a
+  // hit way holding the lane's own tag
+  for (genvar pair = 0; pair < 3; pair++) begin : g_set_check
+    localparam int FIRST  = (pair == PAIR_WP) ? LANE_W : LANE_S;
+    localparam int SECOND = (pair == PAIR_SW) ? LANE_W : LANE_P;
+
+    a_bank_one_set: assert property (@(posedge clk) disable iff (rst)
+      d_same_bank[pair] |-> (d_set[FIRST] == d_set[SECOND]));
+  end
+
+  logic [LANES-1:0][LINE_BITS-1:0] d_line;
+
+  assign d_line[LANE_S] = d_snp.line;
+  assign d_line[LANE_W] = d_wb.line;
+  assign d_line[LANE_P] = d_pipe.line;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hit_check
+    a_hit_one_way: assert property (@(posedge clk) disable iff (rst)
+      d_valid[lane] |-> $onehot0(d_hit[lane]));
+
+    for (genvar way = 0; way < WAYS; way++) begin : g_way
+      a_hit_tag: assert property (@(posedge clk) disable iff (rst)
+        (d_valid[lane] && d_hit[lane][way]) |-> (d_set[lane][32*way +: TAG_BITS] == d_line[lane][LINE_BITS-1:SET_LINE_BITS]));
+    end
+  end
 
 endmodule
