@@ -10,9 +10,9 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/pfa/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pfa/base/6_final.odb"
-gds   = "build/flow/results/asap7/pfa/base/6_final.gds"
+synth = "build/flow/results/asap7/pfa/synth/1_2_yosys.v"
+odb   = "build/flow/results/asap7/pfa/south/6_final.odb"
+gds   = "build/flow/results/asap7/pfa/south/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
