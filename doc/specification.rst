@@ -436,7 +436,69 @@ core-ready level is low.
 9 Floorplan
 ===========
 
-.. to be completed with the flow
+9.1 Outline
+-----------
+
+The core is square, with its side s taken from the area that the cells need
+at 52% utilization plus the area of the macros and of their halos, as in the
+following table. The side is rounded up to 2.16 um (eight rows and 45 M4
+pitches), so that a macro flush with a core edge keeps its pins on track, and
+the die adds 2.16 um on every side for the pins.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term
+     - Value
+     - Area (um2)
+   * - directory banks
+     - 8 x 16.72 x 84.0 um
+     - 11,236
+   * - data-buffer SRAMs
+     - 4 x 8.36 x 33.6 um
+     - 1,124
+   * - halos (1.08 um where a macro faces logic)
+     - bank tops, bank pin edges, buffer SRAMs all round
+     - about 1,300
+   * - standard cells at 52%
+     - cell area estimate of 8,300 um2
+     - 15,962
+   * - core side s, rounded up (first placement)
+     - 174.96 um
+     - 30,611
+
+The cell area is an estimate until RTL freeze, when the placed cell area
+replaces it and the outline is fixed.
+
+9.2 Macros
+----------
+
+The eight banks stand in one row along the south edge as four face-to-face
+pairs. The pins of both SRAM masters lie on one long edge, so each pair turns
+its pin edges toward a shared channel of about 9 um, which holds both bank
+slices (the write register, the correction and the compare). Banks of
+neighbouring pairs stand back to back with no halo, and the row ends sit on
+the core edge. The snoop and forward outputs reach the south pins over the
+banks on M5 and M7.
+
+The data-buffer SRAMs form two face-to-face pairs in the logic band above the
+row, west of the centre, next to the response ingress that writes them and
+between it and the forward and home egress that read them. The table sits in
+the middle of the band, above the bank channels that it exchanges set data
+with, and the ring node at the north edge.
+
+The fallback, two rows of four banks along the east edge, was placed with the
+same netlist and compared in the first placement (runs/002).
+
+9.3 Pins and power
+------------------
+
+Pins are placed by side as the interface specification section 2 lists them,
+with bit order along each edge following the SRAM slice that the bit feeds.
+West and east pins use M4 and M6, north and south pins M5 and M7. Signals route
+on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8
+and M9 mesh whose M9 straps are the block's supply pins.
 
 10 Budgets
 ==========

@@ -1,0 +1,76 @@
+.. ====================================================================
+.. index.rst  Run table of the pfa block
+.. ====================================================================
+
+==================
+Alcovet-PFA runs
+==================
+
+Every run that decided something is listed in the following table, failed ones
+too, with its record. Timing is at the slow corner with 5% derates and 33 ps
+uncertainty, with ideal clocks before the clock tree. A dash means the stage
+did not produce the figure.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - ``6a5779b``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,690 (32 entries), 8,235 (40)
+     - 001-synthesis-sizing
+   * - 002 south
+     - ``85e16d0``
+     - placement
+     - -230.1
+     - -438.1
+     - -
+     - -
+     - -
+     - 9,268
+     - 002-floorplan-compare
+   * - 002 east
+     - ``85e16d0``
+     - placement
+     - -294.5
+     - -646.9
+     - -
+     - -
+     - -
+     - -
+     - 002-floorplan-compare
+   * - 003 probe
+     - ``85e16d0``
+     - placement
+     - -211.7
+     - -410.8
+     - -
+     - -
+     - -
+     - -
+     - 003-stage-d-timing
+   * - 003 fix
+     - steps 1 to 7 of ``f2b7edd``
+     - placement
+     - -25.1
+     - -1.9
+     - -
+     - -
+     - -
+     - -
+     - 003-stage-d-timing
