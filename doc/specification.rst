@@ -462,8 +462,8 @@ the die adds 2.16 um on every side for the pins.
      - bank tops, bank pin edges, buffer SRAMs all round
      - about 1,300
    * - standard cells at 52%
-     - cell area estimate of 8,300 um2
-     - 15,962
+     - cell area estimate of 8,800 um2
+     - 16,923
    * - core side s, rounded up (first placement)
      - 174.96 um
      - 30,611
