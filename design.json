@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=registers"
+      "+test=registers",
+      "+test=installs"
     ]
   },
   "spec": "doc/specification.rst",

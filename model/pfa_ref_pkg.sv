@@ -334,6 +334,11 @@ package pfa_ref_pkg;
     cpl_t        cpl_q[$];
     close_t      closes[$];
     longint      wait_since;
+    longint      install_since;
+    int          stall_limit;
+    int          install_limit;
+    bit          late_reported;
+    bit          stuck;
     bit          redo;
     longint      order_same;
     longint      order_s_first;
@@ -341,8 +346,10 @@ package pfa_ref_pkg;
     op_t         last_s[longint];
 
     function new();
-      entries     = 64;
-      error_limit = 20;
+      entries       = 64;
+      error_limit   = 20;
+      stall_limit   = 0;
+      install_limit = 0;
       reset();
     endfunction
 
@@ -381,7 +388,10 @@ package pfa_ref_pkg;
       counting   = 1;
       foreach (count[i])
         count[i] = 0;
-      wait_since = -1;
+      wait_since    = -1;
+      install_since = -1;
+      late_reported = 0;
+      stuck         = 0;
     endfunction
 
     function void clear_counts(int mask);
@@ -635,8 +645,20 @@ package pfa_ref_pkg;
       int     best_cpl;
       int     rank;
       bit     done;
-      now = cycle;
+      int     passes;
+      now    = cycle;
+      passes = 0;
+      if (stuck)
+        return;
       forever begin
+        // a timeline that never settles is a model fault, not a hang
+        passes++;
+        if (passes > 100000) begin
+          fail("timeline does not settle");
+          report_waiting();
+          stuck = 1;
+          break;
+        end
         best_rank = -1;
         best_d    = 0;
         best_lane = -1;
@@ -678,11 +700,20 @@ package pfa_ref_pkg;
           break;
         end
         wait_since = -1;
-        if (best_lane == LANE_C)
+        if (best_lane == LANE_C) begin
           cpl_q.delete(best_cpl);
+          install_since = -1;
+        end
         else
           void'(lane_q[best_lane].pop_front());
         prune_closes();
+      end
+
+      // with free-running egress credits nothing may wait long
+      if (!final_pass && !late_reported && stall_limit > 0 && wait_since >= 0 && cycle - wait_since > stall_limit) begin
+        late_reported = 1;
+        fail($sformatf("resolution stalled for %0d cycles", cycle - wait_since));
+        report_waiting();
       end
     endfunction
 
@@ -1105,6 +1136,13 @@ package pfa_ref_pkg;
       end
       if (final_pass)
         fail($sformatf("install of line %h by entry %0d needs a back-invalidate that never came", line, e));
+      if (install_since < 0)
+        install_since = now;
+      if (!final_pass && !late_reported && install_limit > 0 && now - install_since > install_limit) begin
+        late_reported = 1;
+        fail($sformatf("install of line %h by entry %0d has waited %0d cycles for its back-invalidate", line, e,
+                       now - install_since));
+      end
       return final_pass;
     endfunction
 

@@ -143,6 +143,7 @@ module pfa_tb;
   logic [38:0] hook_wb_line;
   bit          hook_wb_on;
   logic [38:0] hook_data_line[$];
+  bit          snoop_held[longint];
   longint      burst_sends[$];
 
   // egress receivers: snoop, forward header, forward data, home header, home data
@@ -358,6 +359,7 @@ module pfa_tb;
     retried.delete();
     line_busy.delete();
     snoops.delete();
+    snoop_held.delete();
     sharers.delete();
     deliveries.delete();
     cpl_events.delete();
@@ -561,6 +563,8 @@ module pfa_tb;
   function automatic bit answer_snoop(snoop_t s);
     msg_t  m;
     copy_t c;
+    if (snoop_held.exists(s.line))
+      return 0;
     if (read_of.exists(pkey(s.peer, s.line)))
       return 0;
     m        = '0;
@@ -1295,6 +1299,8 @@ module pfa_tb;
     drive_egress_credits();
     drive_home();
     model.step(cycle, 0);
+    if (model.stuck)
+      finish_run();
     if (cycle % 512 == 0)
       check_ages();
   endfunction
@@ -1990,9 +1996,34 @@ module pfa_tb;
   // ==========================================================================
   // Each egress channel starved while completions arrive
   // ==========================================================================
+  // Forward data leaves faster than home data, so most slots hold a
+  // FwdNotice whose FwdData has gone while new snoop responses take more
+  // Forward data leaves faster than home data, so that slots holding a
+  // FwdNotice whose FwdData has gone mix with slots of new responses
+  task automatic slot_pressure(int cycles);
+    make_pool(64, 8, 8, 120);
+    preload(4'b1111);
+    unique_pct     = 35;
+    gen_permille   = 1000;
+    write_permille = 900;
+    wb_permille    = 150;
+    drop_permille  = 0;
+    wide_pct       = 100;
+    peer_latency   = 2;
+    home_latency   = 6;
+    cpl_min        = 4;
+    cpl_max        = 12;
+    credit_gap[RX_FWDD]  = 1;
+    credit_gap[RX_HOMED] = 3;
+    random_phase(cycles);
+    default_knobs();
+    $display("starve: slot pressure phase ends with %0d forwards", model.forwards_seen);
+  endtask
+
   task automatic run_starve();
     string names[5];
     names = '{"snoop", "forward header", "forward data", "home header", "home data"};
+    slot_pressure(4000);
     make_pool(48, 8, 6, 0);
     unique_pct     = 70;
     gen_permille   = 400;
@@ -2413,6 +2444,190 @@ module pfa_tb;
       fail($sformatf("only %0d passing flits seen", ring_passed));
   endtask
 
+  // ==========================================================================
+  // Install-pending entries woken by each lane, on every entry
+  // ==========================================================================
+  localparam int WAKE_S    = 0;
+  localparam int WAKE_W    = 1;
+  localparam int WAKE_P    = 2;
+  localparam int WAKE_RACE = 3;
+
+  logic [38:0] park_line[$];
+
+  // lines of one set whose tags differ in the high bits
+  function automatic logic [38:0] tag_line(int bank, int set, int variant);
+    logic [27:0] tag;
+    // odd sets take the inverted tag, so that every tag bit is seen as 1 and as 0
+    tag = set[0] ? ~28'h5A3_C96 : 28'h5A3_C96;
+    case (variant)
+      1:       tag = tag ^ 28'h400_0000;
+      2:       tag = tag ^ 28'h800_0000;
+      3:       tag = tag ^ 28'hC00_0000;
+      4:       tag = tag ^ 28'h200_0000;
+      5:       tag = tag ^ 28'h000_0001;
+      default: ;
+    endcase
+    return {tag, set[7:0], bank[2:0]};
+  endfunction
+
+  // One set with four open forwards and one or two installs waiting in it.
+  // Parked forwards in other sets take the lower entries, so that over the
+  // rounds every entry index meets each case. The snoops of the parked and
+  // of the set's forwards are held until the probes have resolved, because
+  // any other close could hide a wake that was missed.
+  task automatic install_round(int round, int kind, int parked, bit b_first, int waker, int gap);
+    logic [38:0] a[4];
+    logic [38:0] b[2];
+    logic [3:0]  held;
+    int          bank;
+    int          set;
+    int          count_b;
+    int          owner;
+    bank    = round % 8;
+    set     = 16 + round / 8;
+    count_b = kind == WAKE_RACE ? 1 : 2;
+    for (int i = 0; i < 4; i++)
+      a[i] = tag_line(bank, set, (i + round) % 6);
+    b[0] = tag_line(bank, set, (4 + round) % 6);
+    b[1] = tag_line(bank, set, (5 + round) % 6);
+    cpl_min = 20;
+    cpl_max = 20;
+
+    // owners of the four ways, one dirty sector each
+    held = (kind == WAKE_S || kind == WAKE_RACE) ? 4'b0001 : 4'b0011;
+    for (int i = 0; i < 4; i++)
+      send_request(i, OP_RDUNIQUE, a[i], held);
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      if (owner_in_bench(a[i]) != i)
+        fail($sformatf("installs: peer %0d does not own line %h", i, a[i]));
+      peer_write(i, a[i]);
+    end
+
+    // parked forwards; the newest one's owner writes back into it
+    for (int k = 0; k < parked; k++) begin
+      owner = owner_in_bench(park_line[k]);
+      if (owner < 0) begin
+        fail($sformatf("installs: parking line %h has no owner", park_line[k]));
+        continue;
+      end
+      snoop_held[park_line[k]] = 1;
+      send_request((owner + 1 + k % 3) % 8, OP_RDUNIQUE, park_line[k], 4'b0001);
+    end
+    if (parked > 0) begin
+      owner = owner_in_bench(park_line[parked - 1]);
+      wait_snoop_at(owner, park_line[parked - 1]);
+      peer_write(owner, park_line[parked - 1]);
+      peer_writeback(owner, park_line[parked - 1]);
+    end
+
+    // installs into the set find every way open
+    cpl_min = 60;
+    cpl_max = 60;
+    if (b_first)
+      for (int j = 0; j < count_b; j++)
+        send_request(5 + j, OP_RDUNIQUE, b[j], 4'b0011);
+    for (int i = 0; i < 4; i++) begin
+      snoop_held[a[i]] = 1;
+      if (i == 0 && (kind == WAKE_W || kind == WAKE_P))
+        send_request(7, OP_RDUNIQUE, a[0], 4'b1111);
+      else
+        send_request(4, OP_RDSHARED, a[i], 4'b0001);
+    end
+    if (!b_first)
+      for (int j = 0; j < count_b; j++)
+        send_request(5 + j, OP_RDUNIQUE, b[j], 4'b0011);
+    wait_cycles(100);
+    for (int j = 0; j < count_b; j++) begin
+      wait_copy(5 + j, b[j]);
+      peer_write(5 + j, b[j]);
+    end
+
+    // one close in the set, from the lane under test
+    case (kind)
+      WAKE_S: begin
+        snoop_held.delete(a[0]);
+        wait_cycles(60);
+      end
+      WAKE_W: begin
+        // a[0]'s way is freed without a close, then a requester's
+        // writeback closes the other install
+        cpl_min = 250;
+        cpl_max = 250;
+        snoop_held.delete(a[0]);
+        wait_cycles(40);
+        peer_writeback(5 + waker, b[waker]);
+        wait_cycles(50);
+      end
+      WAKE_P: begin
+        // a[0]'s requester writes back before its completion, which then
+        // closes the entry with no install
+        cpl_min = 120;
+        cpl_max = 120;
+        snoop_held.delete(a[0]);
+        wait_copy(7, a[0]);
+        peer_write(7, a[0]);
+        peer_writeback(7, a[0]);
+        wait_cycles(160);
+      end
+      default: begin
+        // the requester's writeback meets its woken install
+        snoop_held.delete(a[0]);
+        wait_cycles(gap);
+        peer_writeback(5, b[0]);
+        wait_cycles(60);
+      end
+    endcase
+
+    // probes of the installed lines, then every hold released
+    cpl_min = 20;
+    cpl_max = 20;
+    for (int j = 0; j < count_b; j++)
+      send_request(4, OP_RDSHARED, b[j], 4'b0001);
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++)
+      snoop_held.delete(a[i]);
+    for (int k = 0; k < parked; k++)
+      snoop_held.delete(park_line[k]);
+    drain();
+  endtask
+
+  task automatic run_installs();
+    int parked;
+    bit b_first;
+    int waker;
+    int round;
+    int most;
+    peer_latency        = 12;
+    home_latency        = 8;
+    model.install_limit = 80;
+    model.stall_limit   = 600;
+    most = table_entries - 6;
+    park_line.delete();
+    for (int k = 0; k < most; k++)
+      park_line.push_back(tag_line(k % 8, 240 + k / 8, 0));
+    pool = park_line;
+    preload(4'b1111);
+
+    // the lower install takes entry target, or the upper one for the last
+    round = 0;
+    for (int kind = WAKE_S; kind <= WAKE_RACE; kind++) begin
+      for (int target = 0; target < table_entries; target += kind == WAKE_RACE ? 4 : 1) begin
+        b_first = target <= most;
+        parked  = b_first ? target : target - 4;
+        if (parked > most)
+          parked = most;
+        waker = target == table_entries - 1 ? 0 : 1;
+        install_round(round, kind, parked, b_first, waker, target / 4);
+        round++;
+      end
+    end
+    $display("installs: %0d rounds, %0d install waits, %0d back-invalidates, %0d writeback retries", round,
+             model.install_waits, model.count[EV_BACKINVS], model.count[EV_WBRETRIES]);
+    model.install_limit = 0;
+    model.stall_limit   = 0;
+  endtask
+
   initial begin
     cycle           = 0;
     ring_cycle      = 0;
@@ -2496,6 +2711,7 @@ module pfa_tb;
       "ring_reset": run_ring_reset();
       "reset_min":  run_reset_min();
       "registers":  run_registers();
+      "installs":   run_installs();
       default:      fail($sformatf("no run named %s", test));
     endcase
     drain();
