@@ -13,7 +13,7 @@ The plan was read before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each worked concrete cases through it
 step by step and reported only faults that they could show with a failing case.
 A second reading of the plan found cases P1 to P6, and the design work itself
-found cases D1 and D2. The plan was fixed as stated, and the Alcovet-PFA
+found cases D1 to D6. The plan was fixed as stated, and the Alcovet-PFA
 specification and interface specification hold the result.
 
 Testbench runs are named by their ``+test`` argument. *Message model* and
@@ -74,6 +74,7 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - The stage I head registers drive the SRAM pins directly, and a request
        or response passes its queue when the queue is empty.
      - ``burst`` (7-cycle bound); placed timing of the stage I to SRAM path
+       (run 004)
    * - L1
      - Stage D waits for egress credit, and a home completion, which has no
        flow control, arrives meanwhile and is lost.
@@ -87,7 +88,8 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        can hold one tag twice with two owners.
      - high
      - A sweep writes every set invalid before the first credit.
-     - ``core_reset``, ``reset_min``; gate-level runs from random starts
+     - ``core_reset``, ``reset_min``; gate-level runs from random starts (not
+       run yet: no final netlist)
    * - L3
      - A core reset alone in mid-traffic loses ownership and doubles credits
        at both ends.
@@ -111,7 +113,8 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - The snoop response resolves first, a later writeback from a non-owner
        is stale and acknowledged, and a peer sends no request while its
        writeback is unanswered.
-     - pipeline model; ``races``
+     - pipeline model (same cycle and both orders); ``races`` (both orders;
+       the bench has not yet reached the same cycle)
    * - B1
      - The one-in-three forward rate was claimed for full lines, and the home
        header lane was already full at one lookup a cycle.
@@ -136,13 +139,13 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        clock-to-output and the skew.
      - medium
      - 0.78 ns of logic and wire a stage.
-     - placed timing at the slow corner with scan flops
+     - placed timing at the slow corner with scan flops (runs 003, 004)
    * - B5
      - With its halos the bank row was wider than the core.
      - medium
      - No halo on back-to-back sides or at the row ends. The east-edge
        fallback is placed and compared.
-     - floorplan check script; first placement record
+     - floorplan check script; run 002
    * - P1
      - A new owner's writeback that arrives before its install is dropped as
        stale, and the only current copy is lost.
@@ -206,3 +209,32 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - Response headers enter stage I the cycle after they arrive, while their
        flits are still being written.
      - ``workload``
+   * - D3
+     - A peer holds a snoop behind its outstanding read, then takes a later
+       ``WbRetry`` for the line, releases its writeback and answers the held
+       snoop without data. Home serves stale data (message model).
+     - high
+     - A held snoop keeps its place ahead of later snoop channel messages of
+       its line (interface obligation 5).
+     - message model and its failing variant; ``races``
+   * - D4
+     - A peer that still owns a line asks for it, the owner-requester rule
+       clears the directory, and home serves stale data (message model).
+     - high
+     - A peer sends no request for a line that it owns (interface
+       obligation 8).
+     - message model and its failing variant
+   * - D5
+     - Under the late change a partial writeback completes a ``RdShared``
+       forward for sectors it does not carry (message model).
+     - high
+     - The late change applies only to a writeback that covers the request;
+       otherwise ``WbRetry``.
+     - two-sector message model (ran 240 s without error, not finished); the
+       late change is not built yet
+   * - D6
+     - A woken install meets a writeback that closed its entry on the way
+       (pipeline model).
+     - medium
+     - Stage D drops an install whose entry no longer waits.
+     - pipeline model and its failing variant; ``installs``

@@ -74,3 +74,13 @@ did not produce the figure.
      - -
      - -
      - 003-stage-d-timing
+   * - 004 CI
+     - ``f2b7edd``
+     - placement
+     - -30.8
+     - -0.71
+     - -
+     - -
+     - -
+     - 9,364
+     - 004-ci-placement
