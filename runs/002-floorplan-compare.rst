@@ -31,6 +31,11 @@ stitched.
      - 648,425,518
      - 174.96
 
+A quick global route of each placement (10 congestion iterations, 0.25
+layer adjustment, ``scripts/report_placed.tcl``) overflowed in 60 gcells
+(75 tracks) for the south row and in 5,838 gcells (6,446 tracks) for the east
+rows, where the logic is packed into the west half.
+
 The wirelength is the same within 0.1%, but the east arrangement puts the
 banks on the far side of the die from the request and response pins on the
 west edge, and every stage D path from the table to a bank write register

@@ -47,6 +47,13 @@ utilization is 3.3 points above the 52% that the outline was sized for,
 because the cell area grew by 6% with the stage D change; the outline is
 resized from the placed cell area at RTL freeze.
 
+A quick global route of the same placement overflowed in 683 gcells (726
+tracks), at the top ends of the bank channels: read data of banks 3, 6 and 7
+crosses the neighbouring banks on M6, because the bank slices do not fit in
+the rows of a 9 um channel. Resizing the outline at RTL freeze (a cell area of
+9,400 um2 gives a 179.28 um core) widens the channels to about 11.4 um, which
+the floorplan check's tolerance for the channel width must then allow.
+
 The placed count is 62,396 cells against the 49,000 of the estimate. The table
 size is already at its floor of 32 entries, so nothing else moves the count
 without cutting function.
