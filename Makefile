@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_LAYOUT = $(ORFS) FLOW_VARIANT=$(VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
 
-.PHONY: synth floorplan place cts route final check check-cases placed-report early clean-flow
+.PHONY: synth floorplan place cts grt route final check check-cases placed-report early clean-flow signoff own-cases
 
 # ============================================================================
 # Stages
@@ -57,7 +57,10 @@ place: floorplan
 cts: place
 	$(ORFS_LAYOUT) cts
 
-route: cts
+grt: cts
+	$(ORFS_LAYOUT) grt
+
+route: grt
 	$(ORFS_LAYOUT) route
 
 final: route
@@ -87,6 +90,31 @@ early:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+include scripts/final.mk
+include scripts/checks.mk
+
+# Each own check's bad inputs
+own-cases: check-cases final-cases scan-flush-cases reset-x-cases
+
+# ============================================================================
+# Full rebuild and sign-off
+# ============================================================================
+# Outside CI: every stage from synthesis to GDS, the sign-off command on the
+# result, then the project's own checks. Each step runs even where an earlier
+# one misses, and the target fails unless the verdict is SIGNOFF PASS and
+# every own check passes.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS    = check clock-tree final-check scan-flush reset-x reset-x-netlist
+
+signoff: final
+	status=0; \
+	signoff run signoff/pfa.toml --out build/signoff/pfa -j $(SIGNOFF_JOBS) | tee build/signoff-pfa.log; \
+	tail -1 build/signoff-pfa.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Landing checks

@@ -43,6 +43,10 @@ The units are listed in the following table.
    ``pfa_clock_gate``  clock gate on the kit's ICG
    ==================  =============================================  ====================================
 
+The RTL is frozen at the revision of commit ``f2b7edd`` (``TABLE_ENTRIES`` =
+32). A later RTL change needs a reason from a report, a review finding or a
+failing test, and its run record names it.
+
 2 Addresses
 ===========
 
@@ -374,13 +378,31 @@ The clocks and their modes are listed in the following table.
    ============  =========================  ==================  ==============================
 
 The core clock enters at the north-east corner, where the bridge's clock spine
-ends. Its tree is built from that pin with the clock wire modelled on M5 and
-LVT clock buffers, and it must reach every register within 350 ps of insertion
-delay and 80 ps of skew at every corner.
+ends, and it must reach every register within 350 ps of insertion delay and
+80 ps of skew at every corner. Insertion delay is the latest arrival at a
+register clock pin, with nominal delays, and skew is the spread of those
+arrivals. The tree is built as follows.
+
+* A ``BUFx24`` SLVT buffer beside the pin takes the whole port net, so that the
+  port's driver sees only the pin stub.
+* The clock gates are swapped from the ``ICGx1`` RVT cell of the RTL to
+  ``ICGx2`` SLVT before the tree is built, because the gated branches set the
+  insertion delay.
+* The tree builder runs with the clock wire modelled on M5 (19 ohm/um against
+  the platform's 51) and ``BUFx12`` SLVT buffers, with at most eight clock
+  gates to a leaf buffer within 40 um.
+
+The plan named LVT clock buffers. With them the slow-corner insertion delay
+was about 415 ps at placement, against about 366 ps with SLVT buffers, and the
+1,600 SLVT clock buffers are under 3% of the cells, against the 35% that SLVT
+may take (runs/005).
 
 The SRAM clock pins are not balanced with the registers. They are taken off the
-macro tree and hung on the register tree about 60 ps ahead of the register
-leaves, within the 80 ps skew limit. An SRAM input then changes about 100 ps
+clock net before the tree is built, so that the tree builder does not give
+them a macro tree of their own. Afterwards each face-to-face pair gets one
+``BUFx12`` driver beside its clock pins, hung on the tree buffer whose arrival
+puts the pins about 60 ps ahead of the mean register arrival, and never more
+than 80 ps. An SRAM input then changes about 100 ps
 after the SRAM's clock edge (launch at the register leaf plus clock-to-output),
 which covers the SRAM's 50 ps hold requirement and the 8 ps hold uncertainty
 without hold buffers. Delaying the SRAM clocks instead would add the delay to
@@ -462,21 +484,26 @@ the die adds 2.16 um on every side for the pins.
      - bank tops, bank pin edges, buffer SRAMs all round
      - about 1,300
    * - standard cells at 52%
-     - cell area estimate of 8,800 um2
-     - 16,923
-   * - core side s, rounded up (first placement)
-     - 174.96 um
-     - 30,611
+     - placed cell area of 9,364 um2, taps included (runs/004)
+     - 18,008
+   * - core side s, rounded up
+     - 179.28 um
+     - 32,141
+   * - die, 2.16 um margin on every side
+     - 183.60 um
+     - 33,709
 
-The cell area is an estimate until RTL freeze, when the placed cell area
-replaces it and the outline is fixed.
+The outline is fixed at RTL freeze from the placed cell area of the frozen RTL,
+so the die area is 33,709 um2. Rounding the side up to the 2.16 um grid leaves
+the placed design at 50.8% of the 18,460 um2 that macros and halos leave free
+(runs/005).
 
 9.2 Macros
 ----------
 
 The eight banks stand in one row along the south edge as four face-to-face
 pairs. The pins of both SRAM masters lie on one long edge, so each pair turns
-its pin edges toward a shared channel of about 9 um, which holds both bank
+its pin edges toward a shared channel of 11.38 um, which holds both bank
 slices (the write register, the correction and the compare). Banks of
 neighbouring pairs stand back to back with no halo, and the row ends sit on
 the core edge. The snoop and forward outputs reach the south pins over the
@@ -597,6 +624,27 @@ gets ``WbAck``, and the entry moves to DRAIN, where the owner's later
 back-invalidates keep ``WbRetry``. The base revision already holds the DRAIN
 code and reads its data buffer by slot for both egress channels.
 
+Spare gates for the change are placed after global placement, before detailed
+placement legalizes them, in four groups 12 um to the north-east, north-west,
+south-east and south-west of the centre of the table's cells. The spare set is
+listed in the following table. Every input of a group is tied to its own
+``TIELOx1``, outputs are left open, and every spare and tie cell is
+``dont_touch``, so that repair never resizes or removes them.
+
+.. table:: Spare gates in each group
+
+   ============  ======  ============  ======
+   Cell          Count   Cell          Count
+   ============  ======  ============  ======
+   ``NAND2x1``   2       ``OAI22x1``   1
+   ``NOR2x1``    2       ``AO22x1``    1
+   ``INVx2``     2       ``XOR2x1``    1
+   ``AOI22x1``   1       ``BUFx2``     1
+   ============  ======  ============  ======
+
+The 44 spares are LVT cells. No spare flop is placed, because a new flop of
+the change joins an existing clock leaf and scan chain.
+
 12 Verification
 ===============
 
@@ -624,5 +672,61 @@ The ``signoff`` command checks the bench on the RTL and the netlists,
 coverage, mutants, equivalence, crossings, timing in both modes at every
 corner, the layout, power, IR drop, DRC and LVS. The project's own scripts
 check the floorplan and scan targets, flush the scan chains, simulate the reset
-in four states, and report clock insertion and skew. The block has one level,
-so no flat timing across levels is needed.
+in four states, and report clock insertion and skew, SLVT share, utilization,
+pin sides and routing layers on the final database. The block has one level,
+so no flat timing across levels is needed. Each own check is run once on
+damaged copies of its input, which it must reject.
+
+12.4 Scan flush and reset simulation
+------------------------------------
+
+The scan flush simulates a netlist with its scan chains in Icarus, with the
+kit's cell models and the SRAM views. Both clocks run at the 10 ns shift
+period with ``scan_en`` high, and a random pattern enters every ``scan_in``
+for twice the longest chain and 100 cycles more, so that each chain is filled
+and then flushed. The length of a chain is taken from the stitching report and
+its polarity from the netlist, by a walk back from ``scan_out`` to ``scan_in``
+that counts the scan flops and inverters. Every bit that leaves a chain after
+the fill must equal the bit shifted in one chain length earlier, inverted when
+the polarity is odd, and must be known. The walk must find the report's flops
+in the report's order, and a lockup latch on ``clk_core`` where chain 7 enters
+``clk_ring``. The shift is simulated with the ring clock in phase and again
+3 ns late, because a chain without its lockup latch loses a cycle only when the
+ring clock is late.
+
+The reset simulation runs the RTL and the netlists in four states, so that
+every register without a reset starts unknown. Both resets are held low for
+the minimum low time of section 7.2 with every other input idle, and the agent
+then runs 400 core cycles, past the sweep and the return of the ingress
+credits. The control outputs in the following table are sampled by their
+receivers in every cycle, so each must be known at every sample after release.
+A data bus must be known whenever its valid is high. ``scan_out`` is left out
+because it is read only in shift mode.
+
+.. table:: Control outputs of the reset simulation
+
+   ==========================================  ============  ==================================
+   Output                                      Clock         Taken by the receiver as
+   ==========================================  ============  ==================================
+   ``req_credit``                              ``clk_core``  a request place, 8 after reset
+   ``rsp_credit_snp``, ``rsp_credit_wb``       ``clk_core``  a response place, 4 each after reset
+   ``snp_valid``                               ``clk_core``  a snoop channel message
+   ``fwd_hdr_valid``, ``fwd_data_valid``       ``clk_core``  a forward header or data flit
+   ``home_hdr_valid``, ``home_data_valid``     ``clk_core``  a home header or data flit
+   ``ring_out_valid``                          ``clk_ring``  a ring flit
+   ==========================================  ============  ==================================
+
+12.5 Final layout checks
+------------------------
+
+The clock tree is measured on the routed database at each corner in turn, with
+nominal delays and no derate. The registers behind the clock gates count as
+leaves, and the SRAM clock pins are left out of the skew. Each SRAM clock pin
+must arrive ahead of the mean register arrival by no more than 80 ps. At most
+35% of the logic cells may be SLVT cells, and fill, decap and tap cells are not
+counted. Utilization is the area of the cells and taps over the row area, as
+in section 9.1. Clock tree synthesis and repair may raise it from 52% up to the
+placement density of 60%. Signals are routed on M2 to M7 and reach M1 only
+through the vias down to the cell pins, and supply straps and rails lie only on
+the grid layers of section 9.3. Wires above M7 are judged by the sign-off's
+routing check.

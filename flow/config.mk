@@ -53,27 +53,26 @@ export ABC_AREA          ?= 0
 # Outline
 # ----------------------------------------------------------------------------
 # The core is square, with its side s from
-#   s^2 = macro area + halo area + cell area / 0.52
+#   s^2 = macro area + halo area + cell area / PFA_UTILIZATION
 # Macro area:   8 x 16.72 x 84.0 + 4 x 8.36 x 33.6          = 12,359.6 um2
 # Halo area:    strips where a macro faces logic, taken from the bank row
 #               (top edge s x HALO_Y, eight pin edges 84 x HALO_X) and the
 #               data-buffer SRAMs (halo all round)
-# Cell area:    CELL_AREA_UM2, the placed standard-cell area. It is an estimate
-#               until RTL freeze, when the placed figure replaces it. The first
-#               synthesis (TABLE_ENTRIES 32) mapped 7,690 um2; scan flops add
-#               about 720 um2 and placement repair about 5%.
+# Cell area:    CELL_AREA_UM2, the placed standard-cell area of the frozen RTL,
+#               taps included: 9,364 um2 in the placement of run 004.
 # The side is rounded up to 2.16 um (8 rows, 45 M4 pitches), so that a macro
 # flush with a core edge keeps its M4 pins on track. The die adds a 2.16 um
 # margin for the pins on every side.
-export CELL_AREA_UM2     ?= 8800
+export CELL_AREA_UM2     ?= 9364
+export PFA_UTILIZATION    = 0.52
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 export PFA_CORE_MARGIN    = 2.16
-export PFA_CORE_SIDE     := $(shell awk -v cell=$(CELL_AREA_UM2) -v hx=$(MACRO_ROWS_HALO_X) -v hy=$(MACRO_ROWS_HALO_Y) 'BEGIN { \
+export PFA_CORE_SIDE     := $(shell awk -v cell=$(CELL_AREA_UM2) -v util=$(PFA_UTILIZATION) -v hx=$(MACRO_ROWS_HALO_X) -v hy=$(MACRO_ROWS_HALO_Y) 'BEGIN { \
     macro = 8 * 16.72 * 84.0 + 4 * 8.36 * 33.6; \
     buffer = 4 * ((8.36 + 2 * hx) * (33.6 + 2 * hy) - 8.36 * 33.6); \
-    side = sqrt(macro + buffer + 8 * 84.0 * hx + cell / 0.52); \
-    for (i = 0; i < 4; i++) side = sqrt(macro + buffer + 8 * 84.0 * hx + side * hy + cell / 0.52); \
+    side = sqrt(macro + buffer + 8 * 84.0 * hx + cell / util); \
+    for (i = 0; i < 4; i++) side = sqrt(macro + buffer + 8 * 84.0 * hx + side * hy + cell / util); \
     printf "%.2f", 2.16 * int(side / 2.16 + 0.9999) }')
 PFA_DIE_SIDE             := $(shell awk 'BEGIN { printf "%.2f", $(PFA_CORE_SIDE) + 2 * $(PFA_CORE_MARGIN) }')
 PFA_CORE_END             := $(shell awk 'BEGIN { printf "%.2f", $(PFA_CORE_SIDE) + $(PFA_CORE_MARGIN) }')
@@ -84,11 +83,11 @@ export CORE_AREA          = $(PFA_CORE_MARGIN) $(PFA_CORE_MARGIN) $(PFA_CORE_END
 # Floorplan
 # ----------------------------------------------------------------------------
 # south: eight banks in one row on the south edge. east: two rows of four on
-# the east edge. The bank channel holds the two bank slices of a pair.
+# the east edge. The bank channel holds the two bank slices of a pair. In the
+# south row it takes what the core width leaves, 11.38 um at a 179.28 um core.
 export PFA_ARRANGEMENT   ?= south
-export PFA_BANK_CHANNEL   = 9.0
+export PFA_BANK_CHANNEL   = 11.0
 export PFA_BUFFER_CHANNEL = 6.0
-export PFA_UTILIZATION    = 0.52
 export POST_FLOORPLAN_TCL = $(PFA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFA_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PFA_FLOW)/pins.tcl
@@ -101,10 +100,18 @@ export POST_PDN_TCL       = $(PFA_FLOW)/pdn_check.tcl
 export PLACE_DENSITY      = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PFA_FLOW)/scan_stitch.tcl
 export PFA_SCAN_CHAINS    = 8
+export PRE_DETAIL_PLACE_TCL = $(PFA_FLOW)/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The tree starts at the buffer beside the clk_core pin on the north-east
+# corner. SLVT buffers of one size: LVT ones measured 415 ps of insertion
+# (runs/005). Clock gates are clustered at most eight to a leaf buffer within
+# 40 um, because the default of four within 168 um gave long gated branches.
+export PRE_CTS_TCL        = $(PFA_FLOW)/pre_cts.tcl
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+                            -macro_clustering_size 8 -macro_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10

@@ -43,13 +43,14 @@ if {[llength $banks] != 8 || [llength $buffers] != 4} {
   utl::error FLW 201 "expected 8 banks and 4 buffer SRAMs, found [llength $banks] and [llength $buffers]"
 }
 
-set bank_width 16.72
-set bank_height 84.0
-set buffer_width 8.36
-set buffer_height 33.6
+set bank_master [[lindex $banks 0] getMaster]
+set buffer_master [[lindex $buffers 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
-set grid 2.16
 
 # ============================================================================
 # Directory banks
@@ -115,6 +116,9 @@ set pair_gap [expr {2 * $buffer_channel}]
 set band_width [expr {$band_x1 - $band_x0}]
 set buffer_x0 [expr {$band_x0 + 0.15 * $band_width}]
 set buffer_y [expr {($band_y0 + $band_y1 - $buffer_height) / 2}]
+
+# 2.16 um is 8 rows and 45 M4 pitches: the SRAM pins stay on track
+set grid 2.16
 set buffer_y [expr {$core_y0 + $grid * round(($buffer_y - $core_y0) / $grid)}]
 for {set pair 0} {$pair < 2} {incr pair} {
   set x [expr {$buffer_x0 + $pair * ($pair_width + $pair_gap)}]

@@ -10,7 +10,6 @@ set die_x0 [expr {double([$die xMin]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
-set halo $::env(MACRO_ROWS_HALO_Y)
 
 # Bus bits in ascending order, single ports as they are
 proc bits {block pattern} {

@@ -9,5 +9,8 @@ set ::clock_tree_built 1
 source $::env(PFA_SDC_FILE)
 estimate_parasitics -placement
 
+source $::env(PFA_FLOW)/sram_clocks.tcl
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement

@@ -88,22 +88,29 @@ foreach {name inst} $flops {
 }
 
 # ============================================================================
-# Order by location
+# Order by location and clock gate
 # ============================================================================
 # Units follow a snake over horizontal bands from south to north, so each
 # chain covers a compact strip and chain numbers rise to the north, where
-# the ring flops close the last chain.
+# the ring flops close the last chain. The registers behind one clock gate
+# stay together in the snake, at the place of their centre: a chain link
+# between two branches of the tree sees their skew as hold, which cost
+# about 4,000 hold buffers on the shift paths when the gated registers were
+# interleaved with the rest.
 set die [$block getDieArea]
 set bands [expr {4 * $chains}]
 set band_height [expr {double([$die dy]) / $bands}]
+
+proc snake_key {x y band_height} {
+  set band [expr {int($y / $band_height)}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
 
 proc snake {units band_height} {
   set keyed {}
   foreach unit $units {
     lassign [[lindex $unit 0] getLocation] x y
-    set band [expr {int($y / $band_height)}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $unit]
+    lappend keyed [concat [snake_key $x $y $band_height] [list $unit]]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
@@ -112,7 +119,56 @@ proc snake {units band_height} {
   return $ordered
 }
 
-set core_units [snake $core_units $band_height]
+# Units clocked by a gate's output form a group; units on the clock net
+# itself stand alone
+proc gate_of {unit} {
+  set net [[[lindex $unit 0] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
+proc gated_snake {units band_height} {
+  set groups {}
+  set blocks {}
+  foreach unit $units {
+    set gate [gate_of $unit]
+    if {$gate eq ""} {
+      lappend blocks [list $unit]
+    } else {
+      dict lappend groups $gate $unit
+    }
+  }
+  dict for {gate members} $groups {
+    lappend blocks [snake $members $band_height]
+  }
+  set keyed {}
+  foreach block_units $blocks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $block_units {
+      lassign [[lindex $unit 0] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $block_units]
+    lappend keyed [concat [snake_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band_height] \
+      [list $block_units]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  return $ordered
+}
+
+set core_units [gated_snake $core_units $band_height]
 set ring_units [snake $ring_units $band_height]
 
 # ============================================================================

@@ -99,29 +99,44 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 12 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $out/placed_paths.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 > $out/placed_hold.rpt
 
-# Failing endpoints by the RTL instance that holds them
+# Failing endpoints by the RTL registers at both ends, bits folded together
+set by_register {}
+set by_register_worst {}
 set by_unit {}
 set endpoints 0
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-  set end [get_full_name [get_property $path endpoint]]
-  set start [get_full_name [get_property $path startpoint]]
-  regsub {/[^/]+$} $end {} end
-  regsub {/[^/]+$} $start {} start
-  set unit "[regsub {[.\[].*} $start {}] -> [regsub {[.\[].*} $end {}]"
-  dict incr by_unit $unit
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  set names {}
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set name [get_full_name $point]
+    regsub {/[^/]+$} $name {} name
+    regsub -all {\$.*$} $name {} name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    lappend names $name
+  }
+  set slack [get_property $path slack]
+  set key [join $names " -> "]
+  dict incr by_register $key
+  if {![dict exists $by_register_worst $key] || $slack < [dict get $by_register_worst $key]} {
+    dict set by_register_worst $key $slack
+  }
+  dict incr by_unit "[regsub {[.\[].*} [lindex $names 0] {}] -> [regsub {[.\[].*} [lindex $names 1] {}]"
   incr endpoints
 }
 set units [open $out/placed_units.rpt w]
-puts $units "failing endpoints by start and end unit (top level name)"
+puts $units "Failing endpoints by start and end unit"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $by_unit] {
   puts $units [format "%6d  %s" $count $unit]
+}
+puts $units "\nFailing endpoints by start and end register, worst slack in ps"
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $by_register] {
+  puts $units [format "%6d %8.1f  %s" $count [dict get $by_register_worst $key] $key]
 }
 close $units
 
@@ -132,12 +147,21 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 tee -quiet -variable ::route_log [list global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $out/placed_congestion.rpt]
-set route_log $::route_log
-set overflow "?"
-regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)} $route_log -> overflow
 set file [open $out/placed_groute.log w]
-puts $file $route_log
+puts $file $::route_log
 close $file
+
+# Overflow summed over the congested gcells of the report
+set overflow 0
+set hot_cells 0
+if {[file exists $out/placed_congestion.rpt]} {
+  set file [open $out/placed_congestion.rpt]
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+    incr overflow $amount
+    incr hot_cells
+  }
+  close $file
+}
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -154,7 +178,7 @@ foreach {label value} [list \
   "TNS setup, slow (ps)"          [format %.0f $tns] \
   "failing endpoints"             $endpoints \
   "WNS hold, slow (ps)"           [format %.1f $hold] \
-  "global route overflow"         $overflow] {
+  "global route overflow"         "$overflow in $hot_cells gcells"] {
   puts $summary [format "%-30s %s" $label $value]
 }
 close $summary
