@@ -68,46 +68,7 @@ module pfa_tb;
   logic         ring_out_valid;
   logic [47:0]  ring_out_flit;
 
-  pfa dut (
-    .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
-    .clk_ring         (clk_ring),
-    .rst_ring_n       (rst_ring_n),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .req_valid        (req_valid),
-    .req_hdr          (req_hdr),
-    .req_credit       (req_credit),
-    .rsp_hdr_valid    (rsp_hdr_valid),
-    .rsp_hdr          (rsp_hdr),
-    .rsp_data_valid   (rsp_data_valid),
-    .rsp_data         (rsp_data),
-    .rsp_credit_snp   (rsp_credit_snp),
-    .rsp_credit_wb    (rsp_credit_wb),
-    .snp_valid        (snp_valid),
-    .snp_msg          (snp_msg),
-    .snp_credit       (snp_credit),
-    .fwd_hdr_valid    (fwd_hdr_valid),
-    .fwd_hdr          (fwd_hdr),
-    .fwd_data_valid   (fwd_data_valid),
-    .fwd_data         (fwd_data),
-    .fwd_credit_hdr   (fwd_credit_hdr),
-    .fwd_credit_data  (fwd_credit_data),
-    .home_hdr_valid   (home_hdr_valid),
-    .home_hdr         (home_hdr),
-    .home_data_valid  (home_data_valid),
-    .home_data        (home_data),
-    .home_credit_hdr  (home_credit_hdr),
-    .home_credit_data (home_credit_data),
-    .home_cpl_valid   (home_cpl_valid),
-    .home_cpl         (home_cpl),
-    .ring_node_id     (ring_node_id),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_flit     (ring_in_flit),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_flit    (ring_out_flit)
-  );
+  `include "pfa_dut.svh"
 
   // ==========================================================================
   // Run state
@@ -1741,6 +1702,64 @@ module pfa_tb;
   // ==========================================================================
   // Races on one line
   // ==========================================================================
+  // The owner's snoop response and its writeback of the line resolve in one
+  // cycle (race 3 in the Alcovet-PFA specification, section 3.2). A writeback
+  // of another line of the bank resolves as the snoop response reaches stage
+  // I, so its bank write holds the snoop response there for one cycle and
+  // the writeback, one header behind, joins it.
+  task automatic snoop_meets_writeback(logic [3:0] kind, int set);
+    logic [38:0] line;
+    logic [38:0] other;
+    snoop_t      s;
+    msg_t        m;
+    longint      same_before;
+    longint      stale_before;
+    longint      retries_before;
+    line  = make_line(5, set, 9);
+    other = make_line(5, set + 1, 9);
+    acquire(2, line, 4'b0001, 1);
+    acquire(6, other, 4'b0001, 1);
+    snoop_held[line] = 1;
+    send_request(3, kind, line, 4'b0001);
+    wait_snoop_at(2, line);
+    wait_cycles(8);
+    same_before    = model.order_same;
+    stale_before   = model.count[EV_WBSTALE];
+    retries_before = model.count[EV_WBRETRIES];
+
+    // other line's writeback, then three cycles later the snoop response
+    // with the writeback right behind it
+    peer_writeback(6, other);
+    wait_cycles(3);
+    peer_writeback(2, line);
+    snoop_held.delete(line);
+    s = '0;
+    foreach (snoops[i]) begin
+      if (snoops[i].peer == 2 && snoops[i].line == line) begin
+        s = snoops[i];
+        snoops.delete(i);
+        break;
+      end
+    end
+    if (s.line != line || !answer_snoop(s) || rsp_q.size() < 2 || rsp_q[rsp_q.size() - 1].opcode != OP_SNPRSP)
+      fail($sformatf("same-cycle race on line %h could not be set up", line));
+    else begin
+      m = rsp_q.pop_back();
+      rsp_q.insert(rsp_q.size() - 1, m);
+    end
+    drain();
+
+    // snoop response first, so the writeback is stale
+    if (model.order_same == same_before)
+      fail($sformatf("%s forward: snoop response and writeback of line %h did not resolve in one cycle",
+                     op_name(kind), line));
+    if (model.count[EV_WBSTALE] != stale_before + 1 || model.count[EV_WBRETRIES] != retries_before)
+      fail($sformatf("%s forward: writeback meeting its snoop response in one cycle was not stale",
+                     op_name(kind)));
+    if (kind == OP_RDUNIQUE && owner_in_bench(line) != 3)
+      fail($sformatf("RdUnique forward of line %h did not move it to peer 3 in the same-cycle race", line));
+  endtask
+
   task automatic run_races();
     logic [38:0] line;
     logic [38:0] filler[$];
@@ -1884,6 +1903,10 @@ module pfa_tb;
     send_request(3, OP_RDSHARED, line, 4'b0010);
     drain();
 
+    // snoop response and writeback of one line resolve in one cycle
+    snoop_meets_writeback(OP_RDSHARED, 70);
+    snoop_meets_writeback(OP_RDUNIQUE, 72);
+
     $display("races: %0d stale writebacks, %0d writeback retries, %0d deferred snoops, order S=W %0d, S<W %0d",
              model.count[EV_WBSTALE], model.count[EV_WBRETRIES], deferred_snoops, model.order_same,
              model.order_s_first);
@@ -1894,6 +1917,151 @@ module pfa_tb;
   // ==========================================================================
   // Full sets: install-pending, back-invalidates, one-bank strides
   // ==========================================================================
+  // An install resolves in the cycle after a RdUnique to an untracked line of
+  // its set took an entry. Three ways of the set have open forwards and the
+  // fourth has none, so the fourth is the victim at once and the install
+  // must not wait (Alcovet-PFA interface specification, section 5.3). Parked
+  // RdUnique forwards in other sets hold the lower entries, so that over the
+  // rounds the new entry takes every index from 4 up.
+  logic [38:0] alloc_park[$];
+
+  task automatic install_after_allocation(int parked);
+    logic [38:0] a[4];
+    logic [38:0] y;
+    logic [38:0] x;
+    int          bank;
+    int          set;
+    int          owner;
+    int          y_entry;
+    bank = parked % 8;
+    set  = 120 + parked / 8;
+    for (int i = 0; i < 4; i++) begin
+      a[i] = make_line(bank, set, 40 + i);
+      acquire(i, a[i], 4'b0001, 0);
+    end
+    y = make_line(bank, set, 50);
+    x = make_line(bank, set, 51);
+
+    // lower entries, then forwards on three ways of the set
+    for (int k = 0; k < parked; k++) begin
+      owner = owner_in_bench(alloc_park[k]);
+      if (owner < 0) begin
+        fail($sformatf("parking line %h has no owner", alloc_park[k]));
+        continue;
+      end
+      snoop_held[alloc_park[k]] = 1;
+      send_request((owner + 1) % 8, OP_RDUNIQUE, alloc_park[k], 4'b0001);
+    end
+    for (int i = 1; i < 4; i++) begin
+      snoop_held[a[i]] = 1;
+      send_request(4, OP_RDSHARED, a[i], 4'b0001);
+    end
+    wait_cycles(parked + 30);
+
+    // y's completion goes on the port a cycle ahead of x's request, and x's
+    // own completion comes well after y's install
+    cpl_min = 50000;
+    cpl_max = 50000;
+    send_request(5, OP_RDUNIQUE, y, 4'b0001);
+    wait_cycles(30);
+    cpl_min = 90;
+    cpl_max = 90;
+    if (cpl_events.size() != 1) begin
+      fail($sformatf("install round %0d: %0d completions pending, one expected", parked, cpl_events.size()));
+      return;
+    end
+    y_entry = cpl_events[0].entry;
+    cpl_events[0].due = cycle;
+    wait_cycles(1);
+    send_request(6, OP_RDUNIQUE, x, 4'b0001);
+
+    // back-invalidate of a[0] by y's entry
+    wait_snoop_at(0, a[0], 60);
+    foreach (snoops[i])
+      if (snoops[i].peer == 0 && snoops[i].line == a[0] && snoops[i].entry != y_entry)
+        fail($sformatf("install round %0d: line %h back-invalidated by entry %0d, not by the install's entry %0d",
+                       parked, a[0], snoops[i].entry, y_entry));
+    cpl_min = 6;
+    cpl_max = 10;
+    foreach (a[i])
+      snoop_held.delete(a[i]);
+    for (int k = 0; k < parked; k++)
+      snoop_held.delete(alloc_park[k]);
+    drain();
+  endtask
+
+  // An install needs a victim in a set whose four lines are resident, and
+  // three of them have open forwards. The fourth had a RdUnique forward that
+  // has closed, so its entry is free but still holds the line and its way.
+  // The fourth line is the victim at once (Alcovet-PFA interface
+  // specification, section 5.3). Over the rounds the closed entry takes every
+  // index and the fourth line is each of the set's lines in turn.
+  logic [38:0] stale_set[4];
+
+  task automatic install_past_closed_forward(int target, int fourth, int round);
+    logic [38:0] y;
+    logic [38:0] order[$];
+    logic [38:0] line;
+    int          parked;
+    int          owner;
+    int          requester;
+    int          y_entry;
+    parked = target < table_entries - 5 ? target : table_entries - 5;
+    y      = make_line(6, 140, 300 + round);
+
+    // y goes home and the four forwards open, the fourth line's at the target
+    for (int k = 0; k < parked; k++) begin
+      owner = owner_in_bench(alloc_park[k]);
+      snoop_held[alloc_park[k]] = 1;
+      send_request((owner + 1) % 8, OP_RDUNIQUE, alloc_park[k], 4'b0001);
+    end
+    order.delete();
+    order.push_back(y);
+    for (int i = 0; i < 4; i++)
+      if (i != fourth)
+        order.push_back(stale_set[i]);
+    order.insert(target - parked, stale_set[fourth]);
+    cpl_min = 50000;
+    cpl_max = 50000;
+    foreach (order[i]) begin
+      line = order[i];
+      if (line == y)
+        send_request(round % 8, OP_RDUNIQUE, y, 4'b0001);
+      else begin
+        owner = owner_in_bench(line);
+        snoop_held[line] = 1;
+        send_request((owner + 1) % 8, OP_RDUNIQUE, line, 4'b0001);
+      end
+    end
+    wait_cycles(parked + 40);
+    cpl_min = 6;
+    cpl_max = 10;
+    if (cpl_events.size() != 1) begin
+      fail($sformatf("closed-forward round %0d: %0d completions pending, one expected", round, cpl_events.size()));
+      return;
+    end
+
+    // the fourth line's forward closes, then y's completion
+    line      = stale_set[fourth];
+    requester = (owner_in_bench(line) + 1) % 8;
+    snoop_held.delete(line);
+    wait_copy(requester, line, 100);
+    wait_cycles(10);
+    y_entry = cpl_events[0].entry;
+    cpl_events[0].due = cycle;
+    wait_snoop_at(requester, line, 60);
+    foreach (snoops[i])
+      if (snoops[i].peer == requester && snoops[i].line == line && snoops[i].entry != y_entry)
+        fail($sformatf("closed-forward round %0d: line %h back-invalidated by entry %0d, not by the install's entry %0d",
+                       round, line, snoops[i].entry, y_entry));
+    foreach (stale_set[i])
+      snoop_held.delete(stale_set[i]);
+    for (int k = 0; k < parked; k++)
+      snoop_held.delete(alloc_park[k]);
+    drain();
+    stale_set[fourth] = y;
+  endtask
+
   task automatic run_sets();
     logic [38:0] set_line[8];
     longint      backinvs;
@@ -1968,6 +2136,25 @@ module pfa_tb;
     cpl_min        = 3;
     cpl_max        = 20;
     random_phase(4000);
+
+    // installs right after an allocation in their set
+    alloc_park.delete();
+    for (int k = 0; k < table_entries - 4; k++)
+      alloc_park.push_back(make_line(k % 8, 200 + k / 8, 60));
+    pool = alloc_park;
+    preload(4'b0001);
+    for (int parked = 0; parked <= table_entries - 5; parked++)
+      install_after_allocation(parked);
+
+    // installs past a closed forward's entry
+    for (int i = 0; i < 4; i++) begin
+      stale_set[i] = make_line(6, 140, 40 + i);
+      acquire(i, stale_set[i], 4'b0001, 0);
+    end
+    for (int target = 0; target < table_entries; target++)
+      for (int fourth = 0; fourth < 4; fourth++)
+        install_past_closed_forward(target, fourth, 4 * target + fourth);
+
     $display("sets: %0d back-invalidates, %0d writeback retries, %0d install waits", model.count[EV_BACKINVS],
              model.count[EV_WBRETRIES], model.install_waits);
   endtask
@@ -2020,9 +2207,94 @@ module pfa_tb;
     $display("starve: slot pressure phase ends with %0d forwards", model.forwards_seen);
   endtask
 
+  // Both egress queues fill with messages that hold a slot each, so the next
+  // responses take the upper slots: one RdUnique forward whose FwdData is
+  // the last forward data of the round, then snoop responses and writebacks
+  // that wait in ingress, five cycles apart. Those snoop responses do not
+  // cover their request and carry no dirty data, so none of them sends data.
+  // The held header credit of each channel is spent first on a message
+  // without data (a home read and a Retry), so that no forward data leaves
+  // until both channels are released.
+  task automatic buffer_fill(int round);
+    logic [38:0] fwd_line[12];
+    logic [38:0] wb_line[12];
+    logic [38:0] spare;
+    int          owner;
+    for (int i = 0; i < 12; i++) begin
+      fwd_line[i] = i < 9 ? make_line(i % 8, 90 + i / 8, 70) : make_line(i % 8, 95 + round, 71);
+      if (round == 0 || i >= 9)
+        acquire(i % 8, fwd_line[i], 4'b0001, 0);
+    end
+    for (int j = 0; j < 12; j++) begin
+      wb_line[j] = make_line(j % 8, 100 + round, 80 + j / 8);
+      acquire((j + 3) % 8, wb_line[j], 4'b0001, 1);
+    end
+    spare = make_line(7, 110 + round, 90);
+
+    // forwards opened, snoops held at the owners
+    starve[RX_FWDH]  = 1;
+    starve[RX_HOMEH] = 1;
+    for (int i = 0; i < 12; i++) begin
+      owner = owner_in_bench(fwd_line[i]);
+      snoop_held[fwd_line[i]] = 1;
+      send_request((owner + 1) % 8, OP_RDUNIQUE, fwd_line[i], i < 9 ? 4'b0001 : 4'b0011);
+    end
+    wait_cycles(40);
+
+    // held credits go to a home read and a Retry
+    send_request(0, OP_RDSHARED, spare, 4'b0001);
+    send_request((owner_in_bench(fwd_line[0]) + 4) % 8, OP_RDSHARED, fwd_line[0], 4'b0001);
+    for (int i = 0; i < 100 && (granted[RX_FWDH] != 0 || granted[RX_HOMEH] != 0); i++)
+      wait_cycles(1);
+    if (granted[RX_FWDH] != 0 || granted[RX_HOMEH] != 0)
+      fail($sformatf("buffer round %0d: header credits still held (%0d forward, %0d home)", round,
+                     granted[RX_FWDH], granted[RX_HOMEH]));
+
+    // eight FwdData and eight Wb fill the queues
+    for (int i = 0; i < 8; i++)
+      snoop_held.delete(fwd_line[i]);
+    wait_cycles(40);
+    for (int j = 0; j < 8; j++)
+      peer_writeback((j + 3) % 8, wb_line[j]);
+    wait_cycles(40);
+
+    // the last forward, then responses that wait in ingress
+    snoop_held.delete(fwd_line[8]);
+    wait_cycles(peer_latency + 4);
+    for (int k = 0; k < 7; k++) begin
+      if (k % 2 == 0)
+        peer_writeback((8 + k / 2 + 3) % 8, wb_line[8 + k / 2]);
+      else
+        snoop_held.delete(fwd_line[9 + k / 2]);
+      wait_cycles(5);
+    end
+    wait_cycles(20);
+    starve[RX_FWDH]  = 0;
+    starve[RX_HOMEH] = 0;
+    drain();
+  endtask
+
   task automatic run_starve();
     string names[5];
     names = '{"snoop", "forward header", "forward data", "home header", "home data"};
+
+    // Data buffer filled past half its slots, twice. The core reset drops
+    // the header credits that the agent holds, so that each of the two
+    // channels starts with one. Retried reads are not sent again.
+    places[RX_FWDH]  = 1;
+    places[RX_HOMEH] = 1;
+    core_reset(4);
+    wait_ready();
+    peer_latency  = 4;
+    home_latency  = 8;
+    cpl_min       = 6;
+    cpl_max       = 10;
+    workload_mode = 1;
+    for (int round = 0; round < 2; round++)
+      buffer_fill(round);
+    workload_mode = 0;
+    default_knobs();
+
     slot_pressure(4000);
     make_pool(48, 8, 6, 0);
     unique_pct     = 70;

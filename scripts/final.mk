@@ -1,0 +1,33 @@
+# ============================================================================
+# final.mk  Clock tree and final database checks of pfa
+# ============================================================================
+
+ODB           ?= $(RESULTS)/6_final.odb
+FINAL_CORNERS ?= slow fast
+FINAL_OUT     ?= $(CURDIR)/build/checks/$(VARIANT)
+
+FINAL_ENV   = PFA_CONFIG=$(CURDIR)/flow/config.mk PFA_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+  PFA_ARRANGEMENT=$(ARRANGEMENT) $(if $(SPEF),PFA_SPEF=$(SPEF))
+FINAL_CHECK = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_final.tcl
+CLOCK_CHECK = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_clock_tree.tcl
+
+.PHONY: clock-tree final-check final-cases
+
+# Each corner is timed in its own session with only its own libraries read,
+# so that no cell takes its timing from the other corner. Every corner runs,
+# and the worst exit status is kept.
+clock-tree:
+	@status=0; \
+	for corner in $(FINAL_CORNERS); do \
+	  $(FINAL_ENV) PFA_ODB=$(ODB) PFA_CORNER=$$corner PFA_REPORT=$(FINAL_OUT)/clock_tree_$$corner.txt $(CLOCK_CHECK); \
+	  result=$$?; [ $$result -gt $$status ] && status=$$result; \
+	done; \
+	exit $$status
+
+final-check:
+	$(FINAL_ENV) PFA_ODB=$(ODB) PFA_REPORT=$(FINAL_OUT)/final_check.txt $(FINAL_CHECK)
+
+# Each case must be rejected by its check
+final-cases:
+	$(FINAL_ENV) PFA_ODB=$(ODB) FINAL_CHECK="$(FINAL_CHECK)" CLOCK_CHECK="$(CLOCK_CHECK)" \
+	  $(CURDIR)/scripts/run_final_cases.sh $(CURDIR)/tests/final
