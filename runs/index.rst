@@ -84,3 +84,13 @@ did not produce the figure.
      - -
      - 9,364
      - 004-ci-placement
+   * - 005
+     - ``5ca55cb``
+     - clock tree
+     - +1.3 (placement parasitics, propagated clock)
+     - -
+     - +10.0 (after repair)
+     - 485 gcells (quick route of the placement)
+     - -
+     - 9,371 at placement
+     - 005-clock-tree

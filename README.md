@@ -10,16 +10,17 @@ exclusively, forwards reads to the owner as snoops, sends the rest home, and
 orders every transaction on a line in a table of open entries. It is built
 in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 (`fakeram_256x128`), 4 data-buffer SRAMs (`fakeregfile_128x64`) and about
-64,000 synthesized and 62,400 placed cells (32 table entries).
+64,100 synthesized and 62,400 placed cells (32 table entries).
 
 ![Placed pfa, south bank row](runs/images/pfa_south_placed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in; clock tree, routing, GDS,
-the full sign-off and the late change are not built yet. Every open item
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
+the outline was fixed from its placed cell area (die 183.60 um square,
+33,709 um2). The flow runs through the clock tree; routing, GDS, the full
+sign-off and the late change are open. Every open item stands in
+`signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -28,24 +29,42 @@ record in `runs/` that made it and the commit it was made at.
 |---|---|---|---|
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
-| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (59,453 synthesized cells) | runs/001; 85e16d0 |
-| Placed setup WNS, slow corner, 5% OCV, 33 ps | no worse than -56 ps | -30.8 ps (TNS -0.71 ns) | runs/004; 393c0ac |
-| Utilization of the area that macros and halos leave free | 52% | 55.3% (9,364 um2 of cells) | runs/004; 393c0ac |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops | runs/004; 393c0ac |
-| Coverage, lines and branches | at least 90% | 99.3% of lines, 97.9% of branches | `make ci-function`; 87609c2 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make ci-function`; 87609c2 |
-| Clock insertion and skew | 350 ps, 80 ps | not built yet | |
-| Setup and hold at every corner, both modes | no negative slack | not built yet | |
-| SLVT share | at most 35% of cells | not built yet | |
-| Static IR drop | 2% per rail | not built yet | |
-| DRC, LVS | clean | not built yet | |
+| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
+| Utilization of the area that macros and halos leave free | 52% | 50.8% at placement (9,371 um2 of cells in 18,460 um2) | runs/005; 5ca55cb |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation | runs/005; 5ca55cb |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `signoff --only bench,coverage,mutants`; a30087a |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only bench,coverage,mutants`; a30087a |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 380 ps and 66 ps at placement, before routing | runs/005; 5ca55cb |
+| Setup and hold at every corner, both modes | no negative slack | +1.3 ps setup with placement parasitics after the tree | runs/005; 5ca55cb |
+| SLVT share | at most 35% of cells | 10.2% at placement | runs/005; 5ca55cb |
+| Static IR drop | 2% per rail | not routed yet | |
+| DRC, LVS | clean | not routed yet | |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
-Yosys with its slang front end, OpenROAD, Verilator and Python 3. The Murphi
-models need Debian's `rumur`, which `make model` does not install.
+Yosys with its slang front end, OpenROAD, Verilator, Icarus Verilog (the scan
+flush and the reset simulation) and Python 3. The Murphi models need Debian's
+`rumur`, which `make model` does not install.
+
+## Own checks
+
+The `signoff` command does not flush scan chains or measure the clock tree
+against the block's own limits, so the project's scripts do, and each is run
+once on bad inputs that it must reject (`make own-cases`).
+
+| Command | Checks |
+|---|---|
+| `make check` | floorplan, utilization, macros, pins, chains, supplies, constraints on the placed database |
+| `make scan-flush` | a pattern flushed through all 8 chains of the routed netlist, with length and polarity (`make scan-flush-placed` before routing) |
+| `make reset-x`, `make reset-x-netlist` | no control output unknown after reset in a four-state Icarus simulation |
+| `make clock-tree` | insertion delay and skew of `clk_core` at each corner, SRAM clock lead |
+| `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
+
+`make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
+`signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
+is SIGNOFF PASS and every check passes. It takes hours and runs outside CI.
 
 ## Test command
 
