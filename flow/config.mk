@@ -88,7 +88,6 @@ export CORE_AREA          = $(PFA_CORE_MARGIN) $(PFA_CORE_MARGIN) $(PFA_CORE_END
 export PFA_ARRANGEMENT   ?= south
 export PFA_BANK_CHANNEL   = 11.0
 export PFA_BUFFER_CHANNEL = 6.0
-export PFA_CHANNEL_KEEPOUT ?= 0.0
 export POST_FLOORPLAN_TCL = $(PFA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFA_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PFA_FLOW)/pins.tcl

@@ -70,21 +70,6 @@ if {$arrangement eq "south"} {
     place_at [lindex $banks [expr {2 * $pair}]] $x $core_y0 MY
     place_at [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $channel}] $core_y0 R0
   }
-
-  # The read data pins fill the lower half of each bank's pin edge. Cells
-  # are kept out of that part of the channels, so that the lane
-  # multiplexers of stage R sit above the row and the read data of far
-  # banks climbs the channels instead of crossing the banks on M6, the only
-  # horizontal layer above the SRAMs.
-  set keepout [expr {$::env(PFA_CHANNEL_KEEPOUT) * $bank_height}]
-  if {$keepout > 0} {
-    for {set pair 0} {$pair < 4} {incr pair} {
-      set x0 [expr {$core_x0 + $pair * (2 * $bank_width + $channel) + $bank_width + $halo_x}]
-      set x1 [expr {$x0 + $channel - 2 * $halo_x}]
-      odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round(($core_y0 + $keepout) * $dbu)}]
-    }
-  }
   set band_x0 $core_x0
   set band_x1 $core_x1
   set band_y0 [expr {$core_y0 + $bank_height + $halo_y}]

@@ -110,3 +110,10 @@ at +1.3 ps with placement parasitics.
 
 The global route of the first tree was stopped after 60 of its congestion
 iterations, since it was superseded by the second scan order.
+
+A trial kept cells out of the lower half of the four bank channels with
+placement blockages, so that the stage R multiplexers would sit above the
+row and the read data of far banks would climb the channels instead of
+crossing the banks on M6. Repair then grew the design to 67% of the core
+area, and detailed placement failed (``DPL-0036``). The blockages were taken
+out again.
