@@ -113,8 +113,9 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - The snoop response resolves first, a later writeback from a non-owner
        is stale and acknowledged, and a peer sends no request while its
        writeback is unanswered.
-     - pipeline model (same cycle and both orders); ``races`` (both orders;
-       the bench has not yet reached the same cycle)
+     - pipeline model (same cycle and both orders); ``races`` (both orders,
+       and the step ``snoop_meets_writeback``, in which both resolve in one
+       cycle for a RdShared and a RdUnique forward)
    * - B1
      - The one-in-three forward rate was claimed for full lines, and the home
        header lane was already full at one lookup a cycle.
@@ -125,15 +126,19 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - A separate clock trunk leaves gated branches unbalanced (84 ps of skew
        with 72 gates) and 14 ps of insertion margin.
      - high
-     - The tree builder starts at the corner pin, with M5 clock wire and LVT
-       buffers.
-     - clock insertion and skew script on the routed database (not built yet)
+     - The tree builder starts at an entry buffer beside the corner pin, with
+       M5 clock wire and SLVT buffers (LVT ones measured 426 ps), and gates
+       clustered eight to a leaf within 40 um.
+     - run 005 (tree-builder comparison); clock insertion and skew script
+       (``make clock-tree``) on the routed database, not routed yet
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium
      - Superseded by P3: the SRAM clocks run early, so their inputs need no
        hold buffers, and the estimate counts tree, repair and hold buffers.
-     - cell count after routing, fast-corner hold (not built yet)
+     - run 005: no SRAM input needed a hold buffer after the tree; 1,144 hold
+       buffers in all. Cell count after routing and fast-corner hold at
+       sign-off are not built yet
    * - B4
      - The stage budget of 0.95 ns ignored the scan flop's 131 ps
        clock-to-output and the skew.
@@ -169,8 +174,9 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - The SRAM clock pins are hung about 60 ps ahead of the register leaves,
        within the skew limit, and the SRAM input setup is budgeted to that
        earlier edge.
-     - fast-corner hold and the insertion and skew script on the routed
-       database (not built yet)
+     - run 005 (16 SRAM clock pins 45 to 62 ps ahead of the register mean,
+       no hold buffer on an SRAM input); the clock script's SRAM rule on the
+       routed database and fast-corner hold at sign-off, not routed yet
    * - P4
      - A snoop overtakes home's exclusive data. The new owner answers without
        data, the directory clears, and a second peer reads a stale copy.

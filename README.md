@@ -40,6 +40,13 @@ record in `runs/` that made it and the commit it was made at.
 | Static IR drop | 2% per rail | not routed yet | |
 | DRC, LVS | clean | not routed yet | |
 
+Two mutants survive the bench, and no port shows what they change: a reset
+value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
+completion is written into it, and the reset of bank 0's `write_valid_q` in
+`pfa_dir_bank`, whose input is already low one cycle into reset. The bench
+steps that target an entry or slot number rely on the lowest free one being
+taken, which the specification leaves open.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
