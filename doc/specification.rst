@@ -524,7 +524,9 @@ same netlist and compared in the first placement (runs/002).
 Pins are placed by side as the interface specification section 2 lists them,
 with bit order along each edge following the SRAM slice that the bit feeds.
 West and east pins use M4 and M6, north and south pins M5 and M7. Signals route
-on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8
+on M2 to M7. Global routing keeps 20% of M2 and M3 for pin access and 10% of
+M4 to M7, because the data of all eight banks crosses the row on M5 to M7,
+with M6 the only horizontal layer above the SRAMs. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8
 and M9 mesh whose M9 straps are the block's supply pins.
 
 10 Budgets

@@ -122,6 +122,7 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/pre_grt.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -94,3 +94,13 @@ did not produce the figure.
      - -
      - 9,371 at placement
      - 005-clock-tree
+   * - 006
+     - ``5ca55cb`` with ``pre_grt.tcl``
+     - global route
+     - +0.02 (global-route parasitics)
+     - -
+     - -69 (before hold repair)
+     - 0 after 14 iterations (not converged with the platform's 25%)
+     - -
+     - -
+     - 006-global-route
