@@ -48,9 +48,26 @@ the separate session, and in 14 in the flow:
 Setup repair with global-route parasitics took 1,218 failing endpoints to a
 WNS of +0.02 ps (185 buffers, 329 resized cells). Hold repair then started on
 1,969 endpoints, most of them scan inputs in the table, with a WNS of -69 ps
-at the fast corner.
+at the fast corner. It ran for 47 minutes and stopped short:
+
+::
+
+   final |       0 |      71 |            0 |    +1.4% | -46.382 | -231.874 | u_ttable.entries[236]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The remaining misses are shift paths into the table's scan inputs, which
+count in shift mode. They are left to the ECO stage on the routed database.
+Antenna repair after global routing found no violation. The design area
+after global routing is 22,652 um2 with the macros, 70% of the core.
 
 The flow redid every stage from the floorplan in this run, because ORFS
 judges a stage by the dates of its hook scripts and the macro script had been
 edited. The results were the same as in run 005 (the same 1,144 hold buffers
 after the tree and the same SRAM clock lead).
+
+The estimated congestion (RUDY) of the routed database shows the load over
+the banks and in the two middle channels, where the data of the far banks
+turns north toward the table.
+
+.. image:: images/pfa_south_grt_rudy.png
+   :width: 480

@@ -99,7 +99,7 @@ did not produce the figure.
      - global route
      - +0.02 (global-route parasitics)
      - -
-     - -69 (before hold repair)
+     - -46.4 (10 ps margin, fast corner, after hold repair)
      - 0 after 14 iterations (not converged with the platform's 25%)
      - -
      - -

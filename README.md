@@ -18,8 +18,9 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). The flow runs through the clock tree; routing, GDS, the full
-sign-off and the late change are open. Every open item stands in
+33,709 um2). The flow runs through global routing, which converges with no
+overflow; detailed routing, GDS, the full sign-off and the late change are
+open. Every open item stands in
 `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
@@ -35,7 +36,7 @@ record in `runs/` that made it and the commit it was made at.
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `signoff --only bench,coverage,mutants`; a30087a |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only bench,coverage,mutants`; a30087a |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 380 ps and 66 ps at placement, before routing | runs/005; 5ca55cb |
-| Setup and hold at every corner, both modes | no negative slack | +1.3 ps setup with placement parasitics after the tree | runs/005; 5ca55cb |
+| Setup and hold at every corner, both modes | no negative slack | setup +0.02 ps, hold -46.4 ps on table scan inputs, with global-route parasitics | runs/006; a7ba881 |
 | SLVT share | at most 35% of cells | 10.2% at placement | runs/005; 5ca55cb |
 | Static IR drop | 2% per rail | not routed yet | |
 | DRC, LVS | clean | not routed yet | |
