@@ -33,8 +33,8 @@ record in `runs/` that made it and the commit it was made at.
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
 | Utilization of the area that macros and halos leave free | 52% | 50.8% at placement (9,371 um2 of cells in 18,460 um2) | runs/005; 5ca55cb |
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation | runs/005; 5ca55cb |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `signoff --only bench,coverage,mutants`; a30087a |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only bench,coverage,mutants`; a30087a |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 380 ps and 66 ps at placement, before routing | runs/005; 5ca55cb |
 | Setup and hold at every corner, both modes | no negative slack | setup +0.02 ps, hold -46.4 ps on table scan inputs, with global-route parasitics | runs/006; a7ba881 |
 | SLVT share | at most 35% of cells | 10.2% at placement | runs/005; 5ca55cb |
