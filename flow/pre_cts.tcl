@@ -17,7 +17,7 @@ set entry_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set port [$block findBTerm clk_core]
 set port_net [$port getNet]
 set entry_loads [$port_net getITerms]
-set entry [odb::dbInst_create $block $entry_master clk_core_entry]
+set entry [odb::dbInst_create $block $entry_master clk_core_entry_buffer]
 set entry_net [odb::dbNet_create $block clk_core_entry]
 $entry_net setSigType CLOCK
 foreach iterm $entry_loads {

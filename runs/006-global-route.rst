@@ -71,3 +71,29 @@ turns north toward the table.
 
 .. image:: images/pfa_south_grt_rudy.png
    :width: 480
+
+Own checks on the global-route netlist
+======================================
+
+The netlist written from the global-route database did not compile in Icarus,
+because the entry buffer of the clock tree and its output net were both named
+``clk_core_entry``. The tree script now names the buffer
+``clk_core_entry_buffer``, which takes effect when the flow next runs the clock
+tree. On a copy of the netlist with the instance renamed, both simulations
+passed:
+
+::
+
+   chain length polarity       result
+       0   1256 non-inverting  pass
+       1   1255 inverting      pass
+       ...
+       7   1255 inverting      pass
+   result   pass                               (scan flush, 2 ring phases)
+
+   ok   115 output bits unknown before the first edge
+   result   pass                               (four-state reset)
+
+Detailed routing was started on this database. Its first pass had 15,352
+violations at 30% of the die when this record was written, and it had not
+finished.
