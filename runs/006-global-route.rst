@@ -94,6 +94,7 @@ passed:
    ok   115 output bits unknown before the first edge
    result   pass                               (four-state reset)
 
-Detailed routing was started on this database. Its first pass had 15,352
-violations at 30% of the die when this record was written, and it had not
-finished.
+Detailed routing was started on this database with 8 threads. Its first
+pass had 39,289 violations at 90% of the die after 36 minutes, using 24 GB,
+when this record was written, and it had not finished. Whether the later
+passes clear them is not known yet.
