@@ -116,6 +116,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+# After global routing, the last-gasp phase of setup repair ran 1,600
+# iterations at -5.0 ps without a gain (runs/006): it is left out.
+export SKIP_LAST_GASP     = 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -128,3 +131,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/pre_grt.tcl
 # Reports
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(PFA_FLOW)/layer_rc.tcl
+# The per-stage metric reports are not read; the final report still runs.
+export SKIP_REPORT_METRICS = 1

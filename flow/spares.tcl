@@ -46,6 +46,8 @@ set points [list \
 # placed in a loose cluster; detailed placement legalizes it.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set spares 0
+set held {}
+set held_nets {}
 for {set group 0} {$group < [llength $points]} {incr group} {
   lassign [lindex $points $group] dx dy
   set x [expr {round($centre_x + $dx)}]
@@ -56,7 +58,7 @@ for {set group 0} {$group < [llength $points]} {incr group} {
   [$tie findITerm L] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend held $tie
 
   set index 0
   foreach {master_name copies} $spare_masters {
@@ -77,13 +79,21 @@ for {set group 0} {$group < [llength $points]} {incr group} {
       set row [expr {$index / 4}]
       $inst setLocation [expr {$x + round(($column + 1) * 1.2 * $dbu)}] [expr {$y + round($row * 0.27 * $dbu)}]
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      lappend held $inst
       incr index
       incr spares
     }
   }
-  $tie_net setDoNotTouch 1
+  lappend held_nets $tie_net
 }
+# Supplies first: global_connect skips an instance that is dont_touch, which
+# would leave the spares off the grid.
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 utl::info FLW 303 [format "%d spare gates in %d groups around the table centre (%.1f, %.1f) um" \
   $spares [llength $points] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
