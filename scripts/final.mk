@@ -31,3 +31,24 @@ final-check:
 final-cases:
 	$(FINAL_ENV) PFA_ODB=$(ODB) FINAL_CHECK="$(FINAL_CHECK)" CLOCK_CHECK="$(CLOCK_CHECK)" \
 	  $(CURDIR)/scripts/run_final_cases.sh $(CURDIR)/tests/final
+
+# ============================================================================
+# Timing ECO on the routed database
+# ============================================================================
+# The ECO variant starts from a copy of the routed database, its SDC and its
+# extraction. flow/eco_hold.tcl repairs what the extraction shows and writes
+# 6_1_fill.odb, from which the flow's final report and GDS steps run.
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_RESULTS  = $(FLOW_BUILD)/results/asap7/pfa/$(ECO_VARIANT)
+ORFS_ECO     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	for file in 6_final.odb 6_final.sdc 6_final.spef; do cp $(RESULTS)/$$file $(ECO_RESULTS)/$$file; done
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+	test -f $(ECO_RESULTS)/6_final.gds

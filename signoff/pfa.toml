@@ -9,10 +9,15 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The layout is the flow's (south) or, after the timing ECO, its ECO variant:
+# signoff run signoff/pfa.toml -D variant=south_eco
+[vars]
+variant = "south"
+
 [files]
 synth = "build/flow/results/asap7/pfa/synth/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pfa/south/6_final.odb"
-gds   = "build/flow/results/asap7/pfa/south/6_final.gds"
+odb   = "build/flow/results/asap7/pfa/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/pfa/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,116 @@
+# ============================================================================
+# eco_hold.tcl  Timing ECO on the routed database
+# ============================================================================
+# Runs inside ORFS (make run) in the ECO variant's results folder, which holds
+# a copy of the routed 6_final.odb, its SDC and its extracted SPEF. Hold and
+# setup misses that the extracted parasitics show are repaired with new
+# buffers and resized cells only; every cell of the routed database stays
+# where it is. Nets whose pins changed lose their wires and are routed again
+# incrementally. The result is written as 6_1_fill.odb and .sdc, from which
+# the flow's final report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  utl::error FLW 501 "$spef does not exist: the ECO needs the routed database's extraction"
+}
+# The kit has one set of extraction rules, so both corners read the same file
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+set_propagated_clock [all_clocks]
+
+proc slack_line {tag} {
+  utl::info FLW 502 [format "%s: setup WNS %s, hold WNS %s, %d setup and %d hold endpoints failing" $tag \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+slack_line "before the ECO, extracted"
+
+# Connections of every net before the edits
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins $block]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Fill cells leave; start cells are locked so that only new cells move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+slack_line "after repair, new nets estimated"
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed, or whose cells moved, lose their wires
+set after [net_pins $block]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set iname [$inst getName]
+      if {![dict exists $locations $iname] || [dict get $locations $iname] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+utl::info FLW 504 "$touched nets lose their wires"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The final report step extracts the new wires and times the result
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -18,10 +18,12 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). The flow runs through global routing, which converges with no
-overflow; detailed routing, GDS, the full sign-off and the late change are
-open. Every open item stands in
-`signoff/pending` with its figure.
+33,709 um2). Run 007 took the block through global routing with no overflow
+and into detailed routing, which was down to 307 violations after 11
+iterations and not finished when this was written; fill, GDS, the whole
+sign-off run, the timing ECO (`make eco`) and the late change are open. The
+clock tree misses its insertion and skew limits (runs/007). Every open item
+stands in `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -32,11 +34,11 @@ record in `runs/` that made it and the commit it was made at.
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
 | Utilization of the area that macros and halos leave free | 52% | 50.8% at placement (9,371 um2 of cells in 18,460 um2) | runs/005; 5ca55cb |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation | runs/005; 5ca55cb |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the global-route netlist | runs/007; a64e6f7 |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 380 ps and 66 ps at placement, before routing | runs/005; 5ca55cb |
-| Setup and hold at every corner, both modes | no negative slack | setup +0.02 ps, hold -46.4 ps on table scan inputs, with global-route parasitics | runs/006; a7ba881 |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 466 ps latest, 86 ps from 1% to 99%, with global-route parasitics | runs/007; a64e6f7 |
+| Setup and hold at every corner, both modes | no negative slack | setup +2.5 ps, hold +10.0 ps (10 ps margin), with global-route parasitics | runs/007; a64e6f7 |
 | SLVT share | at most 35% of cells | 10.2% at placement | runs/005; 5ca55cb |
 | Static IR drop | 2% per rail | not routed yet | |
 | DRC, LVS | clean | not routed yet | |
@@ -69,6 +71,9 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make reset-x`, `make reset-x-netlist` | no control output unknown after reset in a four-state Icarus simulation |
 | `make clock-tree` | insertion delay and skew of `clk_core` at each corner, SRAM clock lead |
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
+
+`make eco` runs the timing ECO on the routed database into the variant
+`south_eco` (`flow/eco_hold.tcl`); it has not been run yet.
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 `signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
