@@ -133,10 +133,12 @@ to 28 GB. The violations after each iteration were:
 
 ::
 
-   iteration   0      1      2     3     4     5     6    7    8    9   10   11
-   violations  52,706 19,870 18,270 4,209 2,266 1,685 1,227 936  827  752  413  307
+   iteration   0      1      2     3     4     5     6    7    8    9   10   11   12   13   14   15
+   violations  52,706 19,870 18,270 4,209 2,266 1,685 1,227 936  827  752  413  307  236  170  154  143
 
-The first three iterations took about 35 minutes each, the later ones 7 to 10.
+The first three iterations took about 35 minutes each, the later ones 7 to 12,
+and from iteration 13 on each removed under 10% of what was left, so the
+router was not converging within this run's time.
 In the report after iteration 5 (1,685 violations) most are end-of-line
 keep-out, shorts and metal spacing on M2 to M4, and nine in ten lie in one
 area above the bank row, x 60 to 100 um and y 80 to 120 um, where the data of
