@@ -137,8 +137,9 @@ to 28 GB. The violations after each iteration were:
    violations  52,706 19,870 18,270 4,209 2,266 1,685 1,227 936  827  752  413  307  236  170  154  143
 
 The first three iterations took about 35 minutes each, the later ones 7 to 12,
-and from iteration 13 on each removed under 10% of what was left, so the
-router was not converging within this run's time.
+and from iteration 13 on each removed under 10% of what was left, and after
+iteration 37 4 violations were left; routing was still running when this
+record was last updated.
 In the report after iteration 5 (1,685 violations) most are end-of-line
 keep-out, shorts and metal spacing on M2 to M4, and nine in ten lie in one
 area above the bank row, x 60 to 100 um and y 80 to 120 um, where the data of

@@ -106,11 +106,11 @@ did not produce the figure.
      - 006-global-route
    * - 007
      - ``a64e6f7``
-     - detailed route, iteration 15 (143 violations), not finished
+     - detailed route, iteration 37 (4 violations), not finished
      - +2.5 (global-route parasitics, after repair)
      - -
      - +10.0 (10 ps margin, fast corner, after repair)
      - 0 after 15 iterations
-     - 143 after 15 iterations
+     - 4 after 37 iterations
      - -
      - 007-routed

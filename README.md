@@ -19,7 +19,7 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
 33,709 um2). Run 007 took the block through global routing with no overflow
-and into detailed routing, which was down to 143 violations after 15
+and into detailed routing, which was down to 4 violations after 37
 iterations and not finished when this was written; fill, GDS, the whole
 sign-off run, the timing ECO (`make eco`) and the late change are open. The
 clock tree misses its insertion and skew limits (runs/007). Every open item
