@@ -126,6 +126,15 @@ export SKIP_LAST_GASP     = 1
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/pre_grt.tcl
+# Detailed routing is deterministic here: with 8 and with 14 threads the first
+# iteration left the same 52,706 violations. Run 007 took about 4 hours at 8
+# threads to iteration 13 (170 violations left) and over 7 hours to 37 (4
+# left), most of the tail in one area above the bank row. The flow stops
+# after iteration 13; the ECO stage (make eco) routes what is left, and mends
+# antennas there too, since each post-route antenna round here reruns
+# detailed routing on the whole block.
+export DETAILED_ROUTE_END_ITERATION = 13
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Reports

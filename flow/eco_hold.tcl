@@ -95,8 +95,10 @@ utl::info FLW 504 "$touched nets lose their wires"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# The flow's routing stops early (DETAILED_ROUTE_END_ITERATION); the ECO
+# routes to the router's own limit unless ECO_ROUTE_END_ITERATION says less.
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
