@@ -18,8 +18,8 @@ if {![file exists $spef]} {
   utl::error FLW 501 "$spef does not exist: the ECO needs the routed database's extraction"
 }
 # The kit has one set of extraction rules, so both corners read the same file
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 
@@ -60,6 +60,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
+# Routed wires longer than the global route's break slew limits (run 008:
+# 499 pins at the slow corner); those are mended first.
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 slack_line "after repair, new nets estimated"

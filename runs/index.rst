@@ -114,3 +114,13 @@ did not produce the figure.
      - 4 after 37 iterations
      - -
      - 007-routed
+   * - 008
+     - ``b41fdb9``
+     - GDS and whole sign-off (SIGNOFF FAIL), from run 007's global route
+     - -175.6 (sign-off, extracted)
+     - -20.3
+     - -7.0 (sign-off, fast corner)
+     - 0 (run 007)
+     - 170 after 13 iterations
+     - 10,026 routed, with taps
+     - 008-routed

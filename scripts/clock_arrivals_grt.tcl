@@ -9,6 +9,8 @@
 #          centroid to it, then legalize
 #   TAG    name of the sorted arrival list written to build/clock_study
 #   SAVE   database to write after global routing
+#   GATE_SPAN  clone clock gates whose registers span more than this many um
+#          (flow/clone_gates.tcl) before the tree is built
 # Prints RESULT lines: latest (slow) and earliest (fast) rising arrivals at the
 # clk_core register and SRAM clock pins, with placement and with global-route
 # parasitics, and the paths to the latest and earliest pin. Runs 007 used it.
@@ -33,6 +35,11 @@ if {[info exists ::env(CTS)]} {
   set ::env(PFA_FLOW) $root/flow
   source $root/flow/pre_cts.tcl
   if {[info exists ::env(CLKRC)]} { set_wire_rc -clock {*}$::env(CLKRC) }
+  if {[info exists ::env(GATE_SPAN)]} {
+    source $root/flow/clone_gates.tcl
+    pfa_clone_gates $::env(GATE_SPAN)
+    detailed_placement
+  }
   repair_clock_inverters
   clock_tree_synthesis {*}$::env(CTS)
   set ::clock_tree_built 1

@@ -18,12 +18,14 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). Run 007 took the block through global routing with no overflow
-and into detailed routing, which was down to 4 violations after 37
-iterations and not finished when this was written; fill, GDS, the whole
-sign-off run, the timing ECO (`make eco`) and the late change are open. The
-clock tree misses its insertion and skew limits (runs/007). Every open item
-stands in `signoff/pending` with its figure.
+33,709 um2). Run 008 took the block through detailed routing, fill and GDS
+and ran the whole sign-off in both modes at every corner (SIGNOFF FAIL,
+runs/008, figures in `runs/signoff.csv`). It misses on routing, DRC and LVS
+(170 routing violations left after 13 router iterations, nearly all at the
+mouth of one bank channel), static IR drop (2.66%), setup (-175.6 ps) and hold
+(-7.0 ps) before the timing ECO, clock and data slew, and the clock tree's
+insertion and skew limits. The timing ECO (`make eco`) and the late change
+are open. Every open item stands in `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -33,15 +35,15 @@ record in `runs/` that made it and the commit it was made at.
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 50.8% at placement (9,371 um2 of cells in 18,460 um2) | runs/005; 5ca55cb |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the global-route netlist | runs/007; a64e6f7 |
+| Utilization of the area that macros and halos leave free | 52% | 54.3% routed (10,026 um2 of cells and taps in 18,460 um2) | runs/008; b41fdb9 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/008; b41fdb9 |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 466 ps latest, 86 ps from 1% to 99%, with global-route parasitics | runs/007; a64e6f7 |
-| Setup and hold at every corner, both modes | no negative slack | setup +2.5 ps, hold +10.0 ps (10 ps margin), with global-route parasitics | runs/007; a64e6f7 |
-| SLVT share | at most 35% of cells | 10.2% at placement | runs/005; 5ca55cb |
-| Static IR drop | 2% per rail | not routed yet | |
-| DRC, LVS | clean | not routed yet | |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 418.3 ps, 150.0 ps between registers, extracted | runs/008; b41fdb9 |
+| Setup and hold at every corner, both modes | no negative slack | setup -175.6 ps (slow), hold -7.0 ps (fast), sign-off before the ECO | runs/008; b41fdb9 |
+| SLVT share | at most 35% of cells | 13.2% of logic cells, routed | runs/008; b41fdb9 |
+| Static IR drop | 2% per rail | 2.66% VDD, 2.41% VSS | runs/008; b41fdb9 |
+| DRC, LVS | clean | 19 DRC markers in the windows drawn, 31 shorts; 170 routing violations | runs/008; b41fdb9 |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -73,7 +75,9 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
 
 `make eco` runs the timing ECO on the routed database into the variant
-`south_eco` (`flow/eco_hold.tcl`); it has not been run yet.
+`south_eco` (`flow/eco_hold.tcl`): slew, setup and hold repair on the
+extracted parasitics, then routing of the changed nets and of the
+violations left by the flow's routing (runs/008).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 `signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
