@@ -95,6 +95,43 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 504 "$touched nets lose their wires"
+
+# A cell that an ECO cell now abuts can lose its pin's old access, and the
+# router then stops with DRT-1231 on a net that was not touched (run 008:
+# the SE pin of u_home_out.home_hdr[22] after the repair). The nets of every
+# cell in the same row within 2 um of a new, moved or resized cell therefore
+# lose their wires too.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend bins "$y,[expr {$x / $bin}]" $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set iname [$inst getName]
+  if {[dict exists $locations $iname] && [dict get $locations $iname] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $bin}]
+  foreach key [list "$y,[expr {$column - 1}]" "$y,$column" "$y,[expr {$column + 1}]"] {
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    foreach other [dict get $bins $key] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 505 "$neighbours more nets of neighbouring cells lose their wires"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
@@ -106,10 +143,40 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
-detailed_route {*}$route_args
+# Should a pin still have no access, its net loses its wires and routing
+# starts again, at most five times.
+proc eco_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::eco_route_log ""
+    if {![catch {tee -variable ::eco_route_log [concat detailed_route $route_args]} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $::eco_route_log -> pin]} {
+      error "detailed routing failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed routing failed on $pin, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "detailed routing failed on $pin, whose net has no wires left"
+    }
+    utl::warn FLW 506 "no access to $pin: net [$net getName] loses its wires, routing again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "detailed routing failed five times on pins without access"
+}
+eco_route $route_args
 if {[check_antennas]} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_route $route_args
 }
 
 filler_placement $::env(FILL_CELLS)

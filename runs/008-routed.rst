@@ -231,4 +231,30 @@ own limits, where sign-off counts 499 pins); setup repair resized 314 cells
 added 20 buffers. The script then estimated setup +0.1 ps and hold +2.3 ps
 with no failing endpoint, and 925 nets lost their wires for routing.
 
-Routing of the ECO variant was running when this part of the record was written.
+Routing then stopped in its first iteration, 13 minutes into the router:
+``DRT-1231, pin u_home_out.home_hdr[22]$_SDFF_PP0_/SE does not have access
+point``, on a net that the ECO had not touched. The cell next to that pin
+had changed, and the pin's old access no longer held. The script now also
+takes the wires off the nets of every cell in the same row within 2 um of a
+new, moved or resized cell, and should a pin still have no access, takes
+that pin's net's wires off and routes again, at most five times. It was
+started again with those changes (``make eco NUM_CORES=14
+ECO_ROUTE_END_ITERATION=8``) and had not ended when this record was written,
+so the ECO variant has no GDS and no sign-off run yet.
+
+Next run
+========
+
+What this run and its studies point to, not yet done:
+
+- Clone the clock gates to 45 um before the tree (``flow/clone_gates.tcl``
+  from ``flow/pre_cts.tcl``), which also takes the eight wide write-gate
+  nets out of the routing hotspot; shorten the 91 ps wire from the
+  north-east pin to the tree's root.
+- Keep the mouth of the bank channel at x 63.7 to 75.1 um free of clock
+  roots and lower its cell density, and judge the congestion there at
+  global route: with 45% of M2 and 35% of M3 held back (in place of 20%)
+  global routing of run 007's database did not converge in 30 congestion
+  iterations.
+- Static drop under the data-buffer SRAMs: a denser macro grid over them.
+- Finish ``make eco`` and sign off its variant.
