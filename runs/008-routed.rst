@@ -253,8 +253,9 @@ What this run and its studies point to, not yet done:
   north-east pin to the tree's root.
 - Keep the mouth of the bank channel at x 63.7 to 75.1 um free of clock
   roots and lower its cell density, and judge the congestion there at
-  global route: with 45% of M2 and 35% of M3 held back (in place of 20%)
-  global routing of run 007's database did not converge in 30 congestion
-  iterations.
+  global route: with 45% of M2 and 35% of M3 held back (in place of 20%),
+  global routing of run 007's database (one thread) still had overflow
+  after 30 congestion iterations and 22 more, when it was stopped after 23
+  minutes.
 - Static drop under the data-buffer SRAMs: a denser macro grid over them.
 - Finish ``make eco`` and sign off its variant.
