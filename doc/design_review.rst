@@ -130,15 +130,18 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        M5 clock wire and SLVT buffers (LVT ones measured 426 ps), and gates
        clustered eight to a leaf within 40 um.
      - run 005 (tree-builder comparison); clock insertion and skew script
-       (``make clock-tree``) on the routed database, not routed yet
+       (``make clock-tree``) on the routed database of run 008: 418.3 ps and
+       150.0 ps between registers at the slow corner, against 350 and 80, a
+       listed miss; run 008's gate cloning study (64.9 ps at global route)
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium
      - Superseded by P3: the SRAM clocks run early, so their inputs need no
        hold buffers, and the estimate counts tree, repair and hold buffers.
      - run 005: no SRAM input needed a hold buffer after the tree; 1,144 hold
-       buffers in all. Cell count after routing and fast-corner hold at
-       sign-off are not built yet
+       buffers in all. Sign-off of run 008: fast-corner hold -7.0 ps at 7
+       write-data pins of one data-buffer SRAM before the timing ECO, a
+       listed miss
    * - B4
      - The stage budget of 0.95 ns ignored the scan flop's 131 ps
        clock-to-output and the skew.
@@ -175,8 +178,10 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        within the skew limit, and the SRAM input setup is budgeted to that
        earlier edge.
      - run 005 (16 SRAM clock pins 45 to 62 ps ahead of the register mean,
-       no hold buffer on an SRAM input); the clock script's SRAM rule on the
-       routed database and fast-corner hold at sign-off, not routed yet
+       no hold buffer on an SRAM input); the clock script on run 008's routed
+       database: the bank SRAMs lead by 60 to 69 ps at the slow corner, but
+       at the fast corner two data-buffer SRAMs arrive 2 to 3 ps after the
+       register mean, a listed miss
    * - P4
      - A snoop overtakes home's exclusive data. The new owner answers without
        data, the directory clears, and a second peer reads a stale copy.
