@@ -239,8 +239,18 @@ takes the wires off the nets of every cell in the same row within 2 um of a
 new, moved or resized cell, and should a pin still have no access, takes
 that pin's net's wires off and routes again, at most five times. It was
 started again with those changes (``make eco NUM_CORES=14
-ECO_ROUTE_END_ITERATION=8``) and had not ended when this record was written,
-so the ECO variant has no GDS and no sign-off run yet.
+ECO_ROUTE_END_ITERATION=8``). The repair ended as before, and 5,537 more
+nets of neighbouring cells lost their wires besides the 925. The router
+again stopped on the same pin, so the neighbours' wires were not the cause;
+the retry took the wires off that pin's net (``net16511``) and routed again.
+This time the first iteration ran through, and left 74,423 violations, more
+than the flow's own first iteration on the unrouted block (52,706). An ECO
+that routes the whole block again gains nothing, so the run was stopped
+there. The ECO variant has no GDS and no sign-off run. The cause was not
+found in this run. Two causes are left to check. A routed net may keep
+stale access for the SE pin, which abuts a new cell. Or the second
+``detailed_route`` in the same session may start from the state that the
+failed call left.
 
 Next run
 ========
@@ -258,4 +268,6 @@ What this run and its studies point to, not yet done:
   after 30 congestion iterations and 22 more, when it was stopped after 23
   minutes.
 - Static drop under the data-buffer SRAMs: a denser macro grid over them.
-- Finish ``make eco`` and sign off its variant.
+- Make ``make eco`` route only what changed: find why the SE pin of
+  ``u_home_out.home_hdr[22]`` loses its access, and why the second call
+  routed the whole block; then sign off its variant.

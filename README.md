@@ -77,7 +77,10 @@ once on bad inputs that it must reject (`make own-cases`).
 `make eco` runs the timing ECO on the routed database into the variant
 `south_eco` (`flow/eco_hold.tcl`): slew, setup and hold repair on the
 extracted parasitics, then routing of the changed nets and of the
-violations left by the flow's routing (runs/008).
+violations left by the flow's routing. In run 008 its repair estimated
+setup +0.1 ps and hold +2.3 ps, but its routing stopped on a pin without
+access and, run again, rerouted the whole block (74,423 violations after the
+first iteration); it was stopped, and the ECO is open.
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 `signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
