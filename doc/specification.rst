@@ -385,9 +385,18 @@ arrivals. The tree is built as follows.
 
 * A ``BUFx24`` SLVT buffer beside the pin takes the whole port net, so that the
   port's driver sees only the pin stub.
+* A second ``BUFx24`` halfway between the first and the centre of the
+  ungated loads splits the wire of about 150 um from the corner, which took
+  91 ps of the insertion delay as one wire (run 008).
 * The clock gates are swapped from the ``ICGx1`` RVT cell of the RTL to
   ``ICGx2`` SLVT before the tree is built, because the gated branches set the
   insertion delay.
+* A clock gate whose registers span more than 45 um (half perimeter of their
+  box) is cloned: its registers are split into groups that each fit in
+  45 um, and each group gets its own copy of the gate on the same clock,
+  enable and test-enable nets. The table entries' gates span about 120 um
+  and the banks' write gates about 190 um, so that their gated branches,
+  and not the tree's levels, set the latest arrival (run 008).
 * The tree builder runs with the clock wire modelled on M5 (19 ohm/um against
   the platform's 51) and ``BUFx12`` SLVT buffers, with at most eight clock
   gates to a leaf buffer within 40 um.
@@ -526,8 +535,10 @@ with bit order along each edge following the SRAM slice that the bit feeds.
 West and east pins use M4 and M6, north and south pins M5 and M7. Signals route
 on M2 to M7. Global routing keeps 20% of M2 and M3 for pin access and 10% of
 M4 to M7, because the data of all eight banks crosses the row on M5 to M7,
-with M6 the only horizontal layer above the SRAMs. The power grid has M1 and M2 rails, M5 and M6 straps, and an M8
-and M9 mesh whose M9 straps are the block's supply pins.
+with M6 the only horizontal layer above the SRAMs. The power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um,
+M7 straps every 10.8 um that join M6 to the M8 and M9 mesh, and that mesh, also
+at 10.8 um, whose M9 straps are the block's supply pins. At 21.6 um on M7 to M9
+the static drop was 2.66% (run 008).
 
 10 Budgets
 ==========

@@ -88,6 +88,10 @@ export CORE_AREA          = $(PFA_CORE_MARGIN) $(PFA_CORE_MARGIN) $(PFA_CORE_END
 export PFA_ARRANGEMENT   ?= south
 export PFA_BANK_CHANNEL   = 11.0
 export PFA_BUFFER_CHANNEL = 6.0
+# Height of the soft placement blockage over each bank channel's mouth
+# (flow/macros.tcl); 0 leaves the mouths open. Run 009 placed with 8 um
+# (variant south_c: global route only) and routed without (south_b).
+export PFA_MOUTH_BLOCK_UM ?= 0
 export POST_FLOORPLAN_TCL = $(PFA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFA_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PFA_FLOW)/pins.tcl
@@ -115,7 +119,20 @@ export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -buf_list
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Bound on the setup repair after the tree (flow/post_cts.tcl); empty: none
+export PFA_CTS_REPAIR_ITERATIONS ?=
+# Clock gates whose registers span more than this (half perimeter) are
+# cloned before the tree is built (flow/clone_gates.tcl).
+export PFA_GATE_SPAN_UM   = 45
+# Routed wires came out slower than the global route estimated them: in
+# runs/008 the worst path lost 215 ps from global route (+39.7 ps) to
+# extraction (-175.6 ps), most of it in two nets whose load rose from 13 to
+# 21 fF and from 15 to 20 fF, and 499 pins broke the 320 ps slew limit
+# against 2 at global route. Repair after the tree and after global routing
+# therefore aims 50 ps above zero slack and 25% below the slew limit.
+export SETUP_SLACK_MARGIN = 50
+export SLEW_MARGIN        = 25
+export CAP_MARGIN         = 15
 # After global routing, the last-gasp phase of setup repair ran 1,600
 # iterations at -5.0 ps without a gain (runs/006): it is left out.
 export SKIP_LAST_GASP     = 1

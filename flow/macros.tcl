@@ -74,6 +74,25 @@ if {$arrangement eq "south"} {
   set band_x1 $core_x1
   set band_y0 [expr {$core_y0 + $bank_height + $halo_y}]
   set band_y1 $core_y1
+
+  # Channel mouths
+  # Every wire of a pair's banks leaves its channel through the mouth above
+  # it, and in runs/008 137 of the 170 routing violations left after 13
+  # iterations lay at one mouth. A soft blockage keeps global placement out
+  # of a strip PFA_MOUTH_BLOCK_UM high across each mouth, 2 um wider than the
+  # channel on both sides; legalisation may still put cells there.
+  set mouth $::env(PFA_MOUTH_BLOCK_UM)
+  if {$mouth > 0} {
+    for {set pair 0} {$pair < 4} {incr pair} {
+      set x0 [expr {$core_x0 + $pair * (2 * $bank_width + $channel) + $bank_width - 2.0}]
+      set x1 [expr {$x0 + $channel + 4.0}]
+      set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($band_y0 + $mouth) * $dbu)}]]
+      $blockage setSoft
+      utl::info FLW 206 [format "soft placement blockage over channel mouth %d: x %.2f to %.2f, y %.2f to %.2f" \
+        $pair $x0 $x1 $band_y0 [expr {$band_y0 + $mouth}]]
+    }
+  }
 } elseif {$arrangement eq "east"} {
   # Two rows of two pairs against the east edge, banks 0-3 on the south edge
   # and 4-7 on top of them. The strip that the rows leave at the north edge

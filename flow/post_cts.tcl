@@ -12,5 +12,13 @@ estimate_parasitics -placement
 source $::env(PFA_FLOW)/sram_clocks.tcl
 estimate_parasitics -placement
 
-repair_timing_helper
+# On one placement of run 009 (the mouth blockages of flow/macros.tcl) this
+# repair spent over 25 minutes repeating the same two moves at +3.6 ps after
+# 440 iterations. PFA_CTS_REPAIR_ITERATIONS, where set, bounds it; run 009
+# set 500 there (south_c) and none on the routed variant (south_b).
+if {[env_var_exists_and_non_empty PFA_CTS_REPAIR_ITERATIONS]} {
+  repair_timing_helper -max_iterations $::env(PFA_CTS_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper
+}
 detailed_placement

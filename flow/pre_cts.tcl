@@ -30,6 +30,43 @@ $entry setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [expr {[$pin_box
 $entry setPlacementStatus PLACED
 utl::info FLW 404 "[llength $entry_loads] clk_core loads moved behind [$entry_master getName] at the pin"
 
+# Clock trunk
+# The entry buffer sits on the corner, about 150 um of wire from the middle
+# of the registers; that one wire took 91 ps of the insertion delay in
+# runs/008. A second strong buffer halfway along splits it in two, and the
+# tree builder starts from that buffer's output.
+set trunk_loads [$entry_net getITerms]
+set sx 0.0
+set sy 0.0
+set n 0
+foreach iterm $trunk_loads {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set sx [expr {$sx + $x}]
+  set sy [expr {$sy + $y}]
+  incr n
+}
+if {$n == 0} {
+  utl::error FLW 407 "clk_core has no loads behind the entry buffer"
+}
+lassign [$entry getLocation] ex ey
+set trunk [odb::dbInst_create $block $entry_master clk_core_trunk_buffer]
+set trunk_net [odb::dbNet_create $block clk_core_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm $trunk_loads {
+  if {![$iterm isOutputSignal]} {
+    $iterm connect $trunk_net
+  }
+}
+[$trunk findITerm A] connect $entry_net
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [expr {round(($ex + $sx / $n) / 2)}] [expr {round(($ey + $sy / $n) / 2)}]
+$trunk setPlacementStatus PLACED
+utl::info FLW 408 [format "trunk buffer at (%.1f, %.1f) um, halfway to the centre of %d loads" \
+  [expr {double([lindex [$trunk getLocation] 0]) / $dbu}] [expr {double([lindex [$trunk getLocation] 1]) / $dbu}] $n]
+
 # Clock gates
 # The RTL instantiates the smallest gate. The gates sit at the head of the
 # gated branches, so a stronger SLVT gate shortens every gated branch.
@@ -42,6 +79,15 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 406 "$gates clock gates now [$gate_master getName]"
+
+# Gates whose registers spread wider than PFA_GATE_SPAN_UM are cloned, one
+# copy for each group of registers (flow/clone_gates.tcl). At 45 um on the
+# placement of runs/007, measured at global route, the latest register
+# arrived at 386 ps (466 ps with one gate for each enable) and the registers
+# spread over 65 ps (runs/008). The copies are legalised before the tree.
+source $::env(PFA_FLOW)/clone_gates.tcl
+pfa_clone_gates $::env(PFA_GATE_SPAN_UM)
+detailed_placement
 
 # SRAM clock pins leave the clock net, so that the tree builder does not put
 # them on a macro tree of their own. sram_clocks.tcl hangs them on the

@@ -285,7 +285,24 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops_of_chain [lindex $members $chain]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # A buffer beside the port takes the chain's input, so that no port meets a
+  # flop directly (runs/008: hold repair had buffered six of the eight
+  # inputs, and scan_in[3] and scan_in[7] still met their first flop).
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$in_port getNet]
+  foreach iterm [$in_net getITerms] {
+    utl::error FLW 508 "scan_in\[$chain\] already drives [[$iterm getInst] getName]"
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block scan_in_net_$chain]
+  [$in_buffer findITerm Y] connect $previous
+  set pin_box [$in_port getBBox]
+  set core [$block getCoreArea]
+  set px [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth])}]
+  set py [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
+  $in_buffer setLocation $px $py
+  $in_buffer setPlacementStatus PLACED
 
   for {set index 0} {$index < [llength $flops_of_chain]} {incr index} {
     set flop [lindex $flops_of_chain $index]

@@ -124,3 +124,23 @@ did not produce the figure.
      - 170 after 13 iterations
      - 10,026 routed, with taps
      - 008-routed
+   * - 009 south_b
+     - this run's commit
+     - global route; detailed routing running
+     - +21.5 (global-route parasitics, after repair with a 50 ps margin)
+     - -
+     - +10.0 (10 ps margin, fast corner, after repair)
+     - 0 after 15 iterations
+     - 63,082 after the first iteration
+     - -
+     - 009-routed
+   * - 009 south_c
+     - this run's commit
+     - global route (mouth blockages of 8 um)
+     - +50.3 (global-route parasitics, after repair with a 50 ps margin)
+     - -
+     - +10.0 (10 ps margin, fast corner, after repair)
+     - 0 after 12 iterations
+     - -
+     - -
+     - 009-routed
