@@ -124,11 +124,11 @@ export PFA_CTS_REPAIR_ITERATIONS ?=
 # Clock gates whose registers span more than this (half perimeter) are
 # cloned before the tree is built (flow/clone_gates.tcl).
 export PFA_GATE_SPAN_UM   = 45
-# Routed wires came out slower than the global route estimated them: in
-# runs/008 the worst path lost 215 ps from global route (+39.7 ps) to
-# extraction (-175.6 ps), most of it in two nets whose load rose from 13 to
-# 21 fF and from 15 to 20 fF, and 499 pins broke the 320 ps slew limit
-# against 2 at global route. Repair after the tree and after global routing
+# Routed wires came out slower than the global route estimated them: the
+# worst extracted path of run 008 (-175.6 ps) had +39.7 ps with the global
+# route's parasitics, most of the loss in two nets whose load rose from 13
+# to 21 fF and from 15 to 20 fF, and 499 pins broke the 320 ps slew limit
+# against 2 at global route (runs/009). Repair after the tree and after global routing
 # therefore aims 50 ps above zero slack and 25% below the slew limit.
 export SETUP_SLACK_MARGIN = 50
 export SLEW_MARGIN        = 25

@@ -46,6 +46,16 @@ flow and its hooks:
        over each bank channel's mouth
      - ``flow/macros.tcl``
 
+The margins come from run 008's own databases, timed at the slow corner by
+``report_checks`` once with global-route parasitics on run 007's
+``5_1_grt.odb`` and once with run 008's extraction on ``6_final.odb``. The
+worst extracted path, ``u_lookup.r_line[0]`` to ``u_lookup.d_set_q[126]``,
+had +39.7 ps at global route and -175.6 ps extracted. Most of the 215 ps
+is in two nets whose load grew: the OR4x1 ``_082158_`` from 13.3 to 20.8 fF
+(251 to 349 ps) and the INVx4 ``_082152_`` from 15.0 to 20.1 fF (107 to
+136 ps). The slew limit was broken at 2 pins with global-route parasitics
+and at 499 extracted.
+
 Three variants ran side by side from the floorplan, 7 threads each:
 
 - ``south``: every change, mouth blockages of 8 um. Its setup repair after
