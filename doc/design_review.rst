@@ -132,7 +132,10 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - run 005 (tree-builder comparison); clock insertion and skew script
        (``make clock-tree``) on the routed database of run 008: 418.3 ps and
        150.0 ps between registers at the slow corner, against 350 and 80, a
-       listed miss; run 008's gate cloning study (64.9 ps at global route)
+       listed miss; run 008's gate cloning study (64.9 ps at global route);
+       run 009's study of the current flow's tree (gates cloned by location
+       and count, driving their registers directly): 344.8 ps and 60.6 ps at
+       global route, not yet routed
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium

@@ -2,9 +2,10 @@
 # clone_gates.tcl  Clock gates cloned by the placement of their registers
 # ============================================================================
 # Sourced before the clock tree is built, on a placed database. A clock gate
-# whose registers are spread wider than PFA_GATE_SPAN_UM (half perimeter of
-# their bounding box) is split: its registers are cut into groups by halving
-# the widest group along its longer side until every group fits, and each
+# whose registers are spread wider than span_um (half perimeter of their
+# bounding box), or are more than max_sinks, is split: its registers are cut
+# into groups by halving a group along its longer side until every group
+# fits both bounds, and each
 # group beyond the first gets a copy of the gate, with the same clock, enable
 # and test-enable nets, placed at the group's centre. The first group keeps
 # the gate, which moves to its centre. Every copy computes the same gated
@@ -13,7 +14,7 @@
 # bank row (runs/007: 76 registers over 120 um behind each table entry's
 # gate, 136 over 107 by 85 um behind each bank's write gate).
 
-proc pfa_clone_gates {span_um} {
+proc pfa_clone_gates {span_um {max_sinks 1000000}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {round($span_um * $dbu)}]
@@ -42,7 +43,7 @@ proc pfa_clone_gates {span_um} {
     if {[llength [$net getBTerms]] > 0} {
       utl::error FLW 420 "[$inst getName] drives a port: it cannot be cloned"
     }
-    set groups [pfa_split_sinks $sinks $span]
+    set groups [pfa_split_sinks $sinks $span $max_sinks]
     if {[llength $groups] < 2} {
       continue
     }
@@ -86,20 +87,20 @@ proc pfa_clone_gates {span_um} {
       incr index
     }
   }
-  utl::info FLW 421 "$gates clock gates with registers wider than $span_um um: $copies copies added"
+  utl::info FLW 421 "$gates clock gates with registers wider than $span_um um or more than $max_sinks: $copies copies added"
   return $copies
 }
 
-# Halve the group with the largest half perimeter along its longer side, at
-# the median, until every group's half perimeter is within span.
-proc pfa_split_sinks {sinks span} {
+# Halve each group along its longer side, at the median, until every group's
+# half perimeter is within span and it holds at most max_sinks registers.
+proc pfa_split_sinks {sinks span {max_sinks 1000000}} {
   set done {}
   set todo [list $sinks]
   while {[llength $todo] > 0} {
     set group [lindex $todo 0]
     set todo [lrange $todo 1 end]
     lassign [pfa_group_box $group] x0 y0 x1 y1
-    if {($x1 - $x0) + ($y1 - $y0) <= $span || [llength $group] < 2} {
+    if {(($x1 - $x0) + ($y1 - $y0) <= $span && [llength $group] <= $max_sinks) || [llength $group] < 2} {
       lappend done $group
       continue
     }

@@ -121,9 +121,17 @@ export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
 # Bound on the setup repair after the tree (flow/post_cts.tcl); empty: none
 export PFA_CTS_REPAIR_ITERATIONS ?=
-# Clock gates whose registers span more than this (half perimeter) are
-# cloned before the tree is built (flow/clone_gates.tcl).
+# Clock gates whose registers span more than this (half perimeter), or
+# number more than PFA_GATE_MAX_SINKS, are cloned before the tree is built
+# (flow/clone_gates.tcl). After the tree, gates with at most
+# PFA_GATE_DIRECT_SINKS registers drive them without tree buffers
+# (flow/flatten_gates.tcl); 0 keeps the tree builder's levels. Run 009's
+# routed variant had neither bound on the count (PFA_GATE_MAX_SINKS= and
+# PFA_GATE_DIRECT_SINKS=0); with both at 24 its clock study met 350 ps and
+# 80 ps at global route.
 export PFA_GATE_SPAN_UM   = 45
+export PFA_GATE_MAX_SINKS ?= 24
+export PFA_GATE_DIRECT_SINKS ?= 24
 # Routed wires came out slower than the global route estimated them: the
 # worst extracted path of run 008 (-175.6 ps) had +39.7 ps with the global
 # route's parasitics, most of the loss in two nets whose load rose from 13

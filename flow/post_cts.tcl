@@ -2,9 +2,16 @@
 # post_cts.tcl  Constraints against the built tree, then repair
 # ============================================================================
 
+# Small gated nets lose the tree builder's buffers (flow/flatten_gates.tcl)
+if {$::env(PFA_GATE_DIRECT_SINKS) > 0} {
+  source $::env(PFA_FLOW)/flatten_gates.tcl
+  pfa_flatten_gates $::env(PFA_GATE_DIRECT_SINKS) ICGx4_ASAP7_75t_SL
+}
+
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the SDC is read again here. ORFS has dropped
 # SDC_FILE by this stage, hence the flow's own name for it.
+
 set ::clock_tree_built 1
 source $::env(PFA_SDC_FILE)
 estimate_parasitics -placement

@@ -86,7 +86,11 @@ utl::info FLW 406 "$gates clock gates now [$gate_master getName]"
 # arrived at 386 ps (466 ps with one gate for each enable) and the registers
 # spread over 65 ps (runs/008). The copies are legalised before the tree.
 source $::env(PFA_FLOW)/clone_gates.tcl
-pfa_clone_gates $::env(PFA_GATE_SPAN_UM)
+set max_sinks 1000000
+if {[info exists ::env(PFA_GATE_MAX_SINKS)] && $::env(PFA_GATE_MAX_SINKS) ne ""} {
+  set max_sinks $::env(PFA_GATE_MAX_SINKS)
+}
+pfa_clone_gates $::env(PFA_GATE_SPAN_UM) $max_sinks
 detailed_placement
 
 # SRAM clock pins leave the clock net, so that the tree builder does not put

@@ -131,9 +131,22 @@ own estimate, not sign-off's workload power):
    * - this run's grid on ``south``'s placement
      - 0.99%
      - 1.15%
+   * - grids rebuilt on run 008's placement: this run's grid
+     - 1.00%
+     - 0.98%
+   * - the same, M7 pairs at 21.6 um, M8 and M9 at 10.8 um
+     - 1.89%
+     - 1.75%
+   * - the same, M7 pairs at 21.6 um but 1.088 um wide
+     - 1.69%
+     - 1.53%
 
-Sign-off's figure for run 008 was 2.66%, so the estimate reads a little
-low; the routed figure is in the sign-off section below.
+The last three rows remove run 008's grid from its placed database and build
+another in its place with ``pdngen`` before the analysis. Sign-off's figure
+for run 008 was 2.66%, so the estimate reads about 7% low. Denser M8 and M9
+alone would leave the drop near the limit; twice the M7 metal in wider
+straps gains less than the same metal in twice as many straps, which halve
+the current's runs along both M7 and M6. The grid at 10.8 um stays.
 
 Clock tree
 ==========
@@ -216,10 +229,102 @@ Global route
 Setup and hold are global-route estimates after the flow's repair.
 Run 007 reached +2.5 ps at the same point with no margin.
 
-Detailed routing
-================
+Detailed routing, stopped
+=========================
 
 ``make final NUM_CORES=12 VARIANT=south_b PFA_MOUTH_BLOCK_UM=0`` from
-``south_b``'s global route, with the flow's 13-iteration limit. The first
-iteration left 63,082 violations (run 008: 52,706) and took 46 minutes
-while ``south_c``'s global route shared the machine.
+``south_b``'s global route, with the flow's 13-iteration limit:
+
+::
+
+   iteration           0       1       2
+   violations      63,082  26,455  23,436
+   minutes             45      68      61
+   run 008         52,706  19,870  18,270   (14 threads)
+   run 008 minutes     23      32      26
+
+The first iteration shared the machine with ``south_c``'s global route. Each
+iteration cost about twice run 008's CPU time (12.8 CPU hours for the second,
+against 6.7), and left about 25% more violations. At that pace the remaining
+eleven iterations would have ended after the session, so the routing was
+stopped after iteration 2 and the block has no new GDS or sign-off; run
+008's database stays the signed-off one. Cell area at global route was
+10,388 um2 against 10,026 in run 008 (+3.6%, 1,800 more cells, most of them
+repair buffers), and M7 now gives twice as many tracks to supply straps;
+which of the two slows the router was not measured.
+
+Clock tree study with cloning by count and gates driving their registers
+========================================================================
+
+The two delay buffers and the two levels under each gate in the latest path
+above were the next targets. ``scripts/clock_arrivals_grt.tcl`` built trees
+on ``south_b``'s ``3_place.odb`` (one thread each, no repair), measuring
+rising arrivals with placement parasitics and after a global route:
+
+.. list-table:: Clock tree variants on south_b's placement, slow corner, ps
+   :header-rows: 1
+
+   * - Variant
+     - Placement: mean / max
+     - Global route: min / mean / max
+     - Registers at global route: earliest / latest / spread
+   * - v0: the flow's tree (as ``south_b``)
+     - 345.7 / 366.1
+     - 292.2 / 359.4 / 390.8
+     - 323.4 / 390.8 / 67.4
+   * - v1: v0, leaf clusters of 30 within 60 um
+     - 345.1 / 373.8
+     - 291.4 / 357.9 / 422.2
+     - -
+   * - v2: v0 with ``-balance_levels``
+     - 345.7 / 366.1 (the same tree)
+     - -
+     - -
+   * - v3: v0, then gates of at most 24 registers drive them directly, delay
+       buffers removed
+     - 305.6 / 366.2
+     - 239.9 / 320.8 / 386.6
+     - -
+   * - v4: as v3, delay buffers kept
+     - 330.9 / 364.0
+     - 279.4 / 344.8 / 377.1
+     - -
+   * - v6: gates also cloned to at most 24 registers
+     - 326.6 / 345.0
+     - 262.6 / 340.8 / 369.3
+     - 318.0 / 369.3 / 51.4
+   * - v5, v7: as v6, then every gate drives its registers directly, delay
+       buffers removed
+     - 302.9 / 329.7
+     - 242.8 / 316.5 / 344.8
+     - 284.2 / 344.8 / 60.6
+
+In v3 the latest register sat under a gate whose 256 registers lie in an 11 by 31 um box
+(``u_rsp_in.u_flit_gate``) and so kept three buffer levels; cloning also by
+count (``PFA_GATE_MAX_SINKS``) removes such gates. v5 used a scratch
+script; v7 is the same variant run with the committed
+``flow/flatten_gates.tcl`` (``DIRECT_SINKS=24``) and gave the same placement
+figures. The earliest pins overall are SRAM clock pins, which lead on
+purpose.
+
+v5/v7 is the first tree of this block whose latest register (344.8 ps) and
+register spread (60.6 ps) are within 350 ps and 80 ps at global route, and it
+uses 2,044 fewer clock buffers. The flow now does the same:
+``PFA_GATE_MAX_SINKS = 24`` in ``flow/pre_cts.tcl`` and
+``PFA_GATE_DIRECT_SINKS = 24`` in ``flow/post_cts.tcl``, before the SRAM
+clock pins are hung on the tree and before repair. On ``south_b``'s
+placement (variant ``south_d``, ``make cts NUM_CORES=2``) the flow cloned 98
+gates into 510 copies, and 669 gates then drove their registers directly
+(2,007 tree buffers and 37 delay buffers removed); the register leaves'
+mean arrival used for the SRAM clocks fell from 361.4 ps (``south_b``) to
+312.4 ps.
+
+The timing ECO of run 008, read again
+=====================================
+
+The log of the ECO's second call shows that its routing was a whole-block
+route from the start, not only on its retry: the router read 866,998 route
+guides, assigned tracks to every wire, and had 18,503 violations at 30% of
+its first iteration, which it reached after 4.5 minutes (28 GB), before
+DRT-1231 stopped it. The ECO as written therefore costs a full detailed
+route on this block.

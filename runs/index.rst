@@ -125,17 +125,17 @@ did not produce the figure.
      - 10,026 routed, with taps
      - 008-routed
    * - 009 south_b
-     - this run's commit
-     - global route; detailed routing running
+     - ``506e28b``
+     - detailed route, stopped after iteration 2 of 13
      - +21.5 (global-route parasitics, after repair with a 50 ps margin)
      - -
      - +10.0 (10 ps margin, fast corner, after repair)
      - 0 after 15 iterations
-     - 63,082 after the first iteration
+     - 23,436 after iteration 2
      - -
      - 009-routed
    * - 009 south_c
-     - this run's commit
+     - ``506e28b``
      - global route (mouth blockages of 8 um)
      - +50.3 (global-route parasitics, after repair with a 50 ps margin)
      - -

@@ -11,6 +11,10 @@
 #   SAVE   database to write after global routing
 #   GATE_SPAN  clone clock gates whose registers span more than this many um
 #          (flow/clone_gates.tcl) before the tree is built
+#   PFA_GATE_SPAN_UM, PFA_GATE_MAX_SINKS  read by flow/pre_cts.tcl, which
+#          clones the gates itself
+#   DIRECT_SINKS  after the tree, gates with at most this many registers
+#          drive them directly (flow/flatten_gates.tcl)
 # Prints RESULT lines: latest (slow) and earliest (fast) rising arrivals at the
 # clk_core register and SRAM clock pins, with placement and with global-route
 # parasitics, and the paths to the latest and earliest pin. Runs 007 used it.
@@ -42,6 +46,10 @@ if {[info exists ::env(CTS)]} {
   }
   repair_clock_inverters
   clock_tree_synthesis {*}$::env(CTS)
+  if {[info exists ::env(DIRECT_SINKS)]} {
+    source $root/flow/flatten_gates.tcl
+    pfa_flatten_gates $::env(DIRECT_SINKS) ICGx4_ASAP7_75t_SL
+  }
   set ::clock_tree_built 1
   source $root/flow/pfa_func.sdc
   estimate_parasitics -placement

@@ -27,6 +27,16 @@ mouth of one bank channel), static IR drop (2.66%), setup (-175.6 ps) and hold
 insertion and skew limits. The timing ECO (`make eco`) and the late change
 are open. Every open item stands in `signoff/pending` with its figure.
 
+Run 009 changed the flow against those misses: a supply grid twice as dense
+on M7 to M9 (0.99% drop at placement, estimated), a buffer halfway along the
+clock entry, clock gates cloned by location and count and driving their
+registers directly (latest register 344.8 ps and register spread 60.6 ps
+at global route, slow corner, in a study of the current flow's tree), repair
+margins of 50 ps setup and 25% slew, and a port buffer on each scan input.
+Its detailed routing ran about half as fast as run 008's and was stopped
+after 3 of 13 iterations, so the figures below are still run 008's and the
+current flow is not yet routed (runs/009).
+
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
 
@@ -80,7 +90,8 @@ extracted parasitics, then routing of the changed nets and of the
 violations left by the flow's routing. In run 008 its repair estimated
 setup +0.1 ps and hold +2.3 ps, but its routing stopped on a pin without
 access and, run again, rerouted the whole block (74,423 violations after the
-first iteration); it was stopped, and the ECO is open.
+first iteration); it was stopped, and the ECO is open. Its log shows that
+the first call was a whole-block route too (runs/009).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 `signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
