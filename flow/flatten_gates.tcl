@@ -9,7 +9,7 @@
 # each gate can drive its group itself: for every gate with at most
 # PFA_GATE_DIRECT_SINKS registers below it, the tree buffers under it are
 # removed, its registers hang on its output, and it becomes the stronger
-# gate named by PFA_GATE_DIRECT_MASTER. The delay buffers that balanced the
+# gate that the caller names. The delay buffers that balanced the
 # removed levels are taken out too. The function is unchanged: only clock
 # buffers go. Study of run 009 (scripts/clock_arrivals_grt.tcl, AFTER_CTS):
 # latest register 344.8 ps and register spread 60.6 ps at global route,

@@ -2,10 +2,13 @@
 # post_cts.tcl  Constraints against the built tree, then repair
 # ============================================================================
 
-# Small gated nets lose the tree builder's buffers (flow/flatten_gates.tcl)
+# Small gated nets lose the tree builder's buffers (flow/flatten_gates.tcl).
+# Their gates become ICGx5: on run 009's south_d tree, with placement
+# parasitics at the typical corner, the worst register clock slew was
+# 52.8 ps with ICGx4 and 45.8 ps with ICGx5, against the 60 ps limit.
 if {$::env(PFA_GATE_DIRECT_SINKS) > 0} {
   source $::env(PFA_FLOW)/flatten_gates.tcl
-  pfa_flatten_gates $::env(PFA_GATE_DIRECT_SINKS) ICGx4_ASAP7_75t_SL
+  pfa_flatten_gates $::env(PFA_GATE_DIRECT_SINKS) ICGx5_ASAP7_75t_SL
 }
 
 # Port budgets count from the registers' mean clock arrival, which exists only

@@ -229,6 +229,18 @@ Global route
 Setup and hold are global-route estimates after the flow's repair.
 Run 007 reached +2.5 ps at the same point with no margin.
 
+``south_b`` at global route, placement and estimated congestion (RUDY) by
+``scripts/layout_images.tcl``. The wires of the two middle bank pairs leave
+their channels (x 63.7 to 75.1 and 108.5 to 119.9 um) and run north past the
+data-buffer SRAMs; the red above those mouths is where run 008's routing
+violations lay:
+
+.. image:: images/pfa_south_009_grt.png
+   :width: 480
+
+.. image:: images/pfa_south_009_grt_rudy.png
+   :width: 480
+
 Detailed routing, stopped
 =========================
 
@@ -317,7 +329,18 @@ placement (variant ``south_d``, ``make cts NUM_CORES=2``) the flow cloned 98
 gates into 510 copies, and 669 gates then drove their registers directly
 (2,007 tree buffers and 37 delay buffers removed); the register leaves'
 mean arrival used for the SRAM clocks fell from 361.4 ps (``south_b``) to
-312.4 ps.
+312.4 ps. After the flow's repair (setup +50.4 ps, hold +10.0 ps with 2,123
+hold buffers, against 1,602 in ``south_b``) the arrivals on ``4_cts.odb``
+with placement parasitics were those of v7: 329.7 ps latest, 303.1 ps mean
+at the slow corner.
+
+With its gates driving up to 24 registers, ``south_d``'s tree has slower
+clock edges. Worst rising slew at a register clock pin, placement
+parasitics: 74.3 ps at the slow corner, against 25.4 ps in ``south_b``,
+whose tree buffers drive at most a few registers each, and 52.8 ps at the
+typical corner, where the limit is 60 ps. With its ``ICGx4`` gates swapped for ``ICGx5`` on the same database
+the typical-corner worst was 45.8 ps (``ICGx8DC``: 35.2 ps at twice the
+area), so the flow now makes the direct-driving gates ``ICGx5``.
 
 The timing ECO of run 008, read again
 =====================================

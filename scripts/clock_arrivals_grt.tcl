@@ -14,7 +14,8 @@
 #   PFA_GATE_SPAN_UM, PFA_GATE_MAX_SINKS  read by flow/pre_cts.tcl, which
 #          clones the gates itself
 #   DIRECT_SINKS  after the tree, gates with at most this many registers
-#          drive them directly (flow/flatten_gates.tcl)
+#          drive them directly (flow/flatten_gates.tcl), as DIRECT_MASTER
+#          (ICGx4_ASAP7_75t_SL unless set)
 # Prints RESULT lines: latest (slow) and earliest (fast) rising arrivals at the
 # clk_core register and SRAM clock pins, with placement and with global-route
 # parasitics, and the paths to the latest and earliest pin. Runs 007 used it.
@@ -48,7 +49,7 @@ if {[info exists ::env(CTS)]} {
   clock_tree_synthesis {*}$::env(CTS)
   if {[info exists ::env(DIRECT_SINKS)]} {
     source $root/flow/flatten_gates.tcl
-    pfa_flatten_gates $::env(DIRECT_SINKS) ICGx4_ASAP7_75t_SL
+    pfa_flatten_gates $::env(DIRECT_SINKS) [expr {[info exists ::env(DIRECT_MASTER)] ? $::env(DIRECT_MASTER) : "ICGx4_ASAP7_75t_SL"}]
   }
   set ::clock_tree_built 1
   source $root/flow/pfa_func.sdc
