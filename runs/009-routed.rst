@@ -342,6 +342,14 @@ typical corner, where the limit is 60 ps. With its ``ICGx4`` gates swapped for `
 the typical-corner worst was 45.8 ps (``ICGx8DC``: 35.2 ps at twice the
 area), so the flow now makes the direct-driving gates ``ICGx5``.
 
+``south_d`` then went through global route and repair (``make grt
+NUM_CORES=12 VARIANT=south_d``, 21 minutes, still with ``ICGx4`` gates):
+no overflow after 14 extra iterations, 1,043,685 um of wire, setup +46.4 ps
+(11 endpoints under the 50 ps margin) and hold +10.0 ps with global-route
+parasitics, and 9,998 um2 of cells (``south_b``: 10,388; run 008: 10,026),
+since about 2,000 clock buffers are gone. Its global route is the start for
+the next routing run.
+
 The timing ECO of run 008, read again
 =====================================
 

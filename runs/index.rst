@@ -144,3 +144,13 @@ did not produce the figure.
      - -
      - -
      - 009-routed
+   * - 009 south_d
+     - ``a331d82``
+     - global route (gates cloned to 24 registers and driving them directly)
+     - +46.4 (global-route parasitics, after repair with a 50 ps margin)
+     - -
+     - +10.0 (10 ps margin, fast corner, after repair)
+     - 0 after 14 iterations
+     - -
+     - 9,998 at global route
+     - 009-routed
