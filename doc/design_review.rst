@@ -133,9 +133,9 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        (``make clock-tree``) on the routed database of run 008: 418.3 ps and
        150.0 ps between registers at the slow corner, against 350 and 80, a
        listed miss; run 008's gate cloning study (64.9 ps at global route);
-       run 009's study of the current flow's tree (gates cloned by location
-       and count, driving their registers directly): 344.8 ps and 60.6 ps at
-       global route, not yet routed
+       run 009's current flow (gates cloned by location and count, driving
+       their registers directly): 357.0 ps and 73.4 ps at global route after
+       repair, not yet routed
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium

@@ -350,6 +350,21 @@ parasitics, and 9,998 um2 of cells (``south_b``: 10,388; run 008: 10,026),
 since about 2,000 clock buffers are gone. Its global route is the start for
 the next routing run.
 
+Clock arrivals on ``south_d``'s ``5_1_grt.odb``, after the flow's repair,
+with a fresh global route (``scripts/clock_arrivals_grt.tcl``, 8 threads),
+slow corner: registers from 283.6 to 357.0 ps, a spread of 73.4 ps, 99% of
+them by 345.0 ps. The spread is within 80 ps; the latest register misses
+350 ps by 7 ps, on a table entry's cloned gate behind a leaf buffer whose
+wire to the gate takes 67 ps:
+
+::
+
+   clkbuf_3_3__f_clk_core_trunk/Y                      37.2   812.3
+   clkbuf_leaf_28_clk_core_trunk/Y      8  27.1 fF     67.0   879.3
+   u_ttable.g_entry[0].u_place_gate.u_icg_clone1/GCLK  43.4   922.7
+                                       20  22.4 fF  51.9 ps slew
+   u_ttable.entries[67]$_DFF_P_/CLK                    10.7   933.4
+
 The timing ECO of run 008, read again
 =====================================
 

@@ -30,8 +30,8 @@ are open. Every open item stands in `signoff/pending` with its figure.
 Run 009 changed the flow against those misses: a supply grid twice as dense
 on M7 to M9 (0.99% drop at placement, estimated), a buffer halfway along the
 clock entry, clock gates cloned by location and count and driving their
-registers directly (latest register 344.8 ps and register spread 60.6 ps
-at global route, slow corner, in a study of the current flow's tree), repair
+registers directly (latest register 357.0 ps and register spread 73.4 ps
+at global route after repair, slow corner, against 350 and 80), repair
 margins of 50 ps setup and 25% slew, and a port buffer on each scan input.
 Its detailed routing ran about half as fast as run 008's and was stopped
 after 3 of 13 iterations, so the figures below are still run 008's and the
