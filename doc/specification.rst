@@ -396,10 +396,20 @@ arrivals. The tree is built as follows.
   45 um, and each group gets its own copy of the gate on the same clock,
   enable and test-enable nets. The table entries' gates span about 120 um
   and the banks' write gates about 190 um, so that their gated branches,
-  and not the tree's levels, set the latest arrival (run 008).
+  and not the tree's levels, set the latest arrival (run 008). A gate with
+  more than 24 registers is also cloned, into groups of at most 24.
 * The tree builder runs with the clock wire modelled on M5 (19 ohm/um against
   the platform's 51) and ``BUFx12`` SLVT buffers, with at most eight clock
   gates to a leaf buffer within 40 um.
+* After the tree, each clock gate of at most 24 registers drives them
+  directly as an ``ICGx5`` SLVT cell: the tree builder's two buffer levels
+  under it and its delay buffers are removed. On run 009's placement this
+  took the latest register from 390.8 to 344.8 ps at global route (clock
+  study of run 009).
+* The tree builder gives each clock net's root double spacing. The nets
+  from those gates to their registers route with the default rule, so that
+  the router need not keep double spacing at 8,135 register clock pins;
+  nets above the gates keep it (runs/010).
 
 The plan named LVT clock buffers. With them the slow-corner insertion delay
 was about 415 ps at placement, against about 366 ps with SLVT buffers, and the

@@ -154,3 +154,13 @@ did not produce the figure.
      - -
      - 9,998 at global route
      - 009-routed
+   * - 010 south_e
+     - ``121be93``
+     - GDS and whole sign-off (SIGNOFF FAIL), from run 009's placement
+     - -95.1 (sign-off, extracted)
+     - -13.78
+     - +4.1 (sign-off, fast corner)
+     - 0
+     - 128 after 13 iterations
+     - 9,982 routed, with taps
+     - 010-routed

@@ -18,24 +18,17 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). Run 008 took the block through detailed routing, fill and GDS
-and ran the whole sign-off in both modes at every corner (SIGNOFF FAIL,
-runs/008, figures in `runs/signoff.csv`). It misses on routing, DRC and LVS
-(170 routing violations left after 13 router iterations, nearly all at the
-mouth of one bank channel), static IR drop (2.66%), setup (-175.6 ps) and hold
-(-7.0 ps) before the timing ECO, clock and data slew, and the clock tree's
-insertion and skew limits. The timing ECO (`make eco`) and the late change
-are open. Every open item stands in `signoff/pending` with its figure.
-
-Run 009 changed the flow against those misses: a supply grid twice as dense
-on M7 to M9 (0.99% drop at placement, estimated), a buffer halfway along the
-clock entry, clock gates cloned by location and count and driving their
-registers directly (latest register 357.0 ps and register spread 73.4 ps
-at global route after repair, slow corner, against 350 and 80), repair
-margins of 50 ps setup and 25% slew, and a port buffer on each scan input.
-Its detailed routing ran about half as fast as run 008's and was stopped
-after 3 of 13 iterations, so the figures below are still run 008's and the
-current flow is not yet routed (runs/009).
+33,709 um2). Run 010 took the current flow (run 009's grid, clock tree and
+repair margins) through detailed routing, fill and GDS and ran the whole
+sign-off in both modes at every corner (SIGNOFF FAIL, runs/010, figures in
+`runs/signoff.csv`). Static IR drop (0.96%), hold (+4.1 ps) and the clock
+tree's insertion and skew (334.8 ps and 71.0 ps, slow corner) now pass. It
+misses on routing, DRC and LVS (128 routing violations left after 13 router
+iterations, nearly all at the mouth of one bank channel), setup (-95.1 ps,
+slow corner) before the timing ECO, clock slew (68.2 ps against 60 at 26
+pins) and data slew (89 pins at the slow corner). The timing ECO
+(`make eco`) and the late change are open. Every open item stands in
+`signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -45,15 +38,15 @@ record in `runs/` that made it and the commit it was made at.
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 54.3% routed (10,026 um2 of cells and taps in 18,460 um2) | runs/008; b41fdb9 |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/008; b41fdb9 |
+| Utilization of the area that macros and halos leave free | 52% | 54.1% routed (9,982 um2 of cells and taps in 18,460 um2) | runs/010; 121be93 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/010; 121be93 |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 418.3 ps, 150.0 ps between registers, extracted | runs/008; b41fdb9 |
-| Setup and hold at every corner, both modes | no negative slack | setup -175.6 ps (slow), hold -7.0 ps (fast), sign-off before the ECO | runs/008; b41fdb9 |
-| SLVT share | at most 35% of cells | 13.2% of logic cells, routed | runs/008; b41fdb9 |
-| Static IR drop | 2% per rail | 2.66% VDD, 2.41% VSS | runs/008; b41fdb9 |
-| DRC, LVS | clean | 19 DRC markers in the windows drawn, 31 shorts; 170 routing violations | runs/008; b41fdb9 |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 334.8 ps, 71.0 ps between registers, extracted (fast corner 230.0 ps, 51.5 ps) | runs/010; 121be93 |
+| Setup and hold at every corner, both modes | no negative slack | setup -95.1 ps (slow), hold +4.1 ps (fast), sign-off before the ECO | runs/010; 121be93 |
+| SLVT share | at most 35% of cells | 12.2% of logic cells, routed | runs/010; 121be93 |
+| Static IR drop | 2% per rail | 0.96% VDD, 0.97% VSS | runs/010; 121be93 |
+| DRC, LVS | clean | 17 DRC markers in the windows drawn, 27 shorts; 128 routing violations | runs/010; 121be93 |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
