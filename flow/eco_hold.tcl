@@ -2,12 +2,13 @@
 # eco_hold.tcl  Timing ECO on the routed database
 # ============================================================================
 # Runs inside ORFS (make run) in the ECO variant's results folder, which holds
-# a copy of the routed 6_final.odb, its SDC and its extracted SPEF. Hold and
-# setup misses that the extracted parasitics show are repaired with new
-# buffers and resized cells only; every cell of the routed database stays
-# where it is. Nets whose pins changed lose their wires and are routed again
-# incrementally. The result is written as 6_1_fill.odb and .sdc, from which
-# the flow's final report and GDS steps run.
+# a copy of the routed 6_final.odb, its SDC and its extracted SPEF. Slew,
+# hold and setup misses that the extracted parasitics show are repaired with
+# new buffers, clones and resized cells; only new and resized cells move.
+# Nets whose pins changed lose their wires and are routed again
+# incrementally, or, with ECO_REROUTE=all, the whole block is routed again.
+# The result is written as 6_1_fill.odb and .sdc, from which the flow's final
+# report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -54,21 +55,54 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
-global_route -start_incremental
+# ECO_REROUTE=all: the whole block is routed again after the edits, global
+# and detailed, as the flow routes it. Run 008's ECO routed the whole block
+# anyway from its old wires (74,423 violations after iteration 0, more than
+# the flow's first route); run 010's incremental global route of 6,580 nets
+# ran on one thread for over 16 minutes and was stopped.
+set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
 # Routed wires longer than the global route's break slew limits (run 008:
 # 499 pins at the slow corner); those are mended first.
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+# The flow's slew and capacitance margins (SLEW_MARGIN, CAP_MARGIN) hold
+# here too. ECO_SETUP_MARGIN (ps, default 0) leaves room for the change that
+# new routing brings to the wires that it replaces.
+set design_args {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend design_args $option $::env($variable)
+  }
+}
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_design -verbose {*}$design_args
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 slack_line "after repair, new nets estimated"
+# A resized cell stays locked from above, and a locked cell that grew
+# overlaps its neighbours: detailed placement does not move it (run 010: 25
+# overlaps, seen only by check_placement after routing). Resized cells are
+# unlocked first, so that only new and resized cells move.
+set resized 0
+foreach iname $locked {
+  set inst [$block findInst $iname]
+  if {$inst ne "NULL" && [lindex [dict get $locations $iname] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 508 "$resized resized cells may move in detailed placement"
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+check_placement -verbose
+foreach iname $locked {
+  set inst [$block findInst $iname]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -132,7 +166,26 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 505 "$neighbours more nets of neighbouring cells lose their wires"
-global_route -end_incremental
+if {$reroute_all} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr all
+  }
+  utl::info FLW 507 "ECO_REROUTE=all: $all nets lose their wires, the block is routed again"
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  } else {
+    global_route -congestion_iterations 30 -verbose
+  }
+} else {
+  global_route -end_incremental
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 # The flow's routing stops early (DETAILED_ROUTE_END_ITERATION); the ECO
@@ -174,6 +227,8 @@ proc eco_route {route_args} {
   error "detailed routing failed five times on pins without access"
 }
 eco_route $route_args
+# The routed database is kept before the steps that can still fail
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 if {[check_antennas]} {
   repair_antennas
   eco_route $route_args

@@ -170,3 +170,51 @@ Own checks on the routed database
   chains, pass.
 - Four-state reset (``make reset-x-netlist VARIANT=south_e``): no control
   output unknown after reset: pass.
+
+Timing ECO
+==========
+
+``make eco VARIANT=south_e NUM_CORES=14`` with ``ECO_REROUTE=all``,
+``ECO_SETUP_MARGIN=20`` and ``ECO_ROUTE_END_ITERATION=13`` (the flow's
+limit, so that the route ends in the session). Before the edits
+``flow/eco_hold.tcl`` read setup -95.1 ps with 730 failing endpoints, as
+sign-off did, and hold +4.9 ps. Repair on the extraction: ``repair_design``
+(with the flow's 25% slew and 15% capacitance margins, now passed to it)
+resized 41 cells and inserted 214 buffers on 238 nets; setup repair with a
+20 ps margin resized 197 cells (172 of them to another Vt), cloned 5 and
+swapped pins on 17. Its estimate after repair: setup +19.9 ps, hold +4.9 ps,
+no failing endpoint. The repair is deterministic: the three calls below gave
+the same figures.
+
+Routing took three calls:
+
+1. ``ECO_REROUTE=all`` first took the wires off every signal net before
+   ``global_route -end_incremental``; the incremental global route then
+   rerouted all nets on one thread and was stopped after 15 minutes.
+2. With the wires taken off after it, the incremental global route of the
+   6,580 changed and neighbouring nets (809 and 5,771) ran on one thread for
+   over 16 minutes and was stopped.
+3. ``ECO_REROUTE=all`` now skips the incremental global route and routes the
+   block again as the flow does: its layer adjustments, pin access and a
+   full global route (5.4 minutes, no overflow, 1,039,976 um), then detailed
+   routing from the new guides (82.5 minutes at 14 threads, 33.7 GB peak):
+
+   ::
+
+      iteration   0      1      2      3     4     5     6    7    8    9    10   11   12   13
+      violations  50,392 18,314 16,532 4,031 1,950 1,212 747  582  554  418  344  242  202  196
+
+   The final ``check_placement`` then failed on 25 overlaps, such as
+   ``u_ttable.entries[1372]``, sized up from ``SDFHx1`` (L) to ``SDFHx2``
+   (R) in place, over its neighbour ``u_ttable.entries[1552]``, and the
+   script stopped before it wrote the
+   database, so the route was lost. The cause: every cell was locked before
+   the repair so that only new cells would move, and a cell that the repair
+   sized up stayed locked, so detailed placement left it over its
+   neighbours. The script now unlocks resized cells before detailed
+   placement, checks the placement right after it, before any routing, and
+   writes ``6_0_eco_routed.odb`` as soon as the route ends.
+
+A fourth call with those fixes (``NUM_CORES=11``, the same settings) was
+started before this record was written and had not ended when it was
+committed; the ECO variant has no GDS and no sign-off run.

@@ -78,13 +78,17 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
 
 `make eco` runs the timing ECO on the routed database into the variant
-`south_eco` (`flow/eco_hold.tcl`): slew, setup and hold repair on the
-extracted parasitics, then routing of the changed nets and of the
-violations left by the flow's routing. In run 008 its repair estimated
-setup +0.1 ps and hold +2.3 ps, but its routing stopped on a pin without
-access and, run again, rerouted the whole block (74,423 violations after the
-first iteration); it was stopped, and the ECO is open. Its log shows that
-the first call was a whole-block route too (runs/009).
+`VARIANT_eco` (`flow/eco_hold.tcl`): slew, setup and hold repair on the
+extracted parasitics, then routing of the changed nets and their
+neighbours, or, with `ECO_REROUTE=all`, a new global and detailed route of
+the whole block. On run 010's database its repair estimated setup +19.9 ps
+and hold +4.9 ps from -95.1 ps and +4.9 ps extracted. The incremental global
+route ran on one thread for over 16 minutes and was stopped; the whole-block
+route then ran through (196 violations after 13 iterations), but the
+placement check after it found 25 resized cells over their neighbours and
+the database was not written. The script now unlocks resized cells before
+legalizing, checks placement before routing and keeps the routed database
+(runs/010). The ECO has not yet produced a signed-off database.
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 `signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
