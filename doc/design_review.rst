@@ -135,7 +135,8 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        listed miss; run 008's gate cloning study (64.9 ps at global route);
        run 009's current flow (gates cloned by location and count, driving
        their registers directly): 357.0 ps and 73.4 ps at global route after
-       repair, not yet routed
+       repair; routed in run 010: 334.8 ps and 71.0 ps at the slow corner,
+       230.0 ps and 51.5 ps at the fast corner, extracted: pass
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium
@@ -144,7 +145,8 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - run 005: no SRAM input needed a hold buffer after the tree; 1,144 hold
        buffers in all. Sign-off of run 008: fast-corner hold -7.0 ps at 7
        write-data pins of one data-buffer SRAM before the timing ECO, a
-       listed miss
+       listed miss; sign-off of run 010: hold +4.1 ps at the fast corner,
+       pass
    * - B4
      - The stage budget of 0.95 ns ignored the scan flop's 131 ps
        clock-to-output and the skew.
