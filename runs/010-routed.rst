@@ -215,6 +215,12 @@ Routing took three calls:
    placement, checks the placement right after it, before any routing, and
    writes ``6_0_eco_routed.odb`` as soon as the route ends.
 
-A fourth call with those fixes (``NUM_CORES=11``, the same settings) was
-started before this record was written and had not ended when it was
-committed; the ECO variant has no GDS and no sign-off run.
+A fourth call with those fixes stopped right after the repair with
+``STA-0341`` (incomplete command at end of file): OpenROAD reads the script
+as it runs it, and the script's header comment had been edited in the
+meantime. A fifth call (``NUM_CORES=11``, the same settings, the script
+unchanged from here on) unlocked 214 resized cells, legalized them and
+passed the placement check before routing (no failure, no overlap); 809
+changed nets and 5,777 neighbouring ones were counted, and the whole block
+went to global and detailed routing. That call had not ended when this
+record was committed, so the ECO variant has no GDS and no sign-off run.
