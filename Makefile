@@ -100,19 +100,25 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases
 # ============================================================================
 # Full rebuild and sign-off
 # ============================================================================
-# Outside CI: every stage from synthesis to GDS, the sign-off command on the
-# result, then the project's own checks. Each step runs even where an earlier
-# one misses, and the target fails unless the verdict is SIGNOFF PASS and
-# every own check passes.
+# Outside CI: every stage from synthesis to GDS, the timing ECO on the routed
+# database (scripts/final.mk, with the settings of the signed-off run), the
+# sign-off command on the ECO's result, then the project's own checks: the
+# floorplan check on the placed database, the others on the ECO's. Each step
+# runs even where an earlier one misses, and the target fails unless the
+# verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS    = check clock-tree final-check scan-flush reset-x reset-x-netlist
+ECO_SETTINGS  = ECO_REROUTE=all ECO_SETUP_MARGIN=20 ECO_GATE_SLEW=60 ECO_MOUTH_PAD=2 ECO_ROUTE_END_ITERATION=16
+ECO_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 
 signoff: final
 	status=0; \
-	signoff run signoff/pfa.toml --out build/signoff/pfa -j $(SIGNOFF_JOBS) | tee build/signoff-pfa.log; \
+	env $(ECO_SETTINGS) $(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/pfa.toml -D variant=$(ECO_VARIANT) --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
+	  | tee build/signoff-pfa.log; \
 	tail -1 build/signoff-pfa.log | grep -q '^SIGNOFF PASS' || status=1; \
-	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target VARIANT=$(ECO_VARIANT) CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
 	done; \
 	exit $$status
 

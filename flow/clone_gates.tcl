@@ -48,46 +48,57 @@ proc pfa_clone_gates {span_um {max_sinks 1000000}} {
       continue
     }
     incr gates
-    set master [$inst getMaster]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set sig [[$iterm getNet] getSigType]
-      if {$sig eq "POWER" || $sig eq "GROUND"} {
-        continue
-      }
-      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-    set index 0
-    foreach group $groups {
-      lassign [pfa_group_centre $group] cx cy
-      if {$index == 0} {
-        $inst setLocation $cx $cy
-        $inst setPlacementStatus PLACED
-      } else {
-        set name "[$inst getName]_clone$index"
-        set copy [odb::dbInst_create $block $master $name]
-        foreach {pin input_net} $inputs {
-          [$copy findITerm $pin] connect $input_net
-        }
-        set copy_net [odb::dbNet_create $block "[$net getName]_clone$index"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach sink $group {
-          set iterm [lindex $sink 0]
-          $iterm disconnect
-          $iterm connect $copy_net
-        }
-        $copy setLocation $cx $cy
-        $copy setPlacementStatus PLACED
-        incr copies
-      }
-      incr index
-    }
+    incr copies [pfa_split_gate $inst $groups _clone]
   }
   utl::info FLW 421 "$gates clock gates with registers wider than $span_um um or more than $max_sinks: $copies copies added"
+  return $copies
+}
+
+# The first group keeps the gate, which moves to the group's centre; each
+# further group gets a copy named after the gate with suffix and its index,
+# driving a new net of the same name pattern. Returns the number of copies.
+proc pfa_split_gate {inst groups suffix} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm GCLK] getNet]
+  set master [$inst getMaster]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set sig [[$iterm getNet] getSigType]
+    if {$sig eq "POWER" || $sig eq "GROUND"} {
+      continue
+    }
+    lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+  set copies 0
+  set index 0
+  foreach group $groups {
+    lassign [pfa_group_centre $group] cx cy
+    if {$index == 0} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $cx $cy
+    } else {
+      set name "[$inst getName]$suffix$index"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach {pin input_net} $inputs {
+        [$copy findITerm $pin] connect $input_net
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]$suffix$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
   return $copies
 }
 

@@ -59,6 +59,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates that drive their registers directly (flow/flatten_gates.tcl)
+# and whose gated net is slow on the routed wires are split in two by the
+# placement of their registers (flow/clone_gates.tcl): each half gets a gate
+# at its centre. Run 010 signed off with a clock slew of 68.2 ps against
+# 60 ps at the typical corner on such nets (20 registers behind an ICGx5 over
+# about 45 um); an ICGx8DC in place of the ICGx5 brought the worst only to
+# 59.5 ps in a timing session on run 010's extraction, since the wire
+# dominates. ECO_GATE_SLEW (ps at the slow corner, as this session times)
+# selects the gates; unset, no gate is split.
+if {[env_var_exists_and_non_empty ECO_GATE_SLEW]} {
+  source $::env(PFA_FLOW)/clone_gates.tcl
+  set slow_gates {}
+  foreach gate [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $gate]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] \
+                   -filter "direction==input"] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$worst > $::env(ECO_GATE_SLEW) && [llength $sinks] >= 2} {
+      lappend slow_gates [list $inst $sinks $worst]
+    }
+  }
+  set gate_copies 0
+  foreach entry $slow_gates {
+    lassign $entry inst sinks worst
+    set groups [pfa_split_sinks $sinks 1e18 [expr {([llength $sinks] + 1) / 2}]]
+    utl::info FLW 510 [format "clock gate %s: %d registers, slew %.1f ps, split in %d" \
+      [$inst getName] [llength $sinks] $worst [llength $groups]]
+    incr gate_copies [pfa_split_gate $inst $groups _eco]
+  }
+  utl::info FLW 509 "[llength $slow_gates] clock gates over $::env(ECO_GATE_SLEW) ps split: $gate_copies copies"
+}
+
 # ECO_REROUTE=all: the whole block is routed again after the edits, global
 # and detailed, as the flow routes it. Run 008's ECO routed the whole block
 # anyway from its old wires (74,423 violations after iteration 0, more than
@@ -98,6 +149,72 @@ foreach iname $locked {
   }
 }
 utl::info FLW 508 "$resized resized cells may move in detailed placement"
+
+# Cells at the mouths of the bank channels get ECO_MOUTH_PAD free sites on
+# each side and may move, so that detailed placement spreads them out of the
+# mouth. Every net of a bank pair's pins turns there from the channel's
+# vertical wires to the horizontal ones, over the channel's own cells and
+# under the M5 straps' via stacks: run 010's detailed routing ended with 117
+# of its 128 violations in the mouth between banks 2 and 3 (x 66 to 69 um,
+# y 86 to 95 um), at 59% cell utilization there against 35% beside it. A
+# global-route capacity cut over the mouths was tried on run 010's tree
+# database instead: with set_global_routing_region_adjustment, the tool
+# dropped the layer adjustments everywhere (M2 capacity 1,603,659 against
+# 563,174) and overflowed; it was not kept. The mouth spans from
+# ECO_MOUTH_BELOW_UM under the banks' top edge to ECO_MOUTH_ABOVE_UM above it.
+if {[env_var_exists_and_non_empty ECO_MOUTH_PAD] && $::env(ECO_MOUTH_PAD) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set below [expr {round(([env_var_exists_and_non_empty ECO_MOUTH_BELOW_UM] ? $::env(ECO_MOUTH_BELOW_UM) : 2) * $dbu)}]
+  set above [expr {round(([env_var_exists_and_non_empty ECO_MOUTH_ABOVE_UM] ? $::env(ECO_MOUTH_ABOVE_UM) : 12) * $dbu)}]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set box [$inst getBBox]
+      lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set banks [lsort -integer -index 0 $banks]
+  set mouths {}
+  for {set i 0} {$i + 1 < [llength $banks]} {incr i} {
+    lassign [lindex $banks $i] lx0 ly0 lx1 ly1
+    lassign [lindex $banks [expr {$i + 1}]] rx0 ry0 rx1 ry1
+    if {$rx0 > $lx1 && $rx0 - $lx1 <= 20 * $dbu && $ly1 == $ry1} {
+      lappend mouths [list $lx1 [expr {$ly1 - $below}] $rx0 [expr {$ly1 + $above}]]
+    }
+  }
+  if {[llength $mouths] == 0} {
+    utl::error FLW 512 "ECO_MOUTH_PAD is set, but no bank channel was found"
+  }
+  set padded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"
+        || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach mouth $mouths {
+      lassign $mouth x0 y0 x1 y1
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set sta_inst [sta::find_instance [$inst getName]]
+        if {$sta_inst eq "" || $sta_inst eq "NULL"} {
+          utl::error FLW 513 "no timing instance for [$inst getName]"
+        }
+        $inst setPlacementStatus PLACED
+        lappend padded $sta_inst
+        break
+      }
+    }
+  }
+  set_placement_padding -instances $padded -left $::env(ECO_MOUTH_PAD) -right $::env(ECO_MOUTH_PAD)
+  foreach mouth $mouths {
+    utl::info FLW 511 [format "channel mouth x %.2f to %.2f, y %.2f to %.2f" \
+      {*}[lmap v {0 2 1 3} {expr {double([lindex $mouth $v]) / $dbu}}]]
+  }
+  utl::info FLW 511 "[llength $padded] cells at [llength $mouths] channel mouths get $::env(ECO_MOUTH_PAD) sites each side and may move"
+}
 detailed_placement
 check_placement -verbose
 foreach iname $locked {
