@@ -123,6 +123,31 @@ proc pfa_split_sinks {sinks span {max_sinks 1000000}} {
   return $done
 }
 
+# Two groups of sinks, cut at the place along x or y where the two half
+# perimeters add up least. A register apart from a cluster then joins the
+# nearer group rather than a half of equal count (run 011: a median cut left
+# u_ttable.entries[67] 17 um from the cluster that its new gate served, at
+# 109 ps of slew).
+proc pfa_cut_sinks {sinks} {
+  set best {}
+  set best_cost 1e30
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $sinks]
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set left [lrange $sorted 0 [expr {$k - 1}]]
+      set right [lrange $sorted $k end]
+      lassign [pfa_group_box $left] ax0 ay0 ax1 ay1
+      lassign [pfa_group_box $right] bx0 by0 bx1 by1
+      set cost [expr {($ax1 - $ax0) + ($ay1 - $ay0) + ($bx1 - $bx0) + ($by1 - $by0)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $left $right]
+      }
+    }
+  }
+  return $best
+}
+
 proc pfa_group_box {group} {
   set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
   foreach sink $group {

@@ -12,6 +12,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# Each flow step sets the cells that repair may not use; load_design does
+# not. Without it, run 011's repair took HB1xp67 for a wire buffer that then
+# drove 50 fF at 809 ps of slew.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set block [ord::get_db_block]
 
 set spef $::env(RESULTS_DIR)/6_final.spef
@@ -61,8 +67,9 @@ foreach inst [$block getInsts] {
 
 # Clock gates that drive their registers directly (flow/flatten_gates.tcl)
 # and whose gated net is slow on the routed wires are split in two by the
-# placement of their registers (flow/clone_gates.tcl): each half gets a gate
-# at its centre. Run 010 signed off with a clock slew of 68.2 ps against
+# placement of their registers (flow/clone_gates.tcl), where the two halves'
+# half perimeters add up least: each half gets a gate at its centre. Run 010
+# signed off with a clock slew of 68.2 ps against
 # 60 ps at the typical corner on such nets (20 registers behind an ICGx5 over
 # about 45 um); an ICGx8DC in place of the ICGx5 brought the worst only to
 # 59.5 ps in a timing session on run 010's extraction, since the wire
@@ -102,7 +109,7 @@ if {[env_var_exists_and_non_empty ECO_GATE_SLEW]} {
   set gate_copies 0
   foreach entry $slow_gates {
     lassign $entry inst sinks worst
-    set groups [pfa_split_sinks $sinks 1e18 [expr {([llength $sinks] + 1) / 2}]]
+    set groups [pfa_cut_sinks $sinks]
     utl::info FLW 510 [format "clock gate %s: %d registers, slew %.1f ps, split in %d" \
       [$inst getName] [llength $sinks] $worst [llength $groups]]
     incr gate_copies [pfa_split_gate $inst $groups _eco]
