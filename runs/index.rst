@@ -164,3 +164,13 @@ did not produce the figure.
      - 128 after 13 iterations
      - 9,982 routed, with taps
      - 010-routed
+   * - 011 south_e_eco
+     - ``533394f``
+     - timing ECO on run 010's database, GDS and whole sign-off (SIGNOFF OPEN)
+     - -339.7 (sign-off, extracted)
+     - -84.52
+     - -9.0 (sign-off, fast corner)
+     - 0
+     - 24 after 16 iterations
+     - 10,024 routed, with taps
+     - 011-eco

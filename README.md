@@ -18,16 +18,20 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). Run 010 took the current flow (run 009's grid, clock tree and
-repair margins) through detailed routing, fill and GDS and ran the whole
-sign-off in both modes at every corner (SIGNOFF FAIL, runs/010, figures in
-`runs/signoff.csv`). Static IR drop (0.96%), hold (+4.1 ps) and the clock
-tree's insertion and skew (334.8 ps and 71.0 ps, slow corner) now pass. It
-misses on routing, DRC and LVS (128 routing violations left after 13 router
-iterations, nearly all at the mouth of one bank channel), setup (-95.1 ps,
-slow corner) before the timing ECO, clock slew (68.2 ps against 60 at 26
-pins) and data slew (89 pins at the slow corner). The timing ECO
-(`make eco`) and the late change are open. Every open item stands in
+33,709 um2). Run 010 took the current flow through detailed routing, fill
+and GDS and ran the whole sign-off in both modes at every corner (SIGNOFF
+FAIL, runs/010): static IR drop (0.96%), hold (+4.1 ps) and the clock tree's
+insertion and skew (334.8 ps and 71.0 ps) passed; setup (-95.1 ps), clock
+slew (68.2 ps against 60), data slew (89 pins), routing (128 violations at
+one bank channel mouth), DRC and LVS missed. Run 011 is the timing ECO on
+that database (`make eco`), signed off too (SIGNOFF OPEN, runs/011, figures
+in `runs/signoff.csv`): spreading the cells at the channel mouths cut the
+routing violations to 24, DRC to 4 markers and LVS to 6 shorts, but the ECO
+script's session lacked the flow's dont-use list, so repair took `HB1xp67`
+wire buffers, and setup fell to -339.7 ps, hold to -9.0 ps and the clock
+tree check missed (361.4 ps, 96.9 ps) behind one badly split clock gate.
+Both faults are fixed in the script; the ECO has not yet produced a
+database that signs off. The late change is open. Every open item stands in
 `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
@@ -38,15 +42,15 @@ record in `runs/` that made it and the commit it was made at.
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 54.1% routed (9,982 um2 of cells and taps in 18,460 um2) | runs/010; 121be93 |
+| Utilization of the area that macros and halos leave free | 52% | 54.1% routed (9,982 um2 of cells and taps in 18,460 um2); 54.3% after the ECO | runs/010; 121be93, runs/011; 533394f |
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/010; 121be93 |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 334.8 ps, 71.0 ps between registers, extracted (fast corner 230.0 ps, 51.5 ps) | runs/010; 121be93 |
-| Setup and hold at every corner, both modes | no negative slack | setup -95.1 ps (slow), hold +4.1 ps (fast), sign-off before the ECO | runs/010; 121be93 |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 334.8 ps, 71.0 ps between registers, extracted (fast corner 230.0 ps, 51.5 ps); after the ECO 361.4 ps, 96.9 ps, a listed miss | runs/010; 121be93, runs/011; 533394f |
+| Setup and hold at every corner, both modes | no negative slack | before the ECO setup -95.1 ps (slow), hold +4.1 ps (fast); after the ECO -339.7 ps and -9.0 ps | runs/010; 121be93, runs/011; 533394f |
 | SLVT share | at most 35% of cells | 12.2% of logic cells, routed | runs/010; 121be93 |
 | Static IR drop | 2% per rail | 0.96% VDD, 0.97% VSS | runs/010; 121be93 |
-| DRC, LVS | clean | 17 DRC markers in the windows drawn, 27 shorts; 128 routing violations | runs/010; 121be93 |
+| DRC, LVS | clean | after the ECO 4 DRC markers in the windows drawn, 6 shorts; 24 routing violations (run 010: 17, 27, 128) | runs/011; 533394f |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -78,20 +82,18 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
 
 `make eco` runs the timing ECO on the routed database into the variant
-`VARIANT_eco` (`flow/eco_hold.tcl`): slew, setup and hold repair on the
-extracted parasitics, then routing of the changed nets and their
-neighbours, or, with `ECO_REROUTE=all`, a new global and detailed route of
-the whole block. On run 010's database its repair estimated setup +19.9 ps
-and hold +4.9 ps from -95.1 ps and +4.9 ps extracted. The incremental global
-route ran on one thread for over 16 minutes and was stopped; the whole-block
-route then ran through (196 violations after 13 iterations), but the
-placement check after it found 25 resized cells over their neighbours and
-the database was not written. The script now unlocks resized cells before
-legalizing, checks placement before routing and keeps the routed database
-(runs/010). The ECO has not yet produced a signed-off database.
+`VARIANT_eco` (`flow/eco_hold.tcl`): clock gates whose gated net is slow
+are split by the placement of their registers (`ECO_GATE_SLEW`), slew,
+setup and hold are repaired on the extracted parasitics, the cells at the
+bank channel mouths are spread (`ECO_MOUTH_PAD`), and the changed nets and
+their neighbours are routed again, or, with `ECO_REROUTE=all`, the whole
+block. On run 010's database (run 011) it cut the routing violations from
+128 to 24, but its repair worked without the flow's dont-use list and lost
+timing; that and the gate split are fixed since (runs/011).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
-`signoff run signoff/pfa.toml` and these checks, and fails unless the verdict
+the timing ECO with the settings in the Makefile, `signoff run
+signoff/pfa.toml` on the ECO's result and these checks, and fails unless the verdict
 is SIGNOFF PASS and every check passes. It takes hours and runs outside CI.
 
 ## Test command
