@@ -174,3 +174,13 @@ did not produce the figure.
      - 24 after 16 iterations
      - 10,024 routed, with taps
      - 011-eco
+   * - 012 south_e_eco2
+     - ``c0e91ba``
+     - timing ECO on run 010's database with the fixed script, GDS and whole sign-off (SIGNOFF FAIL: the clocks row, since removed; the rest open)
+     - -136.5 (sign-off, extracted)
+     - -7.35
+     - -7.4 (sign-off, fast corner)
+     - 0
+     - 111 after 16 iterations
+     - 10,039 routed, with taps
+     - 012-eco

@@ -2,17 +2,17 @@ name,figure,value
 pfa,bench_forwards_per_kcycle,256
 pfa,bench_peer_round_trip,120
 pfa,bench_table_entries,32
-pfa,cell_area_um2,9868.95
+pfa,cell_area_um2,9883.55
 pfa,core_area_um2,32141.3
 pfa,die_area_um2,33709
 pfa,excepted_endpoints,230
 pfa,exceptions,18
 pfa,forward_bound_pct,96
-pfa,hold_slack_ns,-0.008971
+pfa,hold_slack_ns,-0.007386
 pfa,max_delays_ns,1.111
 pfa,period_ns,1.111
-pfa,power_mw,75.0426
-pfa,setup_slack_ns,-0.339706
+pfa,power_mw,75.0669
+pfa,setup_slack_ns,-0.136461
 pfa,synth_cells,64121
 pfa,timed_endpoints,46080
-pfa,wire_length_um,904417
+pfa,wire_length_um,904550

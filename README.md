@@ -20,19 +20,17 @@ The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
 33,709 um2). Run 010 took the current flow through detailed routing, fill
 and GDS and ran the whole sign-off in both modes at every corner (SIGNOFF
-FAIL, runs/010): static IR drop (0.96%), hold (+4.1 ps) and the clock tree's
-insertion and skew (334.8 ps and 71.0 ps) passed; setup (-95.1 ps), clock
-slew (68.2 ps against 60), data slew (89 pins), routing (128 violations at
-one bank channel mouth), DRC and LVS missed. Run 011 is the timing ECO on
-that database (`make eco`), signed off too (SIGNOFF OPEN, runs/011, figures
-in `runs/signoff.csv`): spreading the cells at the channel mouths cut the
-routing violations to 24, DRC to 4 markers and LVS to 6 shorts, but the ECO
-script's session lacked the flow's dont-use list, so repair took `HB1xp67`
-wire buffers, and setup fell to -339.7 ps, hold to -9.0 ps and the clock
-tree check missed (361.4 ps, 96.9 ps) behind one badly split clock gate.
-Both faults are fixed in the script; the ECO has not yet produced a
-database that signs off. The late change is open. Every open item stands in
-`signoff/pending` with its figure.
+FAIL, runs/010): setup -95.1 ps, clock slew 68.2 ps at 26 pins, 128 routing
+violations at one bank channel mouth. Runs 011 and 012 are the timing ECO
+on that database (`make eco`), each signed off in full (runs/011, runs/012;
+run 012's figures in `runs/signoff.csv`). Run 012, with the script's faults
+found in run 011 fixed, passes clock slew and the clock tree check (342.1 ps,
+77.5 ps), but the whole-block route after repair took 177 ps of setup and
+15.5 ps of hold from the repair's estimate: setup -136.5 ps, hold -7.4 ps,
+slew at 265 pins, and 111 routing violations, 106 of them at the mouth of the
+channel between banks 2 and 3, with DRC (10 markers) and LVS (18 shorts)
+there. Static IR drop, power and the other sign-off checks pass. The late
+change is open. Every open item stands in `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -42,15 +40,15 @@ record in `runs/` that made it and the commit it was made at.
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 54.1% routed (9,982 um2 of cells and taps in 18,460 um2); 54.3% after the ECO | runs/010; 121be93, runs/011; 533394f |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/010; 121be93 |
+| Utilization of the area that macros and halos leave free | 52% | 54.4% routed after the ECO (10,039 um2 of cells and taps in 18,460 um2) | runs/012; c0e91ba |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist after the ECO | runs/012; c0e91ba |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 334.8 ps, 71.0 ps between registers, extracted (fast corner 230.0 ps, 51.5 ps); after the ECO 361.4 ps, 96.9 ps, a listed miss | runs/010; 121be93, runs/011; 533394f |
-| Setup and hold at every corner, both modes | no negative slack | before the ECO setup -95.1 ps (slow), hold +4.1 ps (fast); after the ECO -339.7 ps and -9.0 ps | runs/010; 121be93, runs/011; 533394f |
-| SLVT share | at most 35% of cells | 12.2% of logic cells, routed | runs/010; 121be93 |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 342.1 ps, 77.5 ps between registers, extracted (fast corner 238.1 ps, 59.3 ps) | runs/012; c0e91ba |
+| Setup and hold at every corner, both modes | no negative slack | setup -136.5 ps (slow), hold -7.4 ps (fast) after the ECO; before it -95.1 ps and +4.1 ps | runs/012; c0e91ba, runs/010; 121be93 |
+| SLVT share | at most 35% of cells | 12.9% of logic cells, routed | runs/012; c0e91ba |
 | Static IR drop | 2% per rail | 0.96% VDD, 0.97% VSS | runs/010; 121be93 |
-| DRC, LVS | clean | after the ECO 4 DRC markers in the windows drawn, 6 shorts; 24 routing violations (run 010: 17, 27, 128) | runs/011; 533394f |
+| DRC, LVS | clean | 10 DRC markers in the windows drawn, 18 shorts; 111 routing violations | runs/012; c0e91ba |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -87,9 +85,11 @@ are split by the placement of their registers (`ECO_GATE_SLEW`), slew,
 setup and hold are repaired on the extracted parasitics, the cells at the
 bank channel mouths are spread (`ECO_MOUTH_PAD`), and the changed nets and
 their neighbours are routed again, or, with `ECO_REROUTE=all`, the whole
-block. On run 010's database (run 011) it cut the routing violations from
-128 to 24, but its repair worked without the flow's dont-use list and lost
-timing; that and the gate split are fixed since (runs/011).
+block. On run 010's database, run 011 cut the routing violations from 128
+to 24 but lost timing, since its repair ran without the flow's dont-use
+list; run 012, with that fixed, passed clock slew and the clock tree, but
+its whole-block route took 177 ps of setup from the repair's estimate and
+left 111 routing violations (runs/011, runs/012).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 the timing ECO with the settings in the Makefile, `signoff run
