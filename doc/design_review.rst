@@ -136,7 +136,9 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        run 009's current flow (gates cloned by location and count, driving
        their registers directly): 357.0 ps and 73.4 ps at global route after
        repair; routed in run 010: 334.8 ps and 71.0 ps at the slow corner,
-       230.0 ps and 51.5 ps at the fast corner, extracted: pass
+       230.0 ps and 51.5 ps at the fast corner, extracted: pass; after the
+       timing ECO of run 012, which splits 57 slow clock gates: 342.1 ps
+       and 77.5 ps at the slow corner, and clock slew passes sign-off
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium
