@@ -90,8 +90,14 @@ export PFA_BANK_CHANNEL   = 11.0
 export PFA_BUFFER_CHANNEL = 6.0
 # Height of the soft placement blockage over each bank channel's mouth
 # (flow/macros.tcl); 0 leaves the mouths open. Run 009 placed with 8 um
-# (variant south_c: global route only) and routed without (south_b).
-export PFA_MOUTH_BLOCK_UM ?= 0
+# (variant south_c: global route only) and routed without (south_b); runs
+# 010 to 012 had none, and 106 of run 012's 111 routing violations lay at
+# one mouth.
+export PFA_MOUTH_BLOCK_UM ?= 8
+# Data-buffer pairs: mouths centres each pair between two bank channel
+# mouths; west puts them at 15% of the logic band (runs 010 to 012, where
+# u_dbuf.g_sram[2] stood over the mouth of bank pair 1).
+export PFA_BUFFER_X      ?= mouths
 export POST_FLOORPLAN_TCL = $(PFA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFA_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PFA_FLOW)/pins.tcl
@@ -120,7 +126,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
 # Bound on the setup repair after the tree (flow/post_cts.tcl); empty: none
-export PFA_CTS_REPAIR_ITERATIONS ?=
+export PFA_CTS_REPAIR_ITERATIONS ?= 500
 # Clock gates whose registers span more than this (half perimeter), or
 # number more than PFA_GATE_MAX_SINKS, are cloned before the tree is built
 # (flow/clone_gates.tcl). After the tree, gates with at most
@@ -139,6 +145,11 @@ export PFA_GATE_DIRECT_SINKS ?= 24
 # against 2 at global route (runs/009). Repair after the tree and after global routing
 # therefore aims 50 ps above zero slack and 25% below the slew limit.
 export SETUP_SLACK_MARGIN = 50
+# The repairs after the tree and after global routing scale the platform's
+# signal wire capacitance by this factor (flow/rc_scale.tcl): the median
+# ratio of extracted to global-route capacitance on run 010's nets of 5 fF
+# and more (runs/013). 1 keeps the platform's values (runs up to 012).
+export PFA_RC_CAP_SCALE  ?= 1.16
 export SLEW_MARGIN        = 25
 export CAP_MARGIN         = 15
 # After global routing, the last-gasp phase of setup repair ran 1,600

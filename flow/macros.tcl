@@ -135,12 +135,32 @@ set pair_gap [expr {2 * $buffer_channel}]
 set band_width [expr {$band_x1 - $band_x0}]
 set buffer_x0 [expr {$band_x0 + 0.15 * $band_width}]
 set buffer_y [expr {($band_y0 + $band_y1 - $buffer_height) / 2}]
+set pair_x [list $buffer_x0 [expr {$buffer_x0 + $pair_width + $pair_gap}]]
+
+# PFA_BUFFER_X = mouths (south row only): each pair stands centred between
+# two bank channel mouths, pair 0 between the mouths of bank pairs 0 and 1,
+# pair 1 between those of bank pairs 1 and 2. With the pairs at 15% of the
+# band (PFA_BUFFER_X = west), u_dbuf.g_sram[2] stood straight above the mouth
+# of bank pair 1, whose wires run north, and 106 of the 111 routing
+# violations of runs/012 lay at that mouth.
+if {$::env(PFA_BUFFER_X) eq "mouths" && $arrangement eq "south"} {
+  set pair_x {}
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set mouth_x1 [expr {$core_x0 + $pair * (2 * $bank_width + $channel) + $bank_width + $channel}]
+    set next_x0 [expr {$mouth_x1 + 2 * $bank_width}]
+    set x [expr {($mouth_x1 + $next_x0 - $pair_width) / 2}]
+    # Whole sites keep both SRAMs on the placement grid
+    lappend pair_x [expr {0.054 * round($x / 0.054)}]
+  }
+} elseif {$::env(PFA_BUFFER_X) ne "west"} {
+  utl::error FLW 207 "unknown PFA_BUFFER_X '$::env(PFA_BUFFER_X)' for arrangement '$arrangement'"
+}
 
 # 2.16 um is 8 rows and 45 M4 pitches: the SRAM pins stay on track
 set grid 2.16
 set buffer_y [expr {$core_y0 + $grid * round(($buffer_y - $core_y0) / $grid)}]
 for {set pair 0} {$pair < 2} {incr pair} {
-  set x [expr {$buffer_x0 + $pair * ($pair_width + $pair_gap)}]
+  set x [lindex $pair_x $pair]
   place_at [lindex $buffers [expr {2 * $pair}]] $x $buffer_y MY
   place_at [lindex $buffers [expr {2 * $pair + 1}]] [expr {$x + $buffer_width + $buffer_channel}] $buffer_y R0
 }

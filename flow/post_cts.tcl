@@ -17,6 +17,8 @@ if {$::env(PFA_GATE_DIRECT_SINKS) > 0} {
 
 set ::clock_tree_built 1
 source $::env(PFA_SDC_FILE)
+# Repair sees the signal wire capacitance of the routed block
+source $::env(PFA_FLOW)/rc_scale.tcl
 estimate_parasitics -placement
 
 source $::env(PFA_FLOW)/sram_clocks.tcl

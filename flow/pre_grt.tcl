@@ -2,6 +2,9 @@
 # pre_grt.tcl  Global routing capacity by layer and clock routing rules
 # ============================================================================
 
+# Global route's repair sees the signal wire capacitance of the routed block
+source $::env(PFA_FLOW)/rc_scale.tcl
+
 # The platform derates every layer by 25%. Cell pins are reached on M1 to
 # M3, so the lower layers keep most of that margin, while M4 to M7 carry the
 # long wires over the bank row, where M6 is the only horizontal layer above
