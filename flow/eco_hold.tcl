@@ -121,9 +121,13 @@ if {[env_var_exists_and_non_empty ECO_GATE_SLEW]} {
 # and detailed, as the flow routes it. Run 008's ECO routed the whole block
 # anyway from its old wires (74,423 violations after iteration 0, more than
 # the flow's first route); run 010's incremental global route of 6,580 nets
-# ran on one thread for over 16 minutes and was stopped.
+# ran on one thread for over 16 minutes and was stopped, and run 013 found
+# the cause (below).
 set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"}]
 if {!$reroute_all} {
+  # The incremental global route counts the existing wires against the
+  # flow's layer capacities, so it gets the flow's adjustments first
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
 }
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
@@ -308,7 +312,17 @@ if {$reroute_all} {
     global_route -congestion_iterations 30 -verbose
   }
 } else {
-  global_route -end_incremental
+  # On run 012's database the incremental route of 643 to 691 repaired nets
+  # spent over 20 minutes on one thread in maze routing against a few
+  # congested spots, with the router's 50 congestion iterations; with 5 and
+  # congestion allowed it took 4 minutes and left an overflow of 291 on
+  # those nets for detailed routing to settle (runs/013).
+  # ECO_GRT_ITERATIONS sets that bound; unset, the router's own holds.
+  set incremental_args {}
+  if {[env_var_exists_and_non_empty ECO_GRT_ITERATIONS]} {
+    lappend incremental_args -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion
+  }
+  global_route -end_incremental {*}$incremental_args
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
