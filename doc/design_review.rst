@@ -138,7 +138,10 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        repair; routed in run 010: 334.8 ps and 71.0 ps at the slow corner,
        230.0 ps and 51.5 ps at the fast corner, extracted: pass; after the
        timing ECO of run 012, which splits 57 slow clock gates: 342.1 ps
-       and 77.5 ps at the slow corner, and clock slew passes sign-off
+       and 77.5 ps at the slow corner, and clock slew passes sign-off; run
+       013's new placement, routed without the ECO: 366.3 ps and 110.8 ps at
+       the slow corner, a listed miss, set by one leaf buffer's 107 ps wire
+       to its gates, and clock slew 64.4 ps at 11 pins
    * - B3
      - The cell estimate left out about 8,000 hold buffers on the SRAM inputs.
      - medium
@@ -148,13 +151,15 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
        buffers in all. Sign-off of run 008: fast-corner hold -7.0 ps at 7
        write-data pins of one data-buffer SRAM before the timing ECO, a
        listed miss; sign-off of run 010: hold +4.1 ps at the fast corner,
-       pass
+       pass; run 013: +4.4 ps, pass
    * - B4
      - The stage budget of 0.95 ns ignored the scan flop's 131 ps
        clock-to-output and the skew.
      - medium
      - 0.78 ns of logic and wire a stage.
-     - placed timing at the slow corner with scan flops (runs 003, 004)
+     - placed timing at the slow corner with scan flops (runs 003, 004);
+       sign-off of run 013, routed and extracted: setup +13.6 ps at the slow
+       corner, pass
    * - B5
      - With its halos the bank row was wider than the core.
      - medium

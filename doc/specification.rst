@@ -530,9 +530,15 @@ banks on M5 and M7.
 
 The data-buffer SRAMs form two face-to-face pairs in the logic band above the
 row, west of the centre, next to the response ingress that writes them and
-between it and the forward and home egress that read them. The table sits in
-the middle of the band, above the bank channels that it exchanges set data
-with, and the ring node at the north edge.
+between it and the forward and home egress that read them. Each pair stands
+centred between two bank channel mouths (pair 0 at x 35.64 um, pair 1 at
+x 80.46 um), since every wire of a bank pair leaves its channel northward
+through the mouth above it: with pair 1 straight above the mouth of bank
+pair 1, that mouth held 106 of the 111 routing violations of run 012, and
+with the pairs between the mouths the flow's route ended with 11 (runs/013).
+A soft placement blockage 8 um high keeps global placement off each mouth.
+The table sits in the middle of the band, above the bank channels that it
+exchanges set data with, and the ring node at the north edge.
 
 The fallback, two rows of four banks along the east edge, was placed with the
 same netlist and compared in the first placement (runs/002).

@@ -184,3 +184,13 @@ did not produce the figure.
      - 111 after 16 iterations
      - 10,039 routed, with taps
      - 012-eco
+   * - 013 south_f
+     - ``a60ae07``
+     - new placement (data-buffer pairs between the bank channel mouths, mouths blocked, repair on scaled wire loads) to GDS and whole sign-off (SIGNOFF FAIL: the slack and drc rows, since removed; routing, LVS, slew and clock slew open)
+     - +13.6 (sign-off, extracted)
+     - 0
+     - +4.4 (sign-off, fast corner)
+     - 0
+     - 11 after 13 iterations
+     - 10,096 routed, with taps
+     - 013-routed

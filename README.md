@@ -18,19 +18,21 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
 the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). Run 010 took the current flow through detailed routing, fill
-and GDS and ran the whole sign-off in both modes at every corner (SIGNOFF
-FAIL, runs/010): setup -95.1 ps, clock slew 68.2 ps at 26 pins, 128 routing
-violations at one bank channel mouth. Runs 011 and 012 are the timing ECO
-on that database (`make eco`), each signed off in full (runs/011, runs/012;
-run 012's figures in `runs/signoff.csv`). Run 012, with the script's faults
-found in run 011 fixed, passes clock slew and the clock tree check (342.1 ps,
-77.5 ps), but the whole-block route after repair took 177 ps of setup and
-15.5 ps of hold from the repair's estimate: setup -136.5 ps, hold -7.4 ps,
-slew at 265 pins, and 111 routing violations, 106 of them at the mouth of the
-channel between banks 2 and 3, with DRC (10 markers) and LVS (18 shorts)
-there. Static IR drop, power and the other sign-off checks pass. The late
-change is open. Every open item stands in `signoff/pending` with its figure.
+33,709 um2). Run 013 is the current flow from a new placement through
+detailed routing, fill and GDS, with the whole sign-off in both modes at every
+corner (SIGNOFF FAIL, runs/013; its figures in `runs/signoff.csv`). The
+data-buffer SRAM pairs now stand between the bank channel mouths, the mouths
+are kept free at placement, and the repairs after the tree and global route
+time the block with wire loads scaled to the extraction (1.16, from run
+010's nets). Setup (+13.6 ps) and hold (+4.4 ps) pass sign-off at every
+corner in both modes, DRC passes in the windows drawn, and IR drop, power and
+the other checks pass. Open: 11 routing violations in one spot above bank 3,
+with 6 LVS shorts there, slew over the limit at 29 pins, clock slew 64.4 ps at
+11 pins, and the clock tree check (366.3 ps insertion, 110.8 ps skew, set by
+one leaf buffer's wire). The timing ECO (`make eco`) repairs slew and clock
+slew on a routed database and routes what is left; runs 011 and 012 ran it on
+run 010's database. The late change is open. Every open item stands in
+`signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at.
@@ -40,15 +42,15 @@ record in `runs/` that made it and the commit it was made at.
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 54.4% routed after the ECO (10,039 um2 of cells and taps in 18,460 um2) | runs/012; c0e91ba |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist after the ECO | runs/012; c0e91ba |
+| Utilization of the area that macros and halos leave free | 52% | 54.7% routed (10,096 um2 of cells and taps in 18,462 um2) | runs/013; a60ae07 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/013; a60ae07 |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 342.1 ps, 77.5 ps between registers, extracted (fast corner 238.1 ps, 59.3 ps) | runs/012; c0e91ba |
-| Setup and hold at every corner, both modes | no negative slack | setup -136.5 ps (slow), hold -7.4 ps (fast) after the ECO; before it -95.1 ps and +4.1 ps | runs/012; c0e91ba, runs/010; 121be93 |
-| SLVT share | at most 35% of cells | 12.9% of logic cells, routed | runs/012; c0e91ba |
-| Static IR drop | 2% per rail | 0.96% VDD, 0.97% VSS | runs/010; 121be93 |
-| DRC, LVS | clean | 10 DRC markers in the windows drawn, 18 shorts; 111 routing violations | runs/012; c0e91ba |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 366.3 ps, 110.8 ps between registers, extracted (fast corner 265.0 ps, 90.3 ps); after run 012's ECO on run 010: 342.1 ps, 77.5 ps | runs/013; a60ae07, runs/012; c0e91ba |
+| Setup and hold at every corner, both modes | no negative slack | setup +13.6 ps (slow), hold +4.4 ps (fast), signed off | runs/013; a60ae07 |
+| SLVT share | at most 35% of cells | 13.7% of logic cells, routed | runs/013; a60ae07 |
+| Static IR drop | 2% per rail | 0.92% VDD, 1.05% VSS | runs/013; a60ae07 |
+| DRC, LVS | clean | DRC passes in the 73 windows drawn; 6 shorts; 11 routing violations | runs/013; a60ae07 |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -89,7 +91,10 @@ block. On run 010's database, run 011 cut the routing violations from 128
 to 24 but lost timing, since its repair ran without the flow's dont-use
 list; run 012, with that fixed, passed clock slew and the clock tree, but
 its whole-block route took 177 ps of setup from the repair's estimate and
-left 111 routing violations (runs/011, runs/012).
+left 111 routing violations (runs/011, runs/012). The incremental route
+bounds its global route's congestion iterations (`ECO_GRT_ITERATIONS`):
+unbounded, it ran for over 20 minutes on one thread in maze routing
+(runs/013).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 the timing ECO with the settings in the Makefile, `signoff run
