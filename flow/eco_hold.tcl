@@ -65,6 +65,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ECO_REROUTE=all: the whole block is routed again after the edits, global
+# and detailed, as the flow routes it. Run 008's ECO routed the whole block
+# anyway from its old wires (74,423 violations after iteration 0, more than
+# the flow's first route); run 010's incremental global route of 6,580 nets
+# ran on one thread for over 16 minutes and was stopped, and run 013 found
+# the cause (below).
+set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"}]
+if {!$reroute_all} {
+  # The incremental global route counts the existing wires against the
+  # flow's layer capacities, so it gets the flow's adjustments first
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+}
+# Every edit from here on, the gate split too, is seen by the incremental
+# route. In run 014 the split ran before -start_incremental, the four new
+# gated nets that no later step touched got no global route, and detailed
+# routing left them open while reporting no violation.
+
 # Clock gates that drive their registers directly (flow/flatten_gates.tcl)
 # and whose gated net is slow on the routed wires are split in two by the
 # placement of their registers (flow/clone_gates.tcl), where the two halves'
@@ -117,19 +135,6 @@ if {[env_var_exists_and_non_empty ECO_GATE_SLEW]} {
   utl::info FLW 509 "[llength $slow_gates] clock gates over $::env(ECO_GATE_SLEW) ps split: $gate_copies copies"
 }
 
-# ECO_REROUTE=all: the whole block is routed again after the edits, global
-# and detailed, as the flow routes it. Run 008's ECO routed the whole block
-# anyway from its old wires (74,423 violations after iteration 0, more than
-# the flow's first route); run 010's incremental global route of 6,580 nets
-# ran on one thread for over 16 minutes and was stopped, and run 013 found
-# the cause (below).
-set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"}]
-if {!$reroute_all} {
-  # The incremental global route counts the existing wires against the
-  # flow's layer capacities, so it gets the flow's adjustments first
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -start_incremental
-}
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
 # Routed wires longer than the global route's break slew limits (run 008:
 # 499 pins at the slow corner); those are mended first.
@@ -365,11 +370,34 @@ proc eco_route {route_args} {
   error "detailed routing failed five times on pins without access"
 }
 eco_route $route_args
+# Detailed routing skips a net without a global route and reports no
+# violation for it (run 014: four gated clock nets of the split left open).
+# Every signal net with two or more connections must have wires.
+proc unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 512 "[llength $unrouted] nets have no wires after detailed routing: [lrange $unrouted 0 9]"
+}
 # The routed database is kept before the steps that can still fail
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 if {[check_antennas]} {
   repair_antennas
   eco_route $route_args
+  set unrouted [unrouted_nets $block]
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 513 "[llength $unrouted] nets have no wires after the antenna repair: [lrange $unrouted 0 9]"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
