@@ -194,3 +194,13 @@ did not produce the figure.
      - 11 after 13 iterations
      - 10,096 routed, with taps
      - 013-routed
+   * - 014 south_f_eco
+     - ``4fbd1ae``
+     - incremental timing ECO on run 013's database, GDS; sign-off stopped: four split clock nets left unrouted
+     - -572.3 (sign-off, extracted, behind the open nets)
+     - -
+     - -184.1 (sign-off, slow corner)
+     - congestion warning, incremental
+     - 0 after 11 iterations, 4 nets open
+     - -
+     - 014-eco
