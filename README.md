@@ -94,10 +94,14 @@ its whole-block route took 177 ps of setup from the repair's estimate and
 left 111 routing violations (runs/011, runs/012). The incremental route
 bounds its global route's congestion iterations (`ECO_GRT_ITERATIONS`):
 unbounded, it ran for over 20 minutes on one thread in maze routing
-(runs/013).
+(runs/013). Run 014, the incremental ECO on run 013's database, routed to
+zero violations but left four clock nets of split gates without wires, since
+the split came before the incremental route started; the script now splits
+after it and stops on any net left without wires (runs/014).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
-the timing ECO with the settings in the Makefile, `signoff run
+the timing ECO with the settings in the Makefile (incremental, as run 014,
+with the fix), `signoff run
 signoff/pfa.toml` on the ECO's result and these checks, and fails unless the verdict
 is SIGNOFF PASS and every check passes. It takes hours and runs outside CI.
 
