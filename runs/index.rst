@@ -204,3 +204,13 @@ did not produce the figure.
      - 0 after 11 iterations, 4 nets open
      - -
      - 014-eco
+   * - 015 south_f_eco2
+     - ``fb55e4e``
+     - incremental timing ECO on run 013's database with the split fixed, GDS; sign-off stopped: new nets in the bank channels detoured
+     - -789.5 (sign-off, extracted)
+     - -
+     - -141.1 (sign-off, fast corner)
+     - congestion allowed, incremental
+     - 0 after 14 iterations
+     - -
+     - 015-eco
