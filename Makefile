@@ -107,8 +107,11 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases
 # runs even where an earlier one misses, and the target fails unless the
 # verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 8
-# The ECO keeps the wires of the nets it does not touch (runs/013, 014): run
-# 012's whole-block route after repair lost 177 ps of setup.
+# The ECO keeps the wires of the nets it does not touch: run 012's
+# whole-block route after repair lost 177 ps of setup. With these settings
+# run 015 routed clean but detoured its new nets in the bank channels and
+# missed setup by 789.5 ps (runs/015): the bound on the incremental global
+# route (ECO_GRT_ITERATIONS) is the next setting to change.
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
 ECO_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 

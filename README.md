@@ -30,8 +30,13 @@ the other checks pass. Open: 11 routing violations in one spot above bank 3,
 with 6 LVS shorts there, slew over the limit at 29 pins, clock slew 64.4 ps at
 11 pins, and the clock tree check (366.3 ps insertion, 110.8 ps skew, set by
 one leaf buffer's wire). The timing ECO (`make eco`) repairs slew and clock
-slew on a routed database and routes what is left; runs 011 and 012 ran it on
-run 010's database. The late change is open. Every open item stands in
+slew on a routed database and routes what is left. On run 013's database it
+has not yet helped: run 014 left four split clock nets unrouted, and run 015,
+with that fixed, routed clean but detoured its new nets in the bank channels
+(setup -789.5 ps), from the bound on its incremental global route (runs/014,
+runs/015). `make signoff` runs that ECO and signs off its result, so with the
+current settings its verdict fails on slack; run 013 is the best signed-off
+result. The late change is open. Every open item stands in
 `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
@@ -97,7 +102,9 @@ unbounded, it ran for over 20 minutes on one thread in maze routing
 (runs/013). Run 014, the incremental ECO on run 013's database, routed to
 zero violations but left four clock nets of split gates without wires, since
 the split came before the incremental route started; the script now splits
-after it and stops on any net left without wires (runs/014).
+after it and stops on any net left without wires (runs/014). Run 015 then
+routed every net, but its new nets in the bank channels detoured through the
+overflow that the bounded incremental route allows (runs/015).
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
 the timing ECO with the settings in the Makefile (incremental, as run 014,
