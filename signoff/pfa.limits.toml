@@ -87,3 +87,15 @@ load_ff = 5
 figure = "forward_bound_pct"
 value = "100.0 * bench_forwards_per_kcycle * bench_peer_round_trip / (1000.0 * bench_table_entries)"
 min = 95
+
+# Outline fixed at RTL freeze: a square die of 183.60 um, whose core gives
+# 52% utilization of the area that macros and halos leave free
+[[goal]]
+figure = "die_area_um2"
+min = 33700
+max = 33710
+
+[[goal]]
+figure = "die_side_difference_um"
+value = "abs(die_width_um - die_height_um)"
+max = 0.01
