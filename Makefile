@@ -66,6 +66,11 @@ route: grt
 final: route
 	$(ORFS_LAYOUT) finish
 
+# One ORFS step on what the variant has built, without its make
+# prerequisites: make do-cts VARIANT=south_g restarts at the tree.
+do-%:
+	$(ORFS_LAYOUT) do-$*
+
 # ============================================================================
 # Checks and reports
 # ============================================================================
@@ -93,6 +98,7 @@ clean-flow:
 
 include scripts/final.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # Each own check's bad inputs
 own-cases: check-cases final-cases scan-flush-cases reset-x-cases
@@ -100,30 +106,28 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases
 # ============================================================================
 # Full rebuild and sign-off
 # ============================================================================
-# Outside CI: every stage from synthesis to GDS, the timing ECO on the routed
-# database (scripts/final.mk, with the settings of the signed-off run), the
-# sign-off command on the ECO's result, then the project's own checks: the
-# floorplan check on the placed database, the others on the ECO's. Each step
-# runs even where an earlier one misses, and the target fails unless the
-# verdict is SIGNOFF PASS and every own check passes.
+# Outside CI: every stage from synthesis to GDS, the sign-off command on the
+# routed database, then the project's own checks: the floorplan check on the
+# placed database, the others on the routed one. Each step runs even where an
+# earlier one misses, and the target fails unless the verdict is SIGNOFF PASS
+# and every own check passes. The timing ECO on the routed database runs only
+# with TIMING_ECO=1, and sign-off then judges its variant: run 015, the ECO's
+# last result, missed setup by 789.5 ps where the flow alone had passed
+# (runs/015).
 SIGNOFF_JOBS ?= 8
-# The ECO keeps the wires of the nets it does not touch: run 012's
-# whole-block route after repair lost 177 ps of setup. With these settings
-# run 015 routed clean but detoured its new nets in the bank channels and
-# missed setup by 789.5 ps (runs/015): the bound on the incremental global
-# route (ECO_GRT_ITERATIONS) is the next setting to change.
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
-ECO_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
+SIGNED_VARIANT = $(if $(TIMING_ECO),$(ECO_VARIANT),$(VARIANT))
+OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 
 signoff: final
 	status=0; \
-	env $(ECO_SETTINGS) $(MAKE) --no-print-directory eco || status=1; \
-	signoff run signoff/pfa.toml -D variant=$(ECO_VARIANT) --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
+	if [ -n "$(TIMING_ECO)" ]; then env $(ECO_SETTINGS) $(MAKE) --no-print-directory eco || status=1; fi; \
+	signoff run signoff/pfa.toml -D variant=$(SIGNED_VARIANT) --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
 	  | tee build/signoff-pfa.log; \
 	tail -1 build/signoff-pfa.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
-	for target in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target VARIANT=$(ECO_VARIANT) CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target VARIANT=$(SIGNED_VARIANT) CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
 	done; \
 	exit $$status
 

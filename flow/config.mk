@@ -117,11 +117,21 @@ export PRE_DETAIL_PLACE_TCL = $(PFA_FLOW)/spares.tcl
 # ----------------------------------------------------------------------------
 # The tree starts at the buffer beside the clk_core pin on the north-east
 # corner. SLVT buffers of one size: LVT ones measured 415 ps of insertion
-# (runs/005). Clock gates are clustered at most eight to a leaf buffer within
-# 40 um, because the default of four within 168 um gave long gated branches.
+# (runs/005). A leaf buffer takes at most PFA_LEAF_GATES clock gates within
+# PFA_LEAF_SPAN_UM, the bounds derived in the specification's clocking
+# section. Run 013 took eight within 40 um, and its latest register sat
+# behind the leaf whose gates spread over 31 um.
+export PFA_LEAF_GATES    ?= 8
+export PFA_LEAF_SPAN_UM  ?= 20
+PFA_CTS_OPTIONS          ?=
 export PRE_CTS_TCL        = $(PFA_FLOW)/pre_cts.tcl
+# No dummy loads: flow/flatten_gates.tcl takes the levels under the gates
+# away, and in south_g a dummy inverter beside 16 registers kept 53 gates
+# from driving their registers directly (17 sinks against the bound of 16).
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
-                            -macro_clustering_size 8 -macro_clustering_max_diameter 40
+                            -dont_use_dummy_load \
+                            -macro_clustering_size $(PFA_LEAF_GATES) -macro_clustering_max_diameter $(PFA_LEAF_SPAN_UM) \
+                            $(PFA_CTS_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PFA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
@@ -135,9 +145,21 @@ export PFA_CTS_REPAIR_ITERATIONS ?= 500
 # routed variant had neither bound on the count (PFA_GATE_MAX_SINKS= and
 # PFA_GATE_DIRECT_SINKS=0); with both at 24 its clock study met 350 ps and
 # 80 ps at global route.
-export PFA_GATE_SPAN_UM   = 45
-export PFA_GATE_MAX_SINKS ?= 24
-export PFA_GATE_DIRECT_SINKS ?= 24
+# Run 013, with 45 um and 24 registers, measured 64.4 ps of clock slew at the
+# typical corner behind gates that drove 20 to 24 registers; the bounds below
+# come from the specification's clocking section.
+export PFA_GATE_SPAN_UM  ?= 35
+export PFA_GATE_MAX_SINKS ?= 16
+export PFA_GATE_DIRECT_SINKS ?= 16
+# After that, register groups whose earliest register leads the latest by
+# more than PFA_CLOCK_WINDOW_PS get a buffer ahead of their gate or leaf
+# buffer, for at most PFA_CLOCK_BALANCE_ROUNDS rounds (flow/balance_clock.tcl);
+# 0 leaves the tree as built. In south_k it added 9 buffers; in south_j,
+# where 53 gates still had tree levels, 581 buffers cut the skew at global
+# route from 103.7 to 54.0 ps and cost 33 ps of setup.
+export PFA_CLOCK_WINDOW_PS ?= 45
+export PFA_CLOCK_BALANCE_CELL ?= BUFx4_ASAP7_75t_SL
+export PFA_CLOCK_BALANCE_ROUNDS ?= 4
 # Routed wires came out slower than the global route estimated them: the
 # worst extracted path of run 008 (-175.6 ps) had +39.7 ps with the global
 # route's parasitics, most of the loss in two nets whose load rose from 13
@@ -162,14 +184,17 @@ export SKIP_LAST_GASP     = 1
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/post_grt.tcl
+# Rounds of slew repair on the final global route (flow/post_grt.tcl)
+export PFA_GRT_SLEW_ROUNDS ?= 3
 # Detailed routing is deterministic here: with 8 and with 14 threads the first
-# iteration left the same 52,706 violations. Run 007 took about 4 hours at 8
-# threads to iteration 13 (170 violations left) and over 7 hours to 37 (4
-# left), most of the tail in one area above the bank row. The flow stops
-# after iteration 13; the ECO stage (make eco) routes what is left, and mends
-# antennas there too, since each post-route antenna round here reruns
-# detailed routing on the whole block.
-export DETAILED_ROUTE_END_ITERATION = 13
+# iteration left the same 52,706 violations. Run 013 reached 11 violations at
+# iteration 12 and kept them at 13, each late iteration taking 1 to 3 minutes,
+# and run 015's reroute of the same database ended at zero after 14. The
+# limit leaves the tail room to converge; the router stops earlier at zero.
+# Antennas are not repaired after detailed routing, since each round here
+# reruns detailed routing on the whole block.
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------

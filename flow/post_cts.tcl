@@ -11,6 +11,14 @@ if {$::env(PFA_GATE_DIRECT_SINKS) > 0} {
   pfa_flatten_gates $::env(PFA_GATE_DIRECT_SINKS) ICGx5_ASAP7_75t_SL
 }
 
+# Early register groups wait for the latest (flow/balance_clock.tcl)
+if {$::env(PFA_CLOCK_WINDOW_PS) > 0} {
+  set ::clock_tree_built 1
+  source $::env(PFA_SDC_FILE)
+  source $::env(PFA_FLOW)/balance_clock.tcl
+  pfa_balance_clock $::env(PFA_CLOCK_WINDOW_PS) $::env(PFA_CLOCK_BALANCE_CELL) $::env(PFA_CLOCK_BALANCE_ROUNDS)
+}
+
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the SDC is read again here. ORFS has dropped
 # SDC_FILE by this stage, hence the flow's own name for it.

@@ -125,6 +125,10 @@ if {[catch {
       error "report_parasitic_annotation gave no count"
     }
     set parasitics "extracted, [file tail $spef], $unannotated drivers without parasitics"
+  } elseif {[info exists ::env(PFA_ESTIMATE)] && $::env(PFA_ESTIMATE) eq "global_route"} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "ESTIMATED from the global route, no SPEF at [file tail $spef]"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement

@@ -11,7 +11,7 @@ FINAL_ENV   = PFA_CONFIG=$(CURDIR)/flow/config.mk PFA_FLOW=$(CURDIR)/flow FLOW_H
 FINAL_CHECK = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_final.tcl
 CLOCK_CHECK = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_clock_tree.tcl
 
-.PHONY: clock-tree final-check final-cases
+.PHONY: clock-tree clock-tree-grt final-check final-cases
 
 # Each corner is timed in its own session with only its own libraries read,
 # so that no cell takes its timing from the other corner. Every corner runs,
@@ -20,6 +20,16 @@ clock-tree:
 	@status=0; \
 	for corner in $(FINAL_CORNERS); do \
 	  $(FINAL_ENV) PFA_ODB=$(ODB) PFA_CORNER=$$corner PFA_REPORT=$(FINAL_OUT)/clock_tree_$$corner.txt $(CLOCK_CHECK); \
+	  result=$$?; [ $$result -gt $$status ] && status=$$result; \
+	done; \
+	exit $$status
+
+# The tree judged on a global route, before detailed routing
+clock-tree-grt:
+	@status=0; \
+	for corner in $(FINAL_CORNERS); do \
+	  $(FINAL_ENV) PFA_ODB=$(RESULTS)/5_1_grt.odb PFA_ESTIMATE=global_route PFA_CORNER=$$corner \
+	    PFA_REPORT=$(FINAL_OUT)/clock_tree_grt_$$corner.txt $(CLOCK_CHECK); \
 	  result=$$?; [ $$result -gt $$status ] && status=$$result; \
 	done; \
 	exit $$status
