@@ -261,3 +261,83 @@ ownership or liveness is lost, and medium where a budget or a claim is wrong.
      - medium
      - Stage D drops an install whose entry no longer waits.
      - pipeline model and its failing variant; ``installs``
+
+3 Closure findings
+==================
+
+Closure of the routed block found the causes listed in the following table.
+Each changed the clock structure or the flow, and each names the run that
+measured it.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A leaf buffer 31 um from the next hangs on a third-level buffer that
+       drives eleven leaves over 47 fF; its stage takes 96.5 ps and sets the
+       latest register (run 013: 366.3 ps).
+     - high
+     - At most eight gates to a leaf buffer within 20 um, and gates cloned to
+       16 registers within 35 um.
+     - ``make clock-tree-grt`` on ``south_g`` to ``south_k`` (run 016)
+   * - C2
+     - The tree builder's dummy loads give 53 gates of 16 registers a
+       seventeenth sink, so they keep two buffer levels and set the latest
+       register (``south_g``: 357.7 ps).
+     - high
+     - The tree is built with ``-dont_use_dummy_load``.
+     - ``make clock-tree-grt`` on ``south_k``: 328.3 ps (run 016)
+   * - C3
+     - Gates that drive their registers directly lose the builder's
+       balancing, and a gate on a third-level buffer leads the latest
+       register by over 100 ps (run 013: 110.8 ps of skew).
+     - high
+     - Register groups that lead the latest by more than 45 ps get a buffer
+       ahead of their gate or leaf buffer (``flow/balance_clock.tcl``).
+     - ``south_j`` and ``south_k`` at global route: 54.0 and 47.0 ps of skew
+       (run 016)
+   * - C4
+     - Gates of 20 to 24 registers over about 42 um reach 64.4 ps of clock
+       slew against 60 ps (run 013).
+     - medium
+     - The 16-register, 35 um bound, derived from the gate's tables in the
+       specification's clocking section.
+     - sign-off ``clocks`` of the routed ``south_k``
+   * - C5
+     - Incremental reroutes after the last repair detour two-pin nets of
+       100 um to over 250 um around the bank row, and their slew reaches
+       480 ps at sign-off with no repair seeing it (run 013).
+     - high
+     - Slew and capacitance are repaired again on the final global route
+       (``flow/post_grt.tcl``).
+     - ``south_g`` to ``south_k``: no slew miss after the repair at global
+       route (run 016); sign-off ``electrical`` of the routed ``south_k``
+   * - C6
+     - The nearest tree tap puts a data-buffer pair's clock 75.6 ps ahead on
+       the placement and 80.3 ps ahead at global route, over the 80 ps bound
+       (``south_k``). Taking a tap 40 to 70 ps ahead instead
+       (``south_l``) costs the pair's read path 38 ps, and setup at global
+       route falls from +10.9 to -18.6 ps.
+     - medium
+     - None yet: the taps are too coarse for a lead of 60 to 80 ps at that
+       pair. A delay cell after a tap 75 to 80 ps ahead would close it; it
+       has not been built or run.
+     - ``make clock-tree-grt`` on ``south_k`` and ``south_l`` (run 016);
+       ``make clock-tree`` on the routed ``south_k``
+   * - C7
+     - The timing ECO's buffers in the bank channels are detoured by the
+       bounded incremental route, and setup falls from +13.6 to -789.5 ps
+       (run 015).
+     - high
+     - ``make signoff`` signs off the flow's own database; setup is mended
+       on the routed database by threshold swaps only (``make eco-vt``),
+       which move no cell and change no wire, and which stop if setup or hold
+       gets worse.
+     - ``make eco-vt`` on run 013's database: 50 cells to SLVT, setup +13.6
+       to +26.0 ps on the flow's extraction, hold unchanged

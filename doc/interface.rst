@@ -385,6 +385,11 @@ The data flits of a message follow its header in sector order. The first flit
 is sent no earlier than the header, and the flits of a channel belong to its
 headers in header order. The agent may leave gaps between flits.
 
+In the late change revision a writeback waits in the agent for a forward queue
+place as well, because it may complete a forward (section 5.4). The forward
+receivers must therefore return their credits without waiting for any snoop
+channel message, or a ``WbAck`` could wait for itself.
+
 The home completion port has no flow control. The home agent sends at most one
 completion for each ``RdUnique`` that it receives, and the agent has a place for
 every completion that can be outstanding.
@@ -455,9 +460,15 @@ outcome is as in the following table, where M is the requested mask.
      - ``Wb`` of D to home if D is not empty, then ``RdUnique`` to home, directory entry cleared, entry waits for the completion
 
 A response without data (H empty) means that O dropped a clean line, and takes
-the last two rows. A ``SnpRsp`` whose entry is not a forward or back-invalidate
-to its sender is a protocol error. It is counted (register ``ERRORS``), its data
-is dropped, and nothing else changes.
+the last two rows. In the late change revision a forward can also be completed
+by O's writeback (section 5.4), and its entry then drains. O's ``SnpRsp`` for
+a draining entry closes it and makes the directory change of the first two
+rows, whatever sectors it holds, but sends no ``FwdData``, because the
+writeback has sent it. After a ``RdShared`` home gets the ``FwdNotice`` naming
+the requester, carrying D, and after a ``RdUnique`` the data is dropped. Any
+other ``SnpRsp`` whose entry is not a forward or back-invalidate to its sender
+is a protocol error. It is counted (register ``ERRORS``), its data is dropped,
+and nothing else changes.
 
 5.3 Completions and installs
 ----------------------------
@@ -481,27 +492,62 @@ counted.
 5.4 Writebacks
 --------------
 
-A ``Wb`` from peer P for line X is answered on the snoop channel in every case,
-as in the following table. The first row that applies is taken.
+The agent ships in two revisions, the base revision and the late change
+revision. They differ only where a writeback from P meets an open forward to P
+and covers it, and in what follows from that for the forward's entry. A
+writeback covers a forward when the forward's requested sectors M are not
+empty and are all among the writeback's sectors W. A ``Wb`` from peer P for
+line X is answered on the snoop channel in every case, as in the following
+table. The first row that applies is taken.
 
 .. list-table:: Writeback outcomes
    :header-rows: 1
-   :widths: 45 55
+   :widths: 26 30 44
 
    * - Line state
-     - Outcome
-   * - open forward or back-invalidate to P
+     - Base revision
+     - Late change revision
+   * - open ``RdShared`` forward to P, covered
      - ``WbRetry`` to P, data dropped
+     - ``FwdData`` with sectors M and no dirty sectors to the requester,
+       ``Wb`` of W to home, ``WbAck`` to P, entry drains
+   * - open ``RdUnique`` forward to P, covered
+     - ``WbRetry`` to P, data dropped
+     - ``FwdData`` with sectors W and dirty W to the requester, ``WbAck`` to
+       P, entry drains
+   * - open forward to P, not covered, or open back-invalidate to P
+     - ``WbRetry`` to P, data dropped
+     - same
    * - open, waiting for P's completion
      - ``Wb`` to home, ``WbAck`` to P, no install at the completion
+     - same
    * - open, install-pending for P
      - ``Wb`` to home, ``WbAck`` to P, entry closed
+     - same
+   * - open, draining after P's ``RdUnique``
+     - does not occur
+     - ``Wb`` to home, ``WbAck`` to P, entry still drains
    * - open, any other case
      - ``WbAck`` to P, data dropped (stale)
+     - same
    * - owned by P
      - ``Wb`` to home, ``WbAck`` to P, directory entry cleared
+     - same
    * - otherwise
      - ``WbAck`` to P, data dropped (stale)
+     - same
+
+A draining entry holds the line open until the ``SnpRsp`` of the forward's
+target arrives, so requests for the line get ``Retry`` meanwhile. The directory
+names the target until then, and the ``SnpRsp`` makes the directory change
+(section 5.2). The requester of a ``RdUnique`` may write the line back while
+the entry drains. The directory then names as owner a requester that holds
+nothing, and a later request finds the line as one dropped clean.
+
+Both revisions rely on a peer with dirty data of a line writing all of it back
+in one writeback and keeping no copy (obligation 9). The ``FwdData`` of a
+completion may reach the requester before or after the ``WbAck`` reaches the
+writer, since the two travel on different channels.
 
 5.5 Same-cycle and same-line order
 ----------------------------------
@@ -512,7 +558,12 @@ sees the outcome of the ones before it. Messages to one line on one channel
 leave in the order of the outcomes that caused them. A peer's ``SnpRsp`` and
 its own ``Wb`` of the same line travel in separate queues, so they can be
 resolved in either order or together. Either way the data reaches exactly one
-destination: when the snoop response is first, the writeback is stale.
+destination. When the snoop response is first, or both resolve together, the
+writeback is stale. When the writeback is first, the base revision answers it
+with ``WbRetry`` and the snoop response carries the data. In the late change
+revision a writeback that covers the forward completes it instead, and the
+snoop response then only updates the directory and, after a ``RdShared``, sends
+the ``FwdNotice``.
 
 Requests to different lines, and outcomes on different channels, have no
 defined order between them.
@@ -542,6 +593,11 @@ on them.
 7. A requester that gets ``Retry`` may send the request again at any time.
 8. A peer sends no request for a line that it owns. It first drops the line
    clean or writes it back and waits for the answer.
+9. A peer has at most one writeback of a line outstanding. The writeback
+   carries every dirty sector of the line, and the peer keeps no copy of the
+   line once it has sent it. Both revisions lose the second part of a split
+   writeback when no forward is open, because the first part clears the
+   directory entry and the second is then dropped as stale.
 
 The home agent sends the data of every read it serves straight to the requester,
 and answers every ``RdUnique`` with one completion, in any order with that data.

@@ -98,8 +98,10 @@ change (section 11). It names each case's testbench run.
    #   Meeting                                Base revision                         Late change
    ==  =====================================  ====================================  ====================================
    1   request to a line with an open entry   ``Retry``                             same
-   2   O's ``Wb`` meets an open forward to O  ``WbRetry``; O's ``SnpRsp`` carries   ``Wb`` completes a ``RdShared``
-                                              the data                              forward; entry drains the ``SnpRsp``
+   2   O's ``Wb`` meets an open forward to O  ``WbRetry``; O's ``SnpRsp`` carries   a covering ``Wb`` completes the
+                                              the data                              forward, and O's ``SnpRsp`` then
+                                                                                    updates the directory; a partial
+                                                                                    ``Wb`` gets ``WbRetry``
    3   O's ``SnpRsp`` and O's ``Wb`` resolve  ``SnpRsp`` first, ``Wb`` is stale     same
        in one cycle
    4   O's ``Wb`` resolves after O's          ``Wb`` is stale (``WbAck``, dropped)  same
@@ -113,6 +115,8 @@ change (section 11). It names each case's testbench run.
    8   back-invalidate victim's owner         ``WbRetry``; data comes with the      same
        writes back                            ``SnpRsp`` and goes home
    9   partial data meets a full-line read    dirty sectors home, read goes home    same
+   10  requester's ``Wb`` while its           does not occur                        ``Wb`` home, ``WbAck``, entry still
+       ``RdUnique`` entry drains                                                    drains
    ==  =====================================  ====================================  ====================================
 
 3.3 Model results
@@ -126,7 +130,8 @@ every read and writeback ends. The pipeline model runs stages I, R and D cycle
 by cycle for one bank and one set, with two lines and two entries, and checks
 that the directory, the table match and the way marks seen at stage D equal a
 model updated in resolution order. Their runs are listed in the following
-table (``make model``, 4 threads).
+table (``make -C model model``, 4 threads). A run that does not finish within
+300 s fails.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -139,23 +144,41 @@ table (``make model``, 4 threads).
    * - message
      - base
      - 2,997,511
-     - 216
+     - 145
      - no error
    * - message
      - late change
-     - 3,532,263
-     - 264
+     - 4,024,468
+     - 193
+     - no error
+   * - message, two sectors
+     - late change
+     - 1,216,884
+     - 49
      - no error
    * - pipeline
      - base
      - 3,947,505
-     - 166
+     - 116
      - no error
    * - pipeline
      - late change
-     - 5,456,073
-     - 231
+     - 4,959,937
+     - 148
      - no error
+
+The late change runs model the rule of section 11, with ``RdUnique``
+completions, race 10 and the way mark of a draining entry. The two-sector
+message run has three peers, one line, one entry and two writes per sector. It
+reaches every case of the covering rule, a request of either kind for sector 0
+or for the whole line met by a writeback of sector 0, sector 1 or both. It
+leaves out the second line and entry, and with them back-invalidates,
+install-pending entries, victim choice and transactions on two lines at once.
+With two lines and two entries the two-sector model ran 300 s (24.2 million
+states, 4 threads) without an error and did not finish. The late change pipeline run
+offers only writebacks that cover their forward, because a partial one changes
+neither the table nor the directory, as every writeback to a forward does in
+the base pipeline run.
 
 The models found four faults in the first text, and each rule was changed:
 
@@ -167,19 +190,27 @@ The models found four faults in the first text, and each rule was changed:
   and home served stale data. A peer now sends no request for a line that it
   owns (interface obligation 8).
 - Under the late change a partial writeback completed a ``RdShared`` forward
-  for sectors it did not carry. The late change now applies only when the
-  writeback carries every requested sector (section 11).
+  for sectors it did not carry. The late change now completes a forward, of
+  ``RdShared`` or ``RdUnique``, only with a writeback that carries every
+  requested sector (section 11).
 - A woken install met a writeback that had closed its entry. Stage D drops such
   an install (section 4.4).
 
-Each fault is kept as a model variant that must fail (``make -C model
-findings``). The message model leaves out a second sector, more than one write
-per line and sector, credits, the pipeline, the data buffer and reset, and its
-home queue has 2 places. The pipeline model leaves out a second way and a
-second set, more than three operations in flight, reservation stalls, and the
-protocol's ownership and data, which the message model checks. The two-sector
-message model of the late change ran 240 s (11.7 million states) without an
-error but did not finish, so that rule rests on the testbench.
+Two more variants each leave out one rule of the late change. Without race 10
+the requester's writeback to a draining ``RdUnique`` entry is taken as stale,
+its data is lost, and home later serves stale data. Without the way mark of a
+draining entry, the P lane that follows a completion in the same stage D cycle
+sees the draining line's way unmarked, and the marks differ from the
+sequential model.
+
+Each fault and each left-out rule is kept as a model variant that must fail
+(``make -C model findings``), and the partial writeback variant runs on the
+two-sector cut. Apart from its two-sector run, the message model leaves out a
+second sector and more than one write per line and sector. It also leaves out
+credits, the pipeline, the data buffer and reset, and its home queue has 2
+places. The pipeline model leaves out a second way and a second set, more than
+three operations in flight, reservation stalls, and the protocol's ownership
+and data, which the message model checks.
 
 4 Lookup pipeline
 =================
@@ -309,13 +340,16 @@ keeps a code for the late change's drain state in the base revision.
    BACKINV      2     ``SnpInv`` sent to a victim's owner; waits for ``SnpRsp``
    WAITCPL      3     ``RdUnique`` sent home; waits for the completion
    INSTWAIT     4     completion received; waits for a way of the set
-   DRAIN        5     late change only: waits for an owner's ``SnpRsp``, which is
-                      dropped
+   DRAIN        5     late change only: forward completed by its owner's ``Wb``;
+                      waits for that owner's ``SnpRsp``, which updates the
+                      directory
    ===========  ====  ============================================================
 
 Every entry also holds the line address, requester, requester's tag, request
 kind, requested sectors, attributes, target peer, bank way, a no-install flag,
-and a wake flag for INSTWAIT.
+and a wake flag for INSTWAIT. A DRAIN entry keeps the line, target and way of
+its forward and holds the way for victim choice as a FORWARD entry does
+(section 11.3).
 
 4.6 Directory updates
 ---------------------
@@ -391,25 +425,42 @@ arrivals. The tree is built as follows.
 * The clock gates are swapped from the ``ICGx1`` RVT cell of the RTL to
   ``ICGx2`` SLVT before the tree is built, because the gated branches set the
   insertion delay.
-* A clock gate whose registers span more than 45 um (half perimeter of their
-  box) is cloned: its registers are split into groups that each fit in
-  45 um, and each group gets its own copy of the gate on the same clock,
-  enable and test-enable nets. The table entries' gates span about 120 um
-  and the banks' write gates about 190 um, so that their gated branches,
-  and not the tree's levels, set the latest arrival (run 008). A gate with
-  more than 24 registers is also cloned, into groups of at most 24.
+* A clock gate whose registers span more than 35 um (half perimeter of their
+  box), or number more than 16, is cloned: its registers are split into
+  groups that each fit both bounds, and each group gets its own copy of the
+  gate on the same clock, enable and test-enable nets. The table entries'
+  gates span about 120 um and the banks' write gates about 190 um, so that
+  their gated branches, and not the tree's levels, set the latest arrival
+  (run 008).
 * The tree builder runs with the clock wire modelled on M5 (19 ohm/um against
-  the platform's 51) and ``BUFx12`` SLVT buffers, with at most eight clock
-  gates to a leaf buffer within 40 um.
-* After the tree, each clock gate of at most 24 registers drives them
-  directly as an ``ICGx5`` SLVT cell: the tree builder's two buffer levels
-  under it and its delay buffers are removed. On run 009's placement this
-  took the latest register from 390.8 to 344.8 ps at global route (clock
-  study of run 009).
+  the platform's 51), ``BUFx12`` SLVT buffers and no dummy loads, with at
+  most eight clock gates to a leaf buffer within 20 um.
+* After the tree, each clock gate drives its registers directly as an
+  ``ICGx5`` SLVT cell: the tree builder's two buffer levels under it and its
+  delay buffers are removed. On run 009's placement this took the latest
+  register from 390.8 to 344.8 ps at global route (clock study of run 009).
+* Removing those levels also removes the builder's balancing. Every group of
+  registers on one gate or leaf buffer whose earliest register leads the
+  latest register by more than 45 ps, timed on the placement, then gets a
+  ``BUFx4`` SLVT buffer ahead of its gate or leaf buffer, for up to four
+  rounds.
 * The tree builder gives each clock net's root double spacing. The nets
   from those gates to their registers route with the default rule, so that
   the router need not keep double spacing at 8,135 register clock pins;
   nets above the gates keep it (runs/010).
+
+The gate and leaf bounds follow from the cell tables and run 013's
+extraction. A register's clock pin loads 0.49 fF and a gate's 2.35 fF.
+``ICGx5`` reaches the 60 ps clock slew limit at about 41 fF at the typical
+corner (output slew 36 ps at 23 fF and 67 ps at 46 fF for a 40 ps input), and
+the slew at the far register comes out up to 14 ps above the gate's own. In
+run 013 gates of 20 to 24 registers over about 35 to 42 um carried 12 to 15 fF
+of wire and reached 59 to 64.4 ps, and gates of 16 to 19 registers over more
+than 40 um carried up to 23 fF and 61 ps. Sixteen registers within 35 um load
+a gate with about 8 fF of pins and at most about 17 fF of wire, for about
+40 ps at the gate and 55 ps at the far register. Eight gates load a leaf
+buffer with 18.8 fF of pins; within 20 um their wire stays near 5 fF, where
+run 013's leaves over 30 to 60 um carried 8 to 12 fF.
 
 The plan named LVT clock buffers. With them the slow-corner insertion delay
 was about 415 ps at placement, against about 366 ps with SLVT buffers, and the
@@ -515,7 +566,9 @@ the die adds 2.16 um on every side for the pins.
 The outline is fixed at RTL freeze from the placed cell area of the frozen RTL,
 so the die area is 33,709 um2. Rounding the side up to the 2.16 um grid leaves
 the placed design at 50.8% of the 18,460 um2 that macros and halos leave free
-(runs/005).
+(runs/005). Closure must not grow the die or change its shape: sign-off holds
+the die area between 33,700 and 33,710 um2 and the difference of its sides
+within 0.01 um.
 
 9.2 Macros
 ----------
@@ -641,17 +694,392 @@ power at the typical corner.
 11 Late change
 ==============
 
-The late change replaces the ``WbRetry`` for a writeback from the owner that
-matches an open ``RdShared`` forward to that owner and carries every sector
-that the forward's request asked for. The writeback then completes the
-forward. A writeback that does not cover the request is answered with
-``WbRetry`` as in the base revision, because its data alone cannot complete
-the read (review finding O3). Its data goes to the requester as ``FwdData`` and home
-as a ``FwdNotice``, the directory entry clears in the same update, the writer
-gets ``WbAck``, and the entry moves to DRAIN, where the owner's later
-``SnpRsp`` is dropped and closes it. Forwards of ``RdUnique``, recalls and
-back-invalidates keep ``WbRetry``. The base revision already holds the DRAIN
-code and reads its data buffer by slot for both egress channels.
+The late change revision completes a forward with its owner's writeback. A
+``Wb`` from the owner O that meets an open forward to O, and carries every
+sector that the forward's request asked for, sends its data on and moves the
+entry to DRAIN, and O gets ``WbAck``. O's ``SnpRsp`` is then still on its way.
+When it arrives it closes the entry and makes the directory change that a
+covering ``SnpRsp`` makes in the base revision, without a ``FwdData``. The base
+revision is the frozen RTL of section 1, which answers the same writeback with
+``WbRetry`` and completes the forward with the ``SnpRsp``. The late change
+revision is that RTL with the change of section 11.4 applied.
+
+11.1 Rule
+---------
+
+A ``Wb`` from peer O with sectors W covers an open FORWARD entry whose target is
+O when the requested sectors M are not empty and lie within W. A covering
+writeback completes the forward, of ``RdShared`` or ``RdUnique``, in one stage
+D update. The entry moves to DRAIN, O gets ``WbAck``, the directory is not
+written, and the messages listed in the following table are sent.
+
+.. table:: Completion of a forward by its owner's writeback
+
+   ============  ====================================  ====================
+   Request       To the requester                      To home
+   ============  ====================================  ====================
+   ``RdShared``  ``FwdData``, sectors M, no dirty      ``Wb`` of W from O
+                 sectors
+   ``RdUnique``  ``FwdData``, sectors W, dirty W       nothing
+   ============  ====================================  ====================
+
+The ``FwdData`` is written to the forward queue in the cycle after the
+completion, from the draining entry, which does not change in that cycle, and
+from the writeback's slot and sectors, which are registered. A ``RdUnique``
+requester takes all of W as dirty data, because it becomes the line's only
+holder and home has never seen W. After a ``RdShared`` the writeback goes home
+at once, so that home's copy is current whatever O's ``SnpRsp`` carries. O may
+take the ``WbAck`` before it answers the ``SnpInv``, and it then answers with
+no data, because interface obligation 3 ends with the ``WbAck``.
+
+O's ``SnpRsp`` for the draining entry closes it and writes the directory as a
+covering ``SnpRsp`` does. After a ``RdShared`` the line's way is cleared and
+home gets a ``FwdNotice`` naming the requester as a sharer, carrying the
+``SnpRsp``'s dirty sectors D. D is W or empty, home already holds W, and no
+peer can write the line while the entry drains, so the second write is
+harmless. After a ``RdUnique`` the way names the requester and the data is
+dropped. The directory change waits for the ``SnpRsp`` so that the W lane writes
+no set. The P lane's merged set and its stage D path then stay as in the base
+revision. While the entry drains, the directory still names O, which holds
+nothing, but no outcome reads that owner. Requests meet the open entry and get
+``Retry``, the way is held for victim choice, and a writeback that meets the
+entry is resolved by the entry.
+
+A writeback that does not cover M is answered with ``WbRetry`` as in the base
+revision, because the sectors of M outside W are current only at home (review
+finding D5). Completing the read would need the entry to send the read home and
+wait for O's response at once. O's ``SnpRsp`` then carries W as dirty data and
+resolves as in the base revision. No writeback covers an empty M, so a forward
+that asked for no sector is always completed by its ``SnpRsp``, and a ``Wb``
+without sectors never completes one. A writeback that meets a back-invalidate
+also keeps ``WbRetry``.
+
+The rule rests on peer obligation 9 of the interface specification, section
+5.6. A peer has at most one writeback of a line outstanding, the writeback
+carries every dirty sector of the line, and the peer keeps no copy once it is
+sent. The completing writeback therefore holds all of O's dirty data, and
+nothing is left for the dropped ``SnpRsp`` data of a ``RdUnique``. The base
+revision needs the same obligation, because the second part of a split
+writeback meets a directory entry that the first part cleared, and is dropped
+as stale.
+
+11.2 Outcomes
+-------------
+
+The outcomes of the late change revision are listed in the following table
+with what each port shows. M is the requested mask, W the writeback's sectors,
+D the dirty sectors of a ``SnpRsp`` and R the requester. Cases 5 to 8 and 13
+are the same in the base revision.
+
+.. list-table:: Outcomes at the ports
+   :header-rows: 1
+   :widths: 4 22 16 22 18 18
+
+   * - #
+     - Case
+     - Snoop channel
+     - Forward channel
+     - Home channel
+     - Directory and entry
+   * - 1
+     - O's ``Wb`` covers M of an open ``RdShared`` forward
+     - ``WbAck`` to O
+     - ``FwdData`` from O to R, sectors M, dirty 0, the flits of M from the
+       ``Wb``, a cycle after the completion
+     - ``Wb`` from O, sectors W, the flits of W
+     - unchanged, entry FORWARD to DRAIN
+   * - 2
+     - O's ``Wb`` covers M of an open ``RdUnique`` forward
+     - ``WbAck`` to O
+     - ``FwdData`` from O to R, sectors and dirty W, the flits of W, a cycle
+       after the completion
+     - nothing
+     - unchanged, entry FORWARD to DRAIN
+   * - 3
+     - O's ``SnpRsp`` for a draining ``RdShared`` entry
+     - nothing
+     - nothing
+     - ``FwdNotice`` from O naming R, sectors and dirty D, the flits of D
+     - way cleared, entry closed
+   * - 4
+     - O's ``SnpRsp`` for a draining ``RdUnique`` entry
+     - nothing
+     - nothing
+     - nothing
+     - way names R, entry closed, data dropped
+   * - 5
+     - O's ``Wb`` does not cover M
+     - ``WbRetry`` to O
+     - nothing until O's ``SnpRsp``, which resolves as in the interface
+       specification, section 5.2
+     - as for that ``SnpRsp``
+     - entry stays FORWARD
+   * - 6
+     - O's ``SnpRsp`` and ``Wb`` resolve in one cycle
+     - ``WbAck`` to O, the ``Wb`` stale
+     - as for the ``SnpRsp``, which resolves first
+     - as for the ``SnpRsp``
+     - as the ``SnpRsp`` leaves them
+   * - 7
+     - O's ``Wb`` resolves after its ``SnpRsp``
+     - ``WbAck`` to O, the ``Wb`` stale
+     - nothing
+     - nothing
+     - unchanged
+   * - 8
+     - ``Wb`` to an open forward from a peer that is not its target
+     - ``WbAck`` to the writer, the ``Wb`` stale
+     - nothing
+     - nothing
+     - unchanged
+   * - 9
+     - ``Wb`` to a draining entry from O, or from any peer but the requester
+       of a ``RdUnique``
+     - ``WbAck`` to the writer, the ``Wb`` stale
+     - nothing
+     - nothing
+     - unchanged
+   * - 10
+     - R's ``Wb`` while its ``RdUnique`` entry drains
+     - ``WbAck`` to R
+     - nothing
+     - ``Wb`` from R with its sectors
+     - unchanged, entry stays DRAIN
+   * - 11
+     - request to a draining line
+     - nothing
+     - ``Retry`` to the requester
+     - nothing
+     - unchanged
+   * - 12
+     - ``SnpRsp`` naming a draining entry from a peer other than O, or a home
+       completion naming it
+     - nothing
+     - nothing
+     - nothing
+     - counted in ``ERRORS``, entry unchanged
+   * - 13
+     - core reset during a change
+     - nothing until the sweep ends
+     - queued messages lost
+     - queued messages lost
+     - every entry FREE, every set swept invalid
+
+After case 10 the drained ``SnpRsp`` names R as owner although R holds nothing.
+A later request then finds an owner that dropped the line clean. R answers the
+snoop without data, and the read goes home, which holds R's writeback.
+
+Cases 1 and 10 are counted by ``WBHOME``, case 5 by ``WBRETRIES``, cases 6 to
+9 by ``WBSTALE``, case 11 by ``RETRIES`` and case 12 by ``ERRORS``. A draining
+entry counts as open in ``STATUS``. No counter counts completions as such,
+because the late change keeps the register map (section 11.7).
+
+A completion writes only its entry. A drained ``SnpRsp`` loads the bank write
+register in stage D, and the SRAM is written a cycle later, so a core reset can
+fall between the two. The sweep after the reset writes every set invalid
+anyway. The messages of one outcome, and those of a completion and its drained
+``SnpRsp``, travel on different channels with no order between them, so a core
+reset can fall after a ``FwdData`` has left and before its ``FwdNotice`` has.
+The requester then holds a shared copy that home does not list. The base
+revision has the same exposure between a covering ``SnpRsp``'s ``FwdData`` and
+``FwdNotice``, and the late change stretches it to the time that the entry
+drains.
+
+11.3 Entry states and directory update
+--------------------------------------
+
+The transitions that the change adds are listed in the following table.
+
+.. table:: Transitions of the late change
+
+   ========  ================================================  ========  ==============================
+   From      Event                                             To        Directory write
+   ========  ================================================  ========  ==============================
+   FORWARD   target's covering ``Wb``                          DRAIN     none
+   FORWARD   target's ``Wb`` that does not cover M             FORWARD   none
+   DRAIN     target's ``SnpRsp``, ``RdShared``                 FREE      way cleared
+   DRAIN     target's ``SnpRsp``, ``RdUnique``                 FREE      way's owner set to requester
+   DRAIN     requester's ``Wb``, ``RdUnique``                  DRAIN     none, the ``Wb`` goes home
+   DRAIN     any other ``Wb``, ``SnpRsp``, completion or       DRAIN     none
+             request
+   ========  ================================================  ========  ==============================
+
+A DRAIN entry keeps every field of its forward. It matches requests and
+writebacks as an open entry, and its close wakes install-pending entries of
+its set like any other close. Its way counts as held for victim choice, as that
+of a FORWARD entry does. The directory still names O there, and a
+back-invalidate of the line would open a second entry for it while the first
+drains.
+
+Stage D reads each lane's entry state with the writes of the previous cycle
+applied (section 4.4). The W lane's move to DRAIN is kept for one cycle, like
+its other entry writes, and corrects the state that all three lanes read. A
+``SnpRsp`` that resolves one cycle after the completing ``Wb`` therefore sees
+DRAIN, and one that resolves in the same cycle goes first and leaves the
+``Wb`` stale (case 6). The forward is completed exactly once in both orders.
+
+11.4 RTL change
+---------------
+
+The change lies in ``pfa_ttable``, ``pfa_fwd_out``, ``pfa_lookup`` and the top
+level, as listed in the following table. ``pfa_pkg`` already holds ``ST_DRAIN``
+and ``HOME_NOTICE``, ``pfa_home_out`` takes a writeback or a notice from any
+lane, ``pfa_dbuf`` takes use counts of 0 to 2 on both ports, and ``pfa_rsp_in``
+already passes the writeback's slot, so these modules do not change.
+
+.. list-table:: RTL changes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module, part
+     - Change
+   * - ``pfa``
+     - ``fwd_wr_valid`` and ``fwd_wr_msg`` are widened to three lanes.
+   * - ``pfa_lookup``
+     - ``lane_need[LANE_W]`` is ``3'b111``. A writeback reserves a forward
+       place as well, so the W row of the reservation table of section 4.2
+       reads 1, 1, 1 in the late change revision.
+   * - ``pfa_ttable``, stage R
+     - The writeback's entry read adds ``rd_unique`` and ``sectors``, held in
+       ``wb_rd_unique_q`` and ``wb_sectors_q``. ``last_place_q`` supplies them
+       when ``wb_placed_match`` is set.
+   * - ``pfa_ttable``, W lane
+     - ``wb_covers`` is set when the entry's sectors are not empty and lie
+       within ``d_wb.sectors``. ``wb_complete`` (found, FORWARD,
+       ``wb_target_match`` and ``wb_covers``) excludes ``wb_retry`` and
+       ``wb_stale``, and ``wb_complete_shared`` joins ``wb_home``. The new
+       ``wb_drain_home`` (found, DRAIN, ``rd_unique`` and
+       ``wb_requester_match``) joins ``wb_home`` too. No W lane directory
+       write is added.
+   * - ``pfa_ttable``, S lane
+     - ``snp_legit`` accepts DRAIN. ``snp_completes`` (FORWARD and covered, or
+       DRAIN) drives ``snp_fwd_shared`` and ``snp_fwd_unique``, so a drained
+       ``SnpRsp`` takes their directory write and notice. Its ``FwdData`` is
+       suppressed, and ``snp_go_home`` requires FORWARD.
+   * - ``pfa_ttable``, entries
+     - ``wb_write`` adds ``wb_complete``, which writes ``ST_DRAIN``.
+       ``last_wb_write_q`` adds it, and the new ``last_wb_drain_q`` makes
+       ``lane_state`` DRAIN for an entry that the W lane completed in the
+       previous cycle. ``entry_holds_way`` (FORWARD or DRAIN) replaces
+       ``entry_forward`` in the way marks.
+   * - ``pfa_ttable``, egress
+     - ``fwd_wr_msg[1]`` is the completion's ``FwdData``, valid with
+       ``last_wb_drain_q`` and built from the entry that ``last_wb_entry_q``
+       names, ``last_wb_slot_q`` and ``last_wb_sectors_q``. The P lane's
+       ``Retry`` moves to index 2. ``fwd_give_wb`` gives back the W lane's
+       forward place unless it completes. ``use_count[1]`` is 2 on
+       ``wb_complete_shared`` and 1 on any other completion or ``Wb`` home.
+       The drained ``SnpRsp``'s use count counts only its notice.
+   * - ``pfa_ttable``, checks
+     - ``a_wb_read`` covers the new fields and ``a_use_count_bound`` allows 2
+       on port 1. ``a_complete_owner`` requires a completion to find the
+       writer as the owner of the line's way, and ``a_drain_owner`` requires
+       a drained ``SnpRsp`` to find the line's way.
+   * - ``pfa_fwd_out``
+     - Three write lanes: the S lane, the completion of the previous cycle
+       and the P lane. The completion is never sent straight from stage D,
+       and a P lane message behind it is queued as well, so that the straight
+       path's select uses only the registered completion valid. The place mux
+       takes a third input and ``write_count`` reaches 3.
+
+The change adds the 15 flops listed in the following table, all in
+``u_ttable``, reset synchronously and clocked by the ungated core clock, like
+their neighbours ``wb_requester_q`` and ``last_wb_close_q``. No entry, queue
+place or clock gate is added.
+
+.. table:: Added flops
+
+   =====================  ====  ===========================================
+   Register               Bits  Register group
+   =====================  ====  ===========================================
+   ``wb_rd_unique_q``     1     stage R to D registers of the W lane
+   ``wb_sectors_q``       4     stage R to D registers of the W lane
+   ``last_wb_drain_q``    1     entry writes kept for the next cycle
+   ``last_wb_slot_q``     5     entry writes kept for the next cycle
+   ``last_wb_sectors_q``  4     entry writes kept for the next cycle
+   =====================  ====  ===========================================
+
+A quick synthesis of both revisions (Yosys ``read_slang``, ``synth
+-flatten``, flops mapped and logic mapped by ABC to the RVT slow-corner
+libraries, macros and clock gates as black boxes) gave the counts in the
+following table.
+
+.. table:: Synthesized cells
+
+   ================  ==========  ===========  ======
+   Count             Base        Late change  Change
+   ================  ==========  ===========  ======
+   cells             49,345      51,098       +1,753
+   flops             10,041      10,056       +15
+   clock gates       172         172          0
+   ================  ==========  ===========  ======
+
+Synthesized alone in the same way, ``pfa_fwd_out`` grows from 4,226 to 5,107
+cells, most of it the third input of the place mux. ``pfa_lookup``, whose
+change is one constant, went from 17,878 to 17,304 cells, so differences of a
+few hundred cells are within the spread of the logic mapping. The flop counts
+are exact.
+
+The stage D paths that the change touches are the entry state correction,
+where the new term comes from flops, the S lane's state decode, which accepts
+one more code, ``wb_complete`` beside ``wb_retry`` into the entry writes, and
+the W lane's home valid, which takes one more term. The W lane writes no
+directory set, and the forward unit's straight path sees only a registered
+valid. The added depth was not estimated in picoseconds. The routed ECO's
+timing decides.
+
+11.5 ECO
+--------
+
+The ECO turns the routed database of the base revision (now run 013) into the
+late change revision. Macros, the power grid and the clock tree stay as they
+are, new cells are allowed, and at most 300 existing cells may be moved or
+resized. New cells and removed cells do not count. Its steps are as follows.
+
+1. The patched RTL is synthesized by the flow's synthesis step with the same
+   clock gate, scan flop and naming settings. The changed registers are those
+   that are new in its netlist and those whose next state or clock gate enable
+   differs from the base netlist's. They lie in ``u_ttable`` (entry states and
+   their gate enables, stage D registers, event adds), ``u_lookup`` (the
+   forward reservation of the W lane), ``u_fwd_out`` (places, pointers,
+   reservation counter and output header), ``u_home_out`` (places and
+   reservation counter) and ``u_dbuf`` (use counts). The register ring is not
+   changed.
+2. The fan-in cone of each changed register is copied into the database, cut
+   at nets whose function is unchanged so that their drivers are reused, and
+   the new flops are added. Gates that lose every load are removed, except
+   spare, tie and other ``dont_touch`` cells. The cell counts of the synthesis
+   above are the estimate of the cone size.
+3. Each new flop's clock pin joins the ungated leaf net of its neighbours of
+   section 11.4, or of another leaf nearby, and never that of the leaf buffer
+   whose long wire fails the clock tree check of run 013. Its scan enable
+   joins ``scan_en``. Each chain takes one or two of the 15 flops, placed
+   next to that chain's nearest flop, so that the chains stay balanced within
+   one flop, and the stitching report is written again for the scan flush of
+   section 12.4.
+4. New cells are placed on free sites near their cones, away from the bank
+   channel mouths, and the spare gates of section 11.6 serve where a cone edit
+   needs only their cells. Existing cells move only to legalize. Every moved
+   or resized cell counts. The ECO stops when the count would pass 300, and
+   its database is then not signed off.
+5. The changed nets are routed incrementally, global route first, and the
+   detailed route runs under the routing lock. Timing is repaired with new
+   buffers and with resizing within the same count. Clock buffers and clock
+   gates are never resized or moved.
+6. The result is extracted and signed off against the targets of sections
+   12.3 and 12.5, with equivalence of its netlist to the patched RTL, timing
+   in both modes at every corner, DRC, LVS, the scan flush, the reset
+   simulation, IR drop, power, the clock tree check, SLVT share,
+   utilization, pin sides and routing layers.
+
+Run 013 already fails its own clock tree check, with a slow corner insertion
+delay of 366.3 ps and a register skew of 110.8 ps against 350 ps and 80 ps
+(runs/013), because of one leaf buffer's long wire. The frozen tree leaves no
+remedy inside the ECO, so step 6 inherits that failure. The clock pins of step
+3 add load only to leaves with margin, which step 6 measures.
+
+11.6 Spare gates
+----------------
 
 Spare gates for the change are placed after global placement, before detailed
 placement legalizes them, in four groups 12 um to the north-east, north-west,
@@ -671,8 +1099,45 @@ listed in the following table. Every input of a group is tied to its own
    ``AOI22x1``   1       ``BUFx2``     1
    ============  ======  ============  ======
 
-The 44 spares are LVT cells. No spare flop is placed, because a new flop of
-the change joins an existing clock leaf and scan chain.
+The 44 spares are LVT cells, and the flow places them in every run, run 013
+included. No spare flop is placed, because a new flop of the change joins an
+existing clock leaf and scan chain.
+
+11.7 Weaknesses
+---------------
+
+The late change keeps the following known weaknesses.
+
+- The model runs of section 3.3 model an earlier rule, in which a writeback
+  completed only ``RdShared`` forwards and wrote the directory itself. The
+  current rule, with the directory change at the drained ``SnpRsp``, rests on
+  the testbench until both models are run again with it. Row 10 of table 3.2
+  comes from the rule, not from a model run.
+- The agent cannot detect a peer that breaks obligation 9. W is not kept in
+  the entry, so a drained ``SnpRsp`` with dirty sectors outside W is not
+  counted as an error. After a ``RdUnique`` completion such sectors are lost.
+- The S lane finds its entry by the ``SnpRsp``'s entry field and does not
+  compare the line, in both revisions. A ``SnpRsp`` held in the link adapter
+  across a core reset can resolve against a reopened entry with the same
+  target. The agent relies on the adapter dropping such responses, which the
+  interface specification, section 5.7, implies by resetting its credit state
+  but does not state.
+- A request with no sectors whose forward is completed by a ``SnpRsp`` with
+  data leaves its data buffer slot with a use count that no egress lowers,
+  because its ``FwdData`` has no flits. This holds in both revisions, and the
+  interface specification does not forbid empty masks. The late change adds no
+  such case, since an empty M is never covered.
+- ``ID[15:8]`` reads 1 in both revisions, so software cannot tell from the
+  registers which rule set applies. The register ring is left as it is, which
+  keeps it out of the ECO.
+- No event counter counts completions (cases 2 to 4 of section 11.2).
+- A writeback now waits for a forward queue place. Its added latency when the
+  forward receivers withhold credits was not measured.
+- The change to the reservation table of section 4.2 and the state correction
+  of section 4.4 are given in sections 11.3 and 11.4 and not in those
+  sections, whose text is that of the base revision.
+- The added stage D depth was not estimated, and the routed base has 13.6 ps
+  of setup slack (runs/013).
 
 12 Verification
 ===============

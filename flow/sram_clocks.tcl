@@ -149,7 +149,6 @@ foreach group $groups {
   set aim $target
   set best_error 1e9
   set best_net ""
-  set best_inside 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set best [best_tap $taps $group_x $group_y $aim $tap_radius_um]
     if {$best eq ""} {
@@ -169,14 +168,9 @@ foreach group $groups {
     utl::info FLW 419 [format "SRAM clock group at (%.1f, %.1f) um, %d pins, pass %d: tap %s at %.1f ps, %.1f um away, pins at %.1f ps" \
       $group_x $group_y [llength $members] $pass $tap_name $tap_arrival \
       [expr {abs($tap_x - $group_x) + abs($tap_y - $group_y)}] $arrival]
-    # A lead of 40 to 70 ps is taken over any outside that range: in south_k
-    # the nearest tap left data-buffer pair 1 at 75.6 ps ahead on the
-    # placement and 80.3 ps on the global route, over the 80 ps bound.
-    set inside [expr {abs($error) <= 10.0 || ($error > 0 && $error <= 20.0)}]
-    if {($inside && !$best_inside) || ($inside == $best_inside && abs($error) < abs($best_error))} {
+    if {abs($error) < abs($best_error)} {
       set best_error $error
       set best_net $tap_net
-      set best_inside $inside
     }
     if {abs($error) < 10.0} {
       break

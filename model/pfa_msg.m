@@ -17,7 +17,8 @@ const
   SNOOP_PLACES    : 2;
 
   LATE_CHANGE     : false;
-  LATE_COVER_FIX  : false; -- late change only when the writeback covers the request
+  COVER_FIX       : true;  -- late change only when the writeback covers the request
+  DRAIN_WB_FIX    : true;  -- requester's writeback to a draining RdUnique goes home
   OWNER_MAY_ASK   : false; -- peer may request a line that it still owns
   DEFER_FIX       : true;  -- a deferred snoop holds the head of its snoop queue
 
@@ -793,6 +794,14 @@ ruleset p : Peer; l : Line do
         end;
         CloseEntry(e);
       else
+        assert directory.valid & directory.line = l & directory.owner = p
+               "draining forward without its owner in the directory";
+        if t.kind = RD_SHARED then
+          HomeSend(H_FWDNOTICE, l, t.requester, dm, d);
+          ClearDirectory();
+        else
+          directory.owner := t.requester;
+        end;
         CloseEntry(e);
       end;
     end;
@@ -816,20 +825,18 @@ ruleset p : Peer; l : Line do
       e := OpenEntry(l);
       alias t : table[e] do
         if (t.state = FORWARD | t.state = BACKINV) & t.target = p then
-          if LATE_CHANGE & t.state = FORWARD & t.kind = RD_SHARED &
-             (!LATE_COVER_FIX | Within(t.mask, m)) then
+          if LATE_CHANGE & t.state = FORWARD &
+             (!COVER_FIX | Within(t.mask, m)) then
             assert directory.valid & directory.line = l & directory.owner = p
                    "forward without its owner in the directory";
-            ForwardData(t.requester, l, false, Meet(t.mask, m), NoMask(), d);
-            HomeSend(H_FWDNOTICE, l, t.requester, m, d);
-            ClearDirectory();
+            if t.kind = RD_SHARED then
+              ForwardData(t.requester, l, false, Meet(t.mask, m), NoMask(), d);
+              HomeSend(H_WB, l, p, m, d);
+            else
+              ForwardData(t.requester, l, true, m, m, d);
+            end;
             SnoopAnswer(p, l, WB_ACK);
             t.state := DRAIN;
-            undefine t.requester;
-            undefine t.kind;
-            undefine t.mask;
-            undefine t.noInstall;
-            undefine t.wake;
           else
             SnoopAnswer(p, l, WB_RETRY);
           end;
@@ -841,6 +848,10 @@ ruleset p : Peer; l : Line do
           HomeSend(H_WB, l, p, m, d);
           SnoopAnswer(p, l, WB_ACK);
           CloseEntry(e);
+        elsif DRAIN_WB_FIX & t.state = DRAIN &
+              t.kind = RD_UNIQUE & t.requester = p then
+          HomeSend(H_WB, l, p, m, d);
+          SnoopAnswer(p, l, WB_ACK);
         else
           SnoopAnswer(p, l, WB_ACK);
         end;
@@ -951,9 +962,10 @@ invariant "cached data current"
     end
   end;
 
-invariant "open entry of a tracked line is a forward"
+invariant "open entry of a tracked line is a forward or drains"
   !directory.valid | !Open(directory.line) |
-  table[OpenEntry(directory.line)].state = FORWARD;
+  table[OpenEntry(directory.line)].state = FORWARD |
+  (LATE_CHANGE & table[OpenEntry(directory.line)].state = DRAIN);
 
 liveness "every entry closes"
   forall e : Entry do table[e].state = FREE & !complete[e] end;

@@ -14,6 +14,7 @@ const
 
   LATE_CHANGE : false;
   WAKE_FIX    : true;   -- stage D drops a woken install whose entry no longer waits
+  DRAIN_MARK  : true;   -- a draining entry holds its way for victim choice
 
 -- ============================================================================
 -- Types
@@ -201,7 +202,7 @@ begin
     v.mark[x] := false;
   end;
   for e : Entry do
-    if t[e].state = FORWARD then
+    if t[e].state = FORWARD | (DRAIN_MARK & t[e].state = DRAIN) then
       if lastWritten[e] then
         w := t[e].way;
       else
@@ -309,15 +310,15 @@ begin
     e := op.entry;
     assert t[e].state = FORWARD | t[e].state = BACKINV | t[e].state = DRAIN
            "unexpected snoop response";
-    if t[e].state = FORWARD then
+    if t[e].state = FORWARD | t[e].state = DRAIN then
       assert Hit(s, t[e].line) "forward line missing from the directory";
       w := HitWay(s, t[e].line);
-      if op.covers & t[e].kind = RD_UNIQUE then
+      if (op.covers | t[e].state = DRAIN) & t[e].kind = RD_UNIQUE then
         s[w].owner := t[e].requester;
         CloseEntry(t, e);
       else
         ClearWay(s, w);
-        if !op.covers & t[e].kind = RD_UNIQUE then
+        if !op.covers & t[e].state = FORWARD & t[e].kind = RD_UNIQUE then
           t[e].state := WAITCPL;
           cpls[e] := false;
         else
@@ -332,8 +333,9 @@ begin
     if AnyMatch(v) then
       e := MatchEntry(v);
       if (t[e].state = FORWARD | t[e].state = BACKINV) & t[e].target = op.peer then
-        if LATE_CHANGE & t[e].state = FORWARD & t[e].kind = RD_SHARED then
-          ClearWay(s, HitWay(s, op.line));
+        if LATE_CHANGE & t[e].state = FORWARD & op.covers then
+          assert Hit(s, op.line) & s[HitWay(s, op.line)].owner = op.peer
+                 "completing writeback from a peer the directory does not name";
           t[e].state := DRAIN;
         end;
       elsif t[e].state = WAITCPL & t[e].requester = op.peer then
@@ -497,15 +499,18 @@ begin
   snoopSent[e] := true;
 end;
 
+-- Under the late change every writeback covers its forward. A partial one
+-- changes neither the table nor the directory, as in the base revision.
 procedure LoadW(c : 0..W_CHOICES);
 begin
   if c = 0 then
     return;
   end;
   clear headOp[LANE_W];
-  headOp[LANE_W].kind := OP_WB;
-  headOp[LANE_W].peer := (c - 1) / LINES;
-  headOp[LANE_W].line := (c - 1) % LINES;
+  headOp[LANE_W].kind   := OP_WB;
+  headOp[LANE_W].peer   := (c - 1) / LINES;
+  headOp[LANE_W].line   := (c - 1) % LINES;
+  headOp[LANE_W].covers := LATE_CHANGE;
 end;
 
 procedure LoadP(c : 0..P_CHOICES);
@@ -625,7 +630,7 @@ begin
     end;
   end;
   for e : Entry do
-    if oldTable[e].state = FORWARD then
+    if oldTable[e].state = FORWARD | (DRAIN_MARK & oldTable[e].state = DRAIN) then
       resolveWay[e] := oldTable[e].way;
     else
       clear resolveWay[e];

@@ -52,12 +52,19 @@ ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS  = $(FLOW_BUILD)/results/asap7/pfa/$(ECO_VARIANT)
 ORFS_ECO     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
 
-.PHONY: eco
+# make eco-vt runs flow/eco_vt.tcl instead, threshold swaps only, into the
+# variant VARIANT_vt.
+ECO_SCRIPT ?= eco_hold
+
+.PHONY: eco eco-vt
+eco-vt:
+	$(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_vt
+
 eco:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do cp $(RESULTS)/$$file $(ECO_RESULTS)/$$file; done
-	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds

@@ -1,0 +1,120 @@
+# ============================================================================
+# eco_vt.tcl  Setup ECO by threshold swaps on the routed database
+# ============================================================================
+# Runs inside ORFS (make run) in the ECO variant's results folder, which holds
+# a copy of the routed 6_final.odb, its SDC and its extracted SPEF. Setup
+# misses on the extraction are repaired by swapping cells to a faster
+# threshold flavour only. The flavours of a cell share its footprint and
+# pins, so no cell moves and no wire changes: the routed wires, fill and
+# supply stay as they are. Run 015's buffering ECO detoured its new nets in
+# the bank channels and lost 803 ps of setup (runs/015).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  utl::error FLW 521 "$spef does not exist: the ECO needs the routed database's extraction"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+utl::info FLW 522 [format "before the ECO, extracted: setup WNS %s, hold WNS %s" \
+  [sta::format_time $setup_before 1] [sta::format_time $hold_before 1]]
+
+# Footprint of every cell before the swaps
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set footprints [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] \
+    [$inst getLocation] [$inst getOrient]]
+}
+
+# Cells on the paths under the margin go to SLVT, worst paths first, a
+# round at a time. The resizer's own threshold move crashed here on the
+# extraction (signal 11 in repair_timing), so the swap is done directly.
+proc pfa_faster_master {master} {
+  if {![regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $name]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set paths [expr {[env_var_exists_and_non_empty ECO_VT_PATHS] ? $::env(ECO_VT_PATHS) : 50}]
+for {set round 1} {$round <= 20} {incr round} {
+  set worst [sta::worst_slack_cmd max]
+  if {$worst >= $margin * 1e-12} {
+    break
+  }
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+                      -sort_by_slack -slack_max $margin] {
+    # Pins run from the endpoint back to the launching register
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        break
+      }
+      set faster [pfa_faster_master $master]
+      if {$faster ne ""} {
+        $inst swapMaster $faster
+        incr changed
+      }
+    }
+  }
+  utl::info FLW 529 [format "round %d: setup WNS %s, %d cells to SLVT" $round [sta::format_time $worst 1] $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Only the flavour may change: same cells, size, place and pins
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprints $name]} {
+    utl::error FLW 523 "the ECO added the cell $name"
+  }
+  lassign [dict get $footprints $name] master_name width height location orient
+  set master [$inst getMaster]
+  if {[$master getWidth] != $width || [$master getHeight] != $height
+      || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    utl::error FLW 524 "$name changed from $master_name to [$master getName] or moved"
+  }
+  if {[$master getName] ne $master_name} {
+    foreach mterm [$master getMTerms] {
+      set old [[[ord::get_db] findMaster $master_name] findMTerm [$mterm getName]]
+      if {$old eq "NULL"} {
+        utl::error FLW 525 "$name: pin [$mterm getName] of [$master getName] is not on $master_name"
+      }
+    }
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $footprints]} {
+  utl::error FLW 526 "the ECO removed cells: [dict size $footprints] before, [llength [$block getInsts]] after"
+}
+
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+utl::info FLW 527 [format "after %d swaps, same extraction: setup WNS %s, hold WNS %s" $swapped \
+  [sta::format_time $setup_after 1] [sta::format_time $hold_after 1]]
+
+# A round must not lose setup or hold against the extraction it started from
+if {$setup_after < $setup_before || $hold_after < $hold_before} {
+  utl::error FLW 528 "the ECO made timing worse: setup [sta::format_time $setup_before 1] to [sta::format_time $setup_after 1], hold [sta::format_time $hold_before 1] to [sta::format_time $hold_after 1]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
