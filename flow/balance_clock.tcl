@@ -82,8 +82,9 @@ proc pfa_balance_clock {window_ps master_name rounds} {
         utl::error FLW 442 "$name has no clock input"
       }
       set upstream [$input getNet]
+      # Net and cell names differ: a Verilog netlist cannot hold both
       set buffer [odb::dbInst_create $block $master "clkbal_$added"]
-      set net [odb::dbNet_create $block "clkbal_$added"]
+      set net [odb::dbNet_create $block "clkbal_net_$added"]
       $net setSigType CLOCK
       $input disconnect
       $input connect $net

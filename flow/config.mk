@@ -189,9 +189,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/post_grt.tcl
 export PFA_GRT_SLEW_ROUNDS ?= 3
 # Detailed routing is deterministic here: with 8 and with 14 threads the first
 # iteration left the same 52,706 violations. Run 013 reached 11 violations at
-# iteration 12 and kept them at 13, each late iteration taking 1 to 3 minutes,
-# and run 015's reroute of the same database ended at zero after 14. The
-# limit leaves the tail room to converge; the router stops earlier at zero.
+# iteration 12 and kept them at 13, each late iteration taking 1 to 3 minutes.
+# South_k held 16 from iteration 13 to 15 and reached zero at iteration 16
+# (runs/017); the router stops earlier at zero.
 # Antennas are not repaired after detailed routing, since each round here
 # reruns detailed routing on the whole block.
 export DETAILED_ROUTE_END_ITERATION = 24
