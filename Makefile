@@ -99,35 +99,50 @@ clean-flow:
 include scripts/final.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/layout.mk
 
 # Each own check's bad inputs
-own-cases: check-cases final-cases scan-flush-cases reset-x-cases
+own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases hold-pins-cases
 
 # ============================================================================
 # Full rebuild and sign-off
 # ============================================================================
-# Outside CI: every stage from synthesis to GDS, the sign-off command on the
-# routed database, then the project's own checks: the floorplan check on the
-# placed database, the others on the routed one. Each step runs even where an
-# earlier one misses, and the target fails unless the verdict is SIGNOFF PASS
-# and every own check passes. The timing ECO on the routed database runs only
-# with TIMING_ECO=1, and sign-off then judges its variant: run 015, the ECO's
-# last result, missed setup by 789.5 ps where the flow alone had passed
+# Outside CI: every stage from synthesis to GDS and the sign-off command on
+# the routed database. Endpoints that it finds within HOLD_ECO_MARGIN_NS of
+# hold get buffers in front of them on the routed database
+# (scripts/hold_pins.py, flow/eco_hold.tcl with ECO_HOLD_PINS), and the ECO's
+# variant is signed off again: run 017's routed database missed hold by
+# 8.4 ps at one port path. Then the project's own checks run: the floorplan
+# check on the placed database, the others on the signed database. Each step
+# runs even where an earlier one misses, and the target fails unless the
+# verdict is SIGNOFF PASS and every own check passes. The repairing timing
+# ECO runs only with TIMING_ECO=1: run 015 missed setup by 789.5 ps with it
 # (runs/015).
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS      ?= 8
+HOLD_ECO_MARGIN_NS ?= 0.002
+HOLD_ECO_SETTINGS  = ECO_HOLD_BUFFERS=2 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_ROUTE_END_ITERATION=24
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
-SIGNED_VARIANT = $(if $(TIMING_ECO),$(ECO_VARIANT),$(VARIANT))
 OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 
 signoff: final
-	status=0; \
-	if [ -n "$(TIMING_ECO)" ]; then env $(ECO_SETTINGS) $(MAKE) --no-print-directory eco || status=1; fi; \
-	signoff run signoff/pfa.toml -D variant=$(SIGNED_VARIANT) --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
+	status=0; signed=$(VARIANT); \
+	if [ -n "$(TIMING_ECO)" ]; then \
+	  env $(ECO_SETTINGS) $(MAKE) --no-print-directory eco || status=1; signed=$(ECO_VARIANT); \
+	else \
+	  signoff run signoff/pfa.toml -D variant=$(VARIANT) --out build/signoff/pfa_routed -j $(SIGNOFF_JOBS) \
+	    | tee build/signoff-pfa-routed.log; \
+	  pins=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
+	  if [ -n "$$pins" ]; then \
+	    env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco || status=1; \
+	    signed=$(ECO_VARIANT); \
+	  fi; \
+	fi; \
+	signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
 	  | tee build/signoff-pfa.log; \
 	tail -1 build/signoff-pfa.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target VARIANT=$(SIGNED_VARIANT) CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
+	  $(MAKE) --no-print-directory $$target VARIANT=$$signed CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
 	done; \
 	exit $$status
 

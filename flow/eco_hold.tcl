@@ -148,9 +148,37 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
   }
 }
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
-repair_design -verbose {*}$design_args
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+# ECO_HOLD_PINS names the endpoints that sign-off found short of hold:
+# ECO_HOLD_BUFFERS buffers of ECO_HOLD_CELL go in front of each, beside its
+# register, and nothing else is repaired. Sign-off and this session time
+# port paths apart (sign-off's own driver and load at the ports), so the
+# list comes from sign-off's hold report: south_k missed by 8.4 ps at
+# u_snp_out.credit_in_q/D only, from the port snp_credit.
+if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
+  set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name $::env(ECO_HOLD_PINS) {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 514 "hold endpoint $name not found"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < $::env(ECO_HOLD_BUFFERS)} {incr count} {
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_buf_$added -net_name eco_hold_net_$added
+      incr added
+    }
+    report_checks -path_delay min -to $pin -format end
+  }
+  utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] endpoints"
+} else {
+  repair_design -verbose {*}$design_args
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+}
 slack_line "after repair, new nets estimated"
 # A resized cell stays locked from above, and a locked cell that grew
 # overlaps its neighbours: detailed placement does not move it (run 010: 25

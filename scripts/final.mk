@@ -56,7 +56,19 @@ ORFS_ECO     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT
 # variant VARIANT_vt.
 ECO_SCRIPT ?= eco_hold
 
-.PHONY: eco eco-vt
+# Endpoints short of hold in a sign-off run, for ECO_HOLD_PINS. Each bad
+# input must be rejected.
+HOLD_PINS = python3 $(CURDIR)/scripts/hold_pins.py
+
+.PHONY: eco eco-vt hold-pins-cases
+hold-pins-cases:
+	@status=0; \
+	for case in $(CURDIR)/tests/hold_pins/*/; do \
+	  if $(HOLD_PINS) $$case > /dev/null 2>&1; then echo "FAIL $$case accepted"; status=1; \
+	  else echo "ok   $$case rejected"; fi; \
+	done; \
+	exit $$status
+
 eco-vt:
 	$(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_vt
 

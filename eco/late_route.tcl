@@ -1,0 +1,89 @@
+# ============================================================================
+# late_route.tcl  Detailed routing and fill of the late-change ECO
+# ============================================================================
+# Runs inside ORFS (make run) on the global route that eco/late_eco.tcl
+# kept. Untouched nets keep their wires; the router takes the rest.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_late_grt.odb 6_0_late_grt.sdc
+set block [ord::get_db_block]
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty LATE_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(LATE_ROUTE_END_ITERATION)
+}
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+
+# A pin without access makes the router stop (DRT-1231) on a net that was
+# not touched; that net loses its wires and routing starts again, at most
+# five times.
+proc late_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::late_route_log ""
+    if {![catch {tee -variable ::late_route_log [concat detailed_route $route_args]} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $::late_route_log -> pin]} {
+      error "detailed routing failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed routing failed on $pin, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "detailed routing failed on $pin, whose net has no wires left"
+    }
+    utl::warn FLW 727 "no access to $pin: net [$net getName] loses its wires, routing again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "detailed routing failed five times on pins without access"
+}
+
+proc unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
+late_route $route_args
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 728 "[llength $unrouted] nets have no wires after detailed routing: [lrange $unrouted 0 9]"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_0_late_routed.odb
+if {[check_antennas]} {
+  repair_antennas
+  late_route $route_args
+  set unrouted [unrouted_nets $block]
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 729 "[llength $unrouted] nets have no wires after the antenna repair: [lrange $unrouted 0 9]"
+  }
+}
+
+# ============================================================================
+# Fill and results
+# ============================================================================
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

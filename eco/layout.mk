@@ -1,0 +1,91 @@
+# ============================================================================
+# layout.mk  Functional ECO of the late change on the routed base
+# ============================================================================
+
+BASE_VARIANT             ?= south_f
+LATE_VARIANT             ?= $(BASE_VARIANT)_late
+LATE_SYNTH_VARIANT       ?= late_synth
+LATE_PATCHES             ?= $(CURDIR)/eco
+LATE_BUILD               ?= $(CURDIR)/build/late
+LATE_CORES               ?= 4
+LATE_MAX_CHANGED         ?= 300
+# Repair of the new logic (eco/late_eco.tcl); bounds on the incremental
+# global route and on detailed routing, empty for the tools' own
+LATE_REPAIR              ?= 1
+LATE_GRT_ITERATIONS      ?=
+LATE_ROUTE_END_ITERATION ?=
+
+LATE_SRC                 = $(LATE_BUILD)/src
+LATE_JSON                = $(LATE_SRC)/design.json
+BASE_RESULTS             = $(FLOW_BUILD)/results/asap7/pfa/$(BASE_VARIANT)
+BASE_REPORTS             = $(FLOW_BUILD)/reports/asap7/pfa/$(BASE_VARIANT)
+LATE_SYNTH_RESULTS       = $(FLOW_BUILD)/results/asap7/pfa/$(LATE_SYNTH_VARIANT)
+LATE_RESULTS             = $(FLOW_BUILD)/results/asap7/pfa/$(LATE_VARIANT)
+LATE_REPORTS             = $(FLOW_BUILD)/reports/asap7/pfa/$(LATE_VARIANT)
+LATE_WORK                = $(LATE_BUILD)/$(LATE_VARIANT)
+DRT_LOCK                 = /var/cache/alcovet-pfa/drt.lock
+
+# Synthesis and the ECO run with the patched design description and their
+# own thread bound
+late-synth late-diff late-eco: DESIGN_JSON = $(LATE_JSON)
+late-synth late-diff late-eco: NUM_CORES = $(LATE_CORES)
+
+ORFS_LATE = $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
+
+.PHONY: late-rtl late-synth late-diff late-eco
+
+# ============================================================================
+# Patched sources and their synthesis
+# ============================================================================
+late-rtl:
+	python3 $(CURDIR)/eco/late_rtl.py --root $(CURDIR) --patches $(LATE_PATCHES) --out $(LATE_SRC)
+
+late-synth: late-rtl
+	$(ORFS) FLOW_VARIANT=$(LATE_SYNTH_VARIANT) synth
+	grep -B1 -A1 "Chip area" $(FLOW_BUILD)/reports/asap7/pfa/$(LATE_SYNTH_VARIANT)/synth_stat.txt
+
+# ============================================================================
+# Changed logic
+# ============================================================================
+# The base's own synthesized netlist is compared with the patched one. Nets
+# of the routed base that equal a patched net are reused by name. The
+# comparison reruns only when one of its inputs is newer than its result.
+LATE_DIFF_INPUTS = $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/6_final.odb \
+  $(LATE_SYNTH_RESULTS)/1_2_yosys.v $(CURDIR)/eco/late_diff.py $(CURDIR)/eco/late_nets.tcl
+
+late-diff: late-synth
+	$(MAKE) --no-print-directory $(LATE_WORK)/patch.tcl
+
+$(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
+	mkdir -p $(LATE_WORK)
+	rm -f $@
+	LATE_ODB=$(BASE_RESULTS)/6_final.odb LATE_NETS=$(LATE_WORK)/base_nets.txt \
+	  $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/eco/late_nets.tcl > $(LATE_WORK)/base_nets.log
+	python3 $(CURDIR)/eco/late_diff.py --base $(BASE_RESULTS)/1_2_yosys.v \
+	  --late $(LATE_SYNTH_RESULTS)/1_2_yosys.v --nets $(LATE_WORK)/base_nets.txt \
+	  --libs "$$($(ORFS) FLOW_VARIANT=$(LATE_SYNTH_VARIANT) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  --out $(LATE_WORK)
+
+# ============================================================================
+# ECO on the routed base
+# ============================================================================
+# The base variant's folders are only read. The edits end with the
+# incremental global route. Detailed routing of the whole block needs up to
+# 35 GB, so its session runs under the routing lock.
+late-eco: late-diff
+	mkdir -p $(LATE_RESULTS) $(LATE_REPORTS)
+	rm -f $(LATE_RESULTS)/6_0_late_grt.* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
+	cp $(BASE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_0_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(LATE_RESULTS)/6_0_base.sdc
+	cp $(BASE_REPORTS)/scan_chains.rpt $(LATE_RESULTS)/6_0_base_chains.rpt
+	env LATE_PATCH=$(LATE_WORK)/patch.tcl LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
+	  LATE_REPAIR=$(LATE_REPAIR) LATE_GRT_ITERATIONS=$(LATE_GRT_ITERATIONS) \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_eco.tcl RUN_LOG_NAME_STEM=6_0_late run
+	test -f $(LATE_RESULTS)/6_0_late_grt.odb
+	flock $(DRT_LOCK) env LATE_ROUTE_END_ITERATION=$(LATE_ROUTE_END_ITERATION) \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_route.tcl RUN_LOG_NAME_STEM=6_0_late_route run
+	test -f $(LATE_RESULTS)/6_1_fill.odb
+	$(ORFS_LATE) do-6_report
+	$(ORFS_LATE) do-gds
+	test -f $(LATE_RESULTS)/6_final.gds
+	grep -h "^late-eco:" $(LATE_REPORTS)/late_eco_counts.txt
