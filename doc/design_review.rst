@@ -341,3 +341,127 @@ measured it.
        gets worse.
      - ``make eco-vt`` on run 013's database: 50 cells to SLVT, setup +13.6
        to +26.0 ps on the flow's extraction, hold unchanged
+
+4 Late change review
+====================
+
+The late change's rule, outcomes, RTL change and ECO plan (specification,
+section 11) were read before the patch was written by a reviewer who had no
+part in them and had only the specification and the interface
+specification. Each finding is listed in the following table with its fix
+and the run that covers it. The bench steps are those of the late change
+revision, which runs them inside ``races`` and alone under ``+test=late``.
+
+.. list-table:: Late change findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An owner with two dirty sectors writes them back in two writebacks.
+       The second covers the request and completes the forward, the first
+       got ``WbRetry``, and the dropped ``SnpRsp`` was the only message left
+       with its sector.
+     - high
+     - Interface obligation 9: at most one writeback of a line outstanding,
+       carrying every dirty sector, with no copy kept. Home's data no longer
+       rests on the drained ``SnpRsp``: a ``RdShared`` completion sends the
+       owner's writeback home at once.
+     - ``late_complete`` (8 rounds); message model, late change
+   * - E2
+     - A writeback completes the forward and the owner's ``SnpRsp`` resolves
+       in the next cycle. If the snoop response lane does not see DRAIN, the
+       requester gets a second ``FwdData``.
+     - high
+     - The move to DRAIN corrects the entry state that all three lanes see
+       in the next cycle (``last_wb_drain_q``).
+     - ``late_crossing`` (22 rounds); pipeline model, late change
+   * - E3
+     - The late change model runs predated the rule.
+     - medium
+     - Both models were run again with the current rule; the two-sector run
+       is cut to one line and one entry to finish.
+     - ``make -C model model``, section 3.3
+   * - E4
+     - A request with no sectors is covered by every writeback, and its
+       data buffer slot count never reaches zero.
+     - medium
+     - An empty mask is never covered. The same leak after a ``SnpRsp`` with
+       data stays in both revisions as a listed weakness (section 11.7).
+     - ``late_partial``
+   * - E5
+     - A ``SnpRsp`` held across a core reset meets a reopened entry with the
+       same target.
+     - medium
+     - Listed weakness: the snoop response lane does not compare the line in
+       either revision.
+     - ``late_reset`` (24 resets)
+   * - E6
+     - Every writeback now reserves a forward queue place and can wait on
+       forward credits.
+     - medium
+     - The forward receivers must return credits without waiting on the
+       snoop channel (interface, section 4.2); the added latency is listed.
+     - ``starve`` (no completion in it, a listed gap)
+   * - E7
+     - DRAIN had no transition for a ``SnpRsp`` from another peer or a home
+       completion naming the entry.
+     - medium
+     - Both are counted in ``ERRORS`` and the entry stays (section 11.2,
+       case 12).
+     - ``late_complete`` (stray rounds), ``late_other_writer``
+   * - E8
+     - Software cannot tell the revisions apart.
+     - low
+     - Listed weakness: ``ID`` reads revision 1 in both, to keep the register
+       ring out of the ECO.
+     - none
+   * - E9
+     - Whether a draining entry counts as open, and which counter a
+       completion moves, was unstated.
+     - low
+     - A draining entry counts in ``STATUS``; a ``RdShared`` completion
+       counts in ``WBHOME``; no counter counts completions (listed).
+     - ``late_complete``
+   * - E10
+     - A reset between the ``FwdData`` and the ``FwdNotice`` leaves a shared
+       copy that home does not know of.
+     - medium
+     - As in the base revision, stretched to the drain time; the reset
+       wording of section 11.2 states it.
+     - ``late_reset``
+   * - E11
+     - The ECO would add clock pins to a tree that already missed its check.
+     - medium
+     - New flops join the nearest leaf of their own clock and never
+       ``clkbuf_leaf_27``; clock cells are neither moved nor resized. The
+       base of run 017 passes insertion and skew.
+     - ``make late-eco`` on ``south_k`` (runs/018): 15 flops on existing
+       leaves
+   * - E12
+     - The edit reaches far beyond the new flops, with no estimate against
+       the 300-cell limit.
+     - high
+     - New and removed cells do not count against the limit; the ECO stops
+       at 300 moved or resized cells. The cone copies about 18,000 cells for
+       4,869 changed outputs, far from a minimal patch.
+     - ``make late-eco`` on ``south_k``: 0 moved or resized (runs/018)
+   * - E13
+     - Two stage D paths grow on a block with little setup slack.
+     - medium
+     - The writeback lane writes no directory set, and the ``FwdData`` of a
+       completion leaves from registers a cycle later. The timing of the
+       routed ECO is not known yet.
+     - not routed yet (runs/018)
+   * - E14
+     - The scan stitching report, the chains' balance and the sign-off list
+       of the ECO were unstated.
+     - low
+     - New flops join the shortest chains (1,256 to 1,258 flops), the
+       stitching report is written again, and section 11.5 lists the checks.
+     - ``make late-eco`` on ``south_k`` (runs/018); scan flush of the placed
+       ECO netlist of ``south_f``

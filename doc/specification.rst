@@ -1108,11 +1108,9 @@ existing clock leaf and scan chain.
 
 The late change keeps the following known weaknesses.
 
-- The model runs of section 3.3 model an earlier rule, in which a writeback
-  completed only ``RdShared`` forwards and wrote the directory itself. The
-  current rule, with the directory change at the drained ``SnpRsp``, rests on
-  the testbench until both models are run again with it. Row 10 of table 3.2
-  comes from the rule, not from a model run.
+- The two-sector message model is cut to one line and one entry to finish
+  within five minutes, so the covering rule is model-checked without
+  back-invalidates, install-pending entries and victim choice (section 3.3).
 - The agent cannot detect a peer that breaks obligation 9. W is not kept in
   the entry, so a drained ``SnpRsp`` with dirty sectors outside W is not
   counted as an error. After a ``RdUnique`` completion such sectors are lost.
@@ -1136,8 +1134,8 @@ The late change keeps the following known weaknesses.
 - The change to the reservation table of section 4.2 and the state correction
   of section 4.4 are given in sections 11.3 and 11.4 and not in those
   sections, whose text is that of the base revision.
-- The added stage D depth was not estimated, and the routed base has 13.6 ps
-  of setup slack (runs/013).
+- The added stage D depth was not estimated, and the routed base has 10.8 ps
+  of setup slack (runs/017).
 
 12 Verification
 ===============

@@ -2,7 +2,7 @@
 # layout.mk  Functional ECO of the late change on the routed base
 # ============================================================================
 
-BASE_VARIANT             ?= south_f
+BASE_VARIANT             ?= south_k
 LATE_VARIANT             ?= $(BASE_VARIANT)_late
 LATE_SYNTH_VARIANT       ?= late_synth
 LATE_PATCHES             ?= $(CURDIR)/eco

@@ -214,3 +214,43 @@ did not produce the figure.
      - 0 after 14 iterations
      - -
      - 015-eco
+   * - 016 south_g to south_l
+     - ``a1dbd23``
+     - five trees on run 013's placement to global route, judged by ``make clock-tree-grt``; south_k chosen (328.3 ps, 47.0 ps)
+     - +10.9 (south_k, scaled global-route estimate)
+     - -
+     - +10.0 (south_k)
+     - 0
+     - -
+     - -
+     - 016-clock-tree
+   * - 017 south_k
+     - ``a1dbd23``
+     - south_k routed, fill, GDS and whole sign-off (SIGNOFF FAIL: hold at one port path, and four pending rows since removed)
+     - +10.8 (sign-off, extracted)
+     - 0
+     - -8.4 (sign-off, fast corner)
+     - 0
+     - 0 after 16 iterations
+     - 9,997 (sign-off)
+     - 017-routed
+   * - 017 south_k_eco
+     - ``f300268``
+     - hold ECO on south_k: 10 buffers at the 5 endpoints within 2 ps of hold, incremental route, GDS, whole sign-off
+     - see record
+     - -
+     - see record
+     - 0, incremental
+     - 0 after 4 iterations
+     - -
+     - 017-routed
+   * - 018 south_k_late
+     - ``f300268``
+     - late change ECO on south_k placed (19,322 new, 12,830 removed, 0 moved or resized); not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 018-late-change

@@ -12,8 +12,8 @@ patience = 4
 # make late-eco writes the variant BASE_VARIANT_late from the routed base,
 # and the patched sources and their synthesis (make late-rtl, late-synth).
 [vars]
-base    = "south_f"
-variant = "south_f_late"
+base    = "south_k"
+variant = "south_k_late"
 synth   = "late_synth"
 late    = "build/late"
 

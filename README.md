@@ -10,52 +10,56 @@ exclusively, forwards reads to the owner as snoops, sends the rest home, and
 orders every transaction on a line in a table of open entries. It is built
 in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 (`fakeram_256x128`), 4 data-buffer SRAMs (`fakeregfile_128x64`) and about
-64,100 synthesized and 62,400 placed cells (32 table entries).
+64,100 synthesized and 67,150 placed cells (32 table entries).
 
-![Placed pfa, south bank row](runs/images/pfa_south_placed.png)
+![Routed pfa, run 017](runs/images/pfa_south_017_routed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `f2b7edd`, and
-the outline was fixed from its placed cell area (die 183.60 um square,
-33,709 um2). Run 013 is the current flow from a new placement through
-detailed routing, fill and GDS, with the whole sign-off in both modes at every
-corner (SIGNOFF FAIL, runs/013; its figures in `runs/signoff.csv`). The
-data-buffer SRAM pairs now stand between the bank channel mouths, the mouths
-are kept free at placement, and the repairs after the tree and global route
-time the block with wire loads scaled to the extraction (1.16, from run
-010's nets). Setup (+13.6 ps) and hold (+4.4 ps) pass sign-off at every
-corner in both modes, DRC passes in the windows drawn, and IR drop, power and
-the other checks pass. Open: 11 routing violations in one spot above bank 3,
-with 6 LVS shorts there, slew over the limit at 29 pins, clock slew 64.4 ps at
-11 pins, and the clock tree check (366.3 ps insertion, 110.8 ps skew, set by
-one leaf buffer's wire). The timing ECO (`make eco`) repairs slew and clock
-slew on a routed database and routes what is left. On run 013's database it
-has not yet helped: run 014 left four split clock nets unrouted, and run 015,
-with that fixed, routed clean but detoured its new nets in the bank channels
-(setup -789.5 ps), from the bound on its incremental global route (runs/014,
-runs/015). `make signoff` runs that ECO and signs off its result, so with the
-current settings its verdict fails on slack; run 013 is the best signed-off
-result. The late change is open. Every open item stands in
+The base revision is signed off: `signoff run signoff/pfa.toml` on run 017's
+database (`south_k_eco`) gives SIGNOFF PASS in both modes at every corner
+(runs/017, figures in `runs/signoff.csv`). The RTL is frozen at commit
+`f2b7edd`, and the outline is fixed from its placed cell area (die 183.60 um
+square, 33,709 um2). Run 017 is the bounded clock tree of run 016 on run
+013's placement, routed to zero violations, with a hold ECO of 10 buffers at
+the 5 port paths that sign-off found within 2 ps of hold. The project's own
+clock-tree check passes insertion and skew at both corners and misses its
+SRAM clock lead bound by 0.7 ps at one data-buffer SRAM pin; the other own
+checks pass. `make signoff` runs the same stages, but has not yet been run
+from a clean checkout.
+
+The late change (level `pfa_eco`) is specified, reviewed, modelled and
+written as an RTL patch, and its bench, coverage and mutants pass on the
+patched RTL. Its ECO on the routed base is placed (19,322 new and 12,830
+removed cells, none moved or resized) but not routed, so `pfa_eco` has no
+layout and is not signed off (runs/018). Every open item stands in
 `signoff/pending` with its figure.
 
 Targets against measured results are listed below. Each figure names the run
-record in `runs/` that made it and the commit it was made at.
+record in `runs/` that made it and the commit it was made at; run 017's
+sign-off is that of `south_k_eco`.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | workload run of `make ci-function`; 87609c2 |
-| Request to snoop or home message | at most 7 cycles | 4 cycles | burst run; a07fb06 |
-| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (62,368 placed cells) | runs/005; 5ca55cb |
-| Utilization of the area that macros and halos leave free | 52% | 54.7% routed (10,096 um2 of cells and taps in 18,462 um2) | runs/013; a60ae07 |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | runs/013; a60ae07 |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | `make ci-function`; 33f7160 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci-function`; 33f7160 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 366.3 ps, 110.8 ps between registers, extracted (fast corner 265.0 ps, 90.3 ps); after run 012's ECO on run 010: 342.1 ps, 77.5 ps | runs/013; a60ae07, runs/012; c0e91ba |
-| Setup and hold at every corner, both modes | no negative slack | setup +13.6 ps (slow), hold +4.4 ps (fast), signed off | runs/013; a60ae07 |
-| SLVT share | at most 35% of cells | 13.7% of logic cells, routed | runs/013; a60ae07 |
-| Static IR drop | 2% per rail | 0.92% VDD, 1.05% VSS | runs/013; a60ae07 |
-| DRC, LVS | clean | DRC passes in the 73 windows drawn; 6 shorts; 11 routing violations | runs/013; a60ae07 |
+| Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage pass | runs/017, runs/018; f300268 |
+| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/017; f300268 |
+| Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
+| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,150 placed cells, 55,142 logic cells) | 32 | runs/017; f300268 |
+| Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/017; f300268 |
+| Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,152 um2 of cells and taps in 18,462 um2) | no layout | runs/017; a1dbd23 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 1,256 to 1,258 flops placed | runs/017, runs/018; f300268 |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | pass | runs/017, runs/018; f300268 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | see runs/018 | runs/017; f300268 |
+| Setup and hold at every corner, both modes | no negative slack | setup +10.7 ps (slow), hold +2.1 ps (fast) | no layout | runs/017; f300268 |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.6 ps, 50.7 ps between registers, extracted (fast corner 220.8 ps, 42.3 ps) | no layout | runs/017; f300268 |
+| SRAM clock lead | 0 to 80 ps ahead of the register mean | 34.0 to 80.7 ps, over at one data-buffer SRAM pin | no layout | runs/017; f300268 |
+| Clock slew | 60 ps | 32.8 ps | no layout | runs/017; f300268 |
+| Slew, capacitance | sign-off limits | pass | no layout | runs/017; f300268 |
+| SLVT share | at most 35% of cells | 14.0% of logic cells, routed | no layout | runs/017; a1dbd23 |
+| Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/017; f300268 |
+| DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/017; f300268 |
+| Power | | 75.7 mW at the workload | no layout | runs/017; f300268 |
+| Moved plus resized cells in the ECO | at most 300 | | 0 (placed) | runs/018; f300268 |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -70,7 +74,7 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
 Yosys with its slang front end, OpenROAD, Verilator, Icarus Verilog (the scan
 flush and the reset simulation) and Python 3. The Murphi models need Debian's
-`rumur`, which `make model` does not install.
+`rumur`, which `make -C model model` does not install.
 
 ## Own checks
 
@@ -86,31 +90,29 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make clock-tree` | insertion delay and skew of `clk_core` at each corner, SRAM clock lead |
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
 
-`make eco` runs the timing ECO on the routed database into the variant
-`VARIANT_eco` (`flow/eco_hold.tcl`): clock gates whose gated net is slow
-are split by the placement of their registers (`ECO_GATE_SLEW`), slew,
-setup and hold are repaired on the extracted parasitics, the cells at the
-bank channel mouths are spread (`ECO_MOUTH_PAD`), and the changed nets and
-their neighbours are routed again, or, with `ECO_REROUTE=all`, the whole
-block. On run 010's database, run 011 cut the routing violations from 128
-to 24 but lost timing, since its repair ran without the flow's dont-use
-list; run 012, with that fixed, passed clock slew and the clock tree, but
-its whole-block route took 177 ps of setup from the repair's estimate and
-left 111 routing violations (runs/011, runs/012). The incremental route
-bounds its global route's congestion iterations (`ECO_GRT_ITERATIONS`):
-unbounded, it ran for over 20 minutes on one thread in maze routing
-(runs/013). Run 014, the incremental ECO on run 013's database, routed to
-zero violations but left four clock nets of split gates without wires, since
-the split came before the incremental route started; the script now splits
-after it and stops on any net left without wires (runs/014). Run 015 then
-routed every net, but its new nets in the bank channels detoured through the
-overflow that the bounded incremental route allows (runs/015).
+`make signoff` rebuilds everything from synthesis to GDS with 8 threads and
+runs `signoff run signoff/pfa.toml` on the routed database. Endpoints that
+it finds within 2 ps of hold then get two buffers each on the routed
+database (`scripts/hold_pins.py`, `flow/eco_hold.tcl` with
+`ECO_HOLD_PINS`), the ECO's variant is signed off again, and the own checks
+run on it. The target fails unless the verdict is SIGNOFF PASS and every
+check passes. It takes hours and runs outside CI. The repairing timing ECO
+(`make eco` without `ECO_HOLD_PINS`, runs 011 to 015) runs only with
+`TIMING_ECO=1`: on run 013's database its new nets in the bank channels
+detoured and setup fell to -789.5 ps (runs/015). `make eco-vt` mends setup
+by threshold swaps alone, which move no cell and change no wire
+(`flow/eco_vt.tcl`; on run 013's database 50 cells took setup from +13.6 to
++26.0 ps on the flow's extraction).
 
-`make signoff` rebuilds everything from synthesis to GDS with 8 threads, runs
-the timing ECO with the settings in the Makefile (incremental, as run 014,
-with the fix), `signoff run
-signoff/pfa.toml` on the ECO's result and these checks, and fails unless the verdict
-is SIGNOFF PASS and every check passes. It takes hours and runs outside CI.
+Other targets:
+
+| Command | Does |
+|---|---|
+| `make do-STEP VARIANT=V` | one ORFS step on what the variant has built (for example `do-cts`, `do-grt`, `do-5_2_route`, `do-finish`) |
+| `make clock-tree-grt VARIANT=V` | the clock-tree check on the global route, before detailed routing (runs/016) |
+| `make views` | hand-off views of the signed-off base into `build/views/pfa`: database, GDS, LEF abstract, Liberty and SPEF at three corners, an SDC for each mode and corner, the pin order, timing and IR-drop reports (`doc/integration.rst`) |
+| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` (runs/018) |
+| `make -C model model findings` | the Murphi models and their failing variants |
 
 ## Test command
 
@@ -129,9 +131,10 @@ hour on this machine (runs/004).
 | `views/` | simulation models of the two kit SRAMs with their LEF pins |
 | `tb/` | self-checking testbench, top `pfa_tb` |
 | `model/` | Murphi message and pipeline models, and the reference model |
-| `flow/` | constraints by mode, ORFS configuration and Tcl hooks |
+| `flow/` | constraints by mode, ORFS configuration, Tcl hooks and the ECO scripts on the routed database |
+| `eco/` | the late change: RTL and bench patches, the ECO stage on the routed base |
 | `scripts/` | floorplan and scan check, placed reports, layout pictures |
-| `tests/cases/` | bad inputs that the floorplan check must reject |
+| `tests/` | bad inputs that each own check must reject |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
