@@ -64,8 +64,17 @@ Verilator, seed 1, 1.111 ns period:
 The late predictions fail on the base RTL (cycle 421: ``WbAck`` expected,
 ``WbRetry`` seen), and the base predictions fail on the patched RTL, so the
 steps see the change. The unpatched bench still passes all 12 runs on the
-base RTL. The runs were made outside the ``signoff`` command; coverage,
-mutants and gate-level runs of the late change revision were not run.
+base RTL.
+
+``signoff run signoff/pfa_eco.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/pfa_eco_function -j 4`` on the patched sources: SIGNOFF
+PARTIAL, all five groups pass. Bench 16 of 16 items, coverage 99.5% of lines
+and 98.9% of branches, mutants 28 of 30 caught (93.3%) and control mutants 20
+of 20. Two mutants survive, and both are listed misses without a better test
+yet: the reset value of completion-queue place 3 in ``pfa_rsp_in``, which
+survives in the base revision too, and ``u_dbuf.fwd_release`` stuck at 1 in
+the release count of data-buffer slot 16. Gate-level runs of the late change
+revision were not run, since it has no netlist.
 
 Both Murphi models run in the late change revision (``make -C model
 model``, 4 threads): message model 4,024,468 states in 193 s, the

@@ -41,15 +41,15 @@ sign-off is that of `south_k_eco`.
 
 | Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage pass | runs/017, runs/018; f300268 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/017, runs/018; f300268 |
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/017; f300268 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,150 placed cells, 55,142 logic cells) | 32 | runs/017; f300268 |
 | Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/017; f300268 |
 | Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,152 um2 of cells and taps in 18,462 um2) | no layout | runs/017; a1dbd23 |
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 1,256 to 1,258 flops placed | runs/017, runs/018; f300268 |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | pass | runs/017, runs/018; f300268 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | see runs/018 | runs/017; f300268 |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/017, runs/018; f300268 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (two survivors listed) | runs/017, runs/018; f300268 |
 | Setup and hold at every corner, both modes | no negative slack | setup +10.7 ps (slow), hold +2.1 ps (fast) | no layout | runs/017; f300268 |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.6 ps, 50.7 ps between registers, extracted (fast corner 220.8 ps, 42.3 ps) | no layout | runs/017; f300268 |
 | SRAM clock lead | 0 to 80 ps ahead of the register mean | 34.0 to 80.7 ps, over at one data-buffer SRAM pin | no layout | runs/017; f300268 |
@@ -64,7 +64,10 @@ sign-off is that of `south_k_eco`.
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
 completion is written into it, and the reset of bank 0's `write_valid_q` in
-`pfa_dir_bank`, whose input is already low one cycle into reset. The bench
+`pfa_dir_bank`, whose input is already low one cycle into reset. In the late change
+revision the first of these survives too, with `u_dbuf.fwd_release` stuck at
+1 in the release count of data-buffer slot 16, for which no test has been
+written yet (runs/018). The bench
 steps that target an entry or slot number rely on the lowest free one being
 taken, which the specification leaves open.
 
