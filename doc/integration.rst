@@ -15,18 +15,19 @@ Its ports and protocol are defined in the interface specification. This
 note gives what the chip needs to place, clock, reset, test, power and time
 the block.
 
-Every figure names the run that made it. *Run 013* is the routed base
-revision (variant ``south_f``, runs/013). *Sign-off of run 013* is
-``signoff run signoff/pfa.toml -D variant=south_f --out build/signoff/pfa_f``.
-*The views run* is ``make views`` on that database (views ``pfa``,
-section 10). The base revision is not signed off: its sign-off ended
-SIGNOFF FAIL, and the items still open are listed in section 11.
+Every figure names the run that made it. *Run 017* is the routed base
+revision (variant ``south_k_eco``, runs/017): the routed ``south_k`` with a
+hold ECO of 10 buffers at 5 port-path endpoints (``make eco
+VARIANT=south_k``). *Sign-off of run 017* is ``signoff run signoff/pfa.toml
+-D variant=south_k_eco --out build/signoff/pfa_k_eco``. *The views run* is
+``make views`` on that database (views ``pfa``, section 10). Sign-off of
+run 017 ended SIGNOFF PASS. The items still open are listed in section 11.
 
 1 Block
 =======
 
 The block's physical figures are listed in the following table (sign-off of
-run 013 unless stated).
+run 017 unless stated).
 
 .. list-table:: Block
    :header-rows: 1
@@ -41,9 +42,9 @@ run 013 unless stated).
      - 8 x ``fakeram_256x128`` in one row on the south edge, 4 x
        ``fakeregfile_128x64`` in the logic band above it; 12,359 um2
    * - standard cells
-     - 67,696 placed, 9,941 um2; 10,041 registers
+     - 67,150 placed, 9,998 um2; 10,041 registers
    * - signal routing
-     - M2 to M7, 906,582 um of wire
+     - M2 to M7, 909,647 um of wire
    * - supply grid
      - M1 and M2 rails, M5 to M7 straps, an M8 and M9 mesh at 10.8 um
    * - supply pins
@@ -111,7 +112,7 @@ end of the west and east edges, in um.
      - register ring
      - ``ring_node_id``, ``ring_in_valid``, ``ring_in_flit``,
        ``ring_out_valid``, ``ring_out_flit``, ``rst_ring_n``, ``clk_ring``
-     - 104
+     - 103
      - M5, M7
      - 145.7 to 182.1
    * - N
@@ -130,7 +131,8 @@ end of the west and east edges, in um.
 
 The 1,531 signal pins split into 518 west, 486 south, 509 north and 18 east.
 Bus bits run in ascending order in the direction of the positions, each bus
-in the order of the SRAM slices that it feeds.
+in the order of the SRAM slices that it feeds. Every pin has the same edge,
+layer and position as in the views of run 013.
 
 3 Clocks
 ========
@@ -142,12 +144,12 @@ enters 0.3 um to its west. The block's tree is built and routed, and the top
 balances its own tree against the block's insertion delay.
 
 The measured insertion delay of ``clk_core`` is listed in the following
-table. The register figures are from the clock-tree report of run 013
-(``make clock-tree VARIANT=south_f``, extracted, nominal delays). The mean
+table. The register figures are from the clock-tree report of run 017
+(``make clock-tree VARIANT=south_k_eco``, extracted, nominal delays). The mean
 arrival is the sign-off figure against which every port budget is taken
 (section 6), with the 5% derates of the sign-off constraints.
 
-.. list-table:: clk_core insertion delay and skew, run 013
+.. list-table:: clk_core insertion delay and skew, run 017
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -156,46 +158,48 @@ arrival is the sign-off figure against which every port budget is taken
      - Typical
      - Fast
    * - earliest register (clock-tree report)
-     - 255.5 ps
+     - 263.9 ps
      - not measured
-     - 174.7 ps
+     - 178.6 ps
    * - mean register (clock-tree report)
-     - 302.0 ps
+     - 290.8 ps
      - not measured
-     - 206.3 ps
+     - 198.4 ps
    * - latest register, the insertion delay (clock-tree report)
-     - 366.3 ps
+     - 314.6 ps
      - not measured
-     - 265.0 ps
+     - 220.8 ps
    * - skew between registers (clock-tree report)
-     - 110.8 ps
+     - 50.7 ps
      - not measured
-     - 90.3 ps
-   * - mean arrival, both modes (sign-off of run 013)
-     - 295.7 ps
-     - 234.9 ps
-     - 202.6 ps
+     - 42.3 ps
+   * - mean arrival, both modes (sign-off of run 017)
+     - 285.0 ps
+     - 226.2 ps
+     - 194.9 ps
    * - SRAM clock pins ahead of the register mean (clock-tree report)
-     - 55.5 to 71.3 ps
+     - 51.4 to 80.7 ps
      - not measured
-     - 38.9 to 47.7 ps
+     - 34.0 to 56.9 ps
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew
-at every corner. Run 013 misses both at the slow corner and the skew at the
-fast corner. The latest register, ``u_ttable.entries[1865]``, hangs on a leaf
-buffer that takes 107.2 ps to drive 24.3 fF of wire (runs/013). Sign-off of
-run 013 reads 107.0 ps of skew and a clock slew of 64.4 ps at 11 of 10,042
-clock pins at the typical corner, against 60 ps.
+at every corner, and run 017 meets both at both corners. The clock-tree
+report also requires every SRAM clock pin to lie 0 to 80 ps ahead of the
+register mean. One pin, ``u_dbuf.g_sram[3].u_sram.u_macro/rclk``, is 80.7 ps
+ahead at the slow corner (section 11). Sign-off of run 017 reads 49.1 ps of
+skew and a worst clock slew of 32.8 ps at the typical corner, against 60 ps.
 
-The mean ``clk_ring`` arrival is 60.9 ps (slow), 46.0 ps (typical) and
-38.1 ps (fast) in the sign-off of run 013.
+The mean ``clk_ring`` arrival is 61.4 ps (slow), 46.7 ps (typical) and
+39.0 ps (fast) in the sign-off of run 017.
 
 The timing views carry the insertion delay at the clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so that the top
 can balance its leaves to them. Their values from the views run are listed in
 the following table (rise, fall). The late values include the 5% derate of
-section 6 (latest register 366.3 ps nominal at the slow corner, 384.7 ps in
-the view).
+section 6. At the slow corner the latest arc is 327.4 ps, where the
+clock-tree report reads 314.6 ps nominal for the latest register. That is
+2.9 ps less than the derate alone would give, and the difference has not
+been traced.
 
 .. list-table:: Clock tree arcs of the timing views, views run
    :header-rows: 1
@@ -207,20 +211,20 @@ the view).
      - ``clk_ring`` min
      - ``clk_ring`` max
    * - slow
-     - 214.9, 231.1 ps
-     - 355.3, 384.7 ps
-     - 46.8, 51.3 ps
-     - 52.5, 56.9 ps
+     - 195.8, 205.6 ps
+     - 303.7, 327.4 ps
+     - 46.8, 51.4 ps
+     - 54.5, 59.2 ps
    * - typical
-     - 173.1, 182.6 ps
-     - 292.9, 316.4 ps
-     - 36.7, 38.3 ps
-     - 41.5, 43.1 ps
+     - 155.9, 161.9 ps
+     - 245.0, 264.2 ps
+     - 36.9, 38.6 ps
+     - 43.6, 45.5 ps
    * - fast
-     - 150.5, 156.8 ps
-     - 260.2, 280.0 ps
-     - 31.3, 31.5 ps
-     - 35.6, 36.1 ps
+     - 134.1, 138.5 ps
+     - 216.0, 230.6 ps
+     - 31.7, 32.0 ps
+     - 38.0, 38.6 ps
 
 4 Resets
 ========
@@ -277,7 +281,7 @@ node when it starts is lost.
 ====================
 
 Every flop is a scan flop, stitched by location into 8 chains of 1,255 and
-1,256 flops (scan flush of the routed netlist, run 013). The scan ports are
+1,256 flops (scan flush of the routed netlist, run 017). The scan ports are
 listed in the following table.
 
 .. list-table:: Scan ports
@@ -371,17 +375,17 @@ The stand-alone SDCs of the views hold the same budgets as plain numbers
 against the clock pin: the arrival at the register that sign-off takes as
 the mean is added to every input delay and taken from every output delay.
 In the views run at the slow corner, for example, the ``req_*`` inputs have
-766.9 ps (450 ps plus the 316.9 ps late arrival) and their hold side
-274.5 ps (the early arrival).
+755.9 ps (450 ps plus the 305.9 ps late arrival) and their hold side
+264.1 ps (the early arrival).
 
 7 Timing at sign-off
 ====================
 
-The worst slacks of sign-off of run 013 are listed in the following table.
+The worst slacks of sign-off of run 017 are listed in the following table.
 The views run reproduced every one of them from the stand-alone SDCs of
 section 10 with the kit's Liberty and the views' netlist and SPEF.
 
-.. list-table:: Worst slack, sign-off of run 013
+.. list-table:: Worst slack, sign-off of run 017
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -391,47 +395,47 @@ section 10 with the kit's Liberty and the views' netlist and SPEF.
      - Fast
      - Limit
    * - functional, setup
-     - +13.6 ps
-     - +202.9 ps
-     - +264.4 ps
+     - +10.7 ps
+     - +222.9 ps
+     - +285.6 ps
      - 0
    * - functional, hold
-     - +14.4 ps
-     - +11.3 ps
-     - +4.4 ps
+     - +25.9 ps
+     - +13.9 ps
+     - +2.1 ps
      - 0
    * - shift, setup
-     - +747.4 ps
-     - +827.6 ps
-     - +868.8 ps
+     - +758.0 ps
+     - +836.5 ps
+     - +877.4 ps
      - 0
    * - shift, hold
-     - +14.4 ps
-     - +11.3 ps
-     - +4.4 ps
+     - +25.9 ps
+     - +13.9 ps
+     - +2.1 ps
      - 0
 
 8 Power and IR drop
 ===================
 
-The block's power and static IR drop in sign-off of run 013 are listed in
+The block's power and static IR drop in sign-off of run 017 are listed in
 the following table. Power is taken at the typical corner with the activity
 of the testbench workload run. The drop is static, with ideal supplies on
 the M9 pin straps (16 shapes of ``VDD``, 17 of ``VSS``), so it is the
 block's own share and comes on top of the chip grid's drop at those straps.
 
-.. list-table:: Power and static IR drop, sign-off of run 013
+.. list-table:: Power and static IR drop, sign-off of run 017
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - total power
-     - 75.1 mW
+     - 75.7 mW
    * - SRAMs (Liberty power plus 2.0 mW a bank and 1.2 mW a buffer SRAM)
      - 61.1 mW
    * - clock network
-     - 6.0 mW
+     - 6.6 mW
    * - registers
      - 3.4 mW
    * - combinational cells
@@ -439,9 +443,9 @@ block's own share and comes on top of the chip grid's drop at those straps.
    * - of the total, leakage of all cells
      - 1.8 mW
    * - static IR drop, ``VDD``
-     - 6.5 mV, 0.92% of 0.70 V
+     - 6.5 mV, 0.93% of 0.70 V
    * - static IR drop, ``VSS``
-     - 7.3 mV, 1.05% of 0.70 V
+     - 7.4 mV, 1.05% of 0.70 V
    * - limit, each rail
      - 2%
 
@@ -451,9 +455,9 @@ The SRAMs carry about 81% of the block's power.
 ===========
 
 Two revisions of the block exist, and the chip uses one of them. The late
-change is an ECO on the routed base that uses the spare gates placed for it
-(specification, section 11), so it keeps the base's outline and is meant to
-keep its pins. The revisions are listed in the following table.
+change is an ECO on the routed base (specification, section 11) that adds
+cells and moves none, so it keeps the base's outline and is meant to keep
+its pins. The revisions are listed in the following table.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -466,25 +470,30 @@ keep its pins. The revisions are listed in the following table.
      - Views
    * - base
      - ``pfa``
-     - ``south_f``
-     - the flow to 6_final (run 013)
+     - ``south_k_eco``
+     - the flow to 6_final (``south_k``) and ``make eco VARIANT=south_k``
+       (run 017)
      - ``make views``, into ``build/views/pfa``
    * - late change
      - ``pfa_eco``
-     - ``south_f_late``
-     - ``make late-eco``, on the base's routed database
-     - ``make views VARIANT=south_f_late VIEWS=pfa_eco``, into
-       ``build/views/pfa_eco``
+     - ``south_k_late``
+     - ``make late-eco BASE_VARIANT=south_k``, on the routed ``south_k``
+     - none yet (``make views VARIANT=south_k_late VIEWS=pfa_eco``, into
+       ``build/views/pfa_eco``, once it is routed and signed off)
 
 The chip selects a revision by the views folder that its macro entry names
 (LEF, GDS and Liberty). The views of a revision are made only from a
 database that its own sign-off run has judged: the base's from
-``build/signoff/pfa_f``, any other from ``build/signoff/VIEWS`` (or the
+``build/signoff/pfa_k_eco``, any other from ``build/signoff/VIEWS`` (or the
 folder given as ``VIEWS_SIGNOFF``). ``make views`` stops before writing
-anything when that record is missing or was made on another database. No
-late-change database or sign-off record existed when these notes were
-written, so its views have not been built, and that its pins match the
-base's has not been checked.
+anything when that record is missing or was made on another database.
+
+The late change is specified, and the whole testbench passes on the patched
+RTL (runs/018). Its ECO database is placed but not routed: 19,322 cells are
+added and 12,830 removed, none moved or resized, and the repair of the new
+logic stops on ``dont_touch`` cells. It has no sign-off record, so it has no
+views yet, and that its pins match the base's has not been checked. Until
+then the chip can use the base revision only.
 
 10 Views
 ========
@@ -550,11 +559,11 @@ The views run times its sessions with run-time copies of the kit's
 sequential libraries without that condition, as sign-off does. A chip team
 that times the block stand-alone in shift mode needs the same copies.
 
-The views run on run 013 took 652 s with 3 threads and one session at a
+The views run on run 017 took 650 s with 3 threads and one session at a
 time, on a machine shared with other runs. Each of the nine timing sessions
-took 40 to 53 s, the read-back and the six SDC checks about 210 s. The
-views take 813 MB, most of it the database, the GDS and the three SPEF
-copies of 175 MB each.
+took about 40 to 60 s, the read-back and the six SDC checks about 190 s.
+The views take 854 MB, most of it the database, the GDS and the three SPEF
+copies of 176 MB each.
 
 11 Estimates and open items
 ===========================
@@ -565,31 +574,31 @@ against 5% for the rest), the arcs of the timing views that pass through an
 SRAM, the slow and fast slacks of section 7 wherever an SRAM lies on the
 path, the SRAMs' 61.1 mW, and the total power and IR drop built on it.
 
-The open items of the base revision that the chip sees are listed in the
-following table (``signoff/pending`` and runs/013).
+Sign-off of run 017 passed all 28 checks that apply, in both modes at every
+corner (SIGNOFF PASS). Antenna rules are not checked, because the kit has
+none. The items still open are listed in the following table
+(``signoff/pending`` and runs/017).
 
-.. list-table:: Open items of run 013
+.. list-table:: Open items of run 017
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - State
-   * - routing
-     - 11 violations at x 82.9 to 89.0 um, y 91.1 to 100.0 um, above bank 3
-   * - LVS
-     - 6 shorts where those violations lie
-   * - slew
-     - 29 pins over the limit at the slow corner (worst 480 ps against
-       320 ps), 11 at the typical and 12 at the fast corner
-   * - clock slew
-     - 64.4 ps against 60 ps at 11 clock pins, typical corner
-   * - clock tree
-     - insertion delay and skew over the limits (section 3)
+   * - SRAM clock lead
+     - ``u_dbuf.g_sram[3].u_sram.u_macro/rclk`` is 80.7 ps ahead of the
+       register mean at the slow corner, against 80 ps (clock-tree report of
+       run 017, section 3). A later tap for that SRAM pair passed at global
+       route and cost its read path 38 ps of setup (runs/016).
+   * - late change
+     - ECO database placed, not routed, not signed off, no views (section 9)
 
 The timing views hold one table per arc. At the fast corner the view gives
-``snp_valid`` 295.4 to 299.0 ps after the clock edge at 2.9 to 5.8 fF, where
-stand-alone timing of the block with its derates reads 278.9 ps early and
-317.4 ps late at the 5 fF load (views run). A top that reads hold against
-the view without derating the block's arcs therefore sees that output about
-17 ps later than the block's own early timing. The timing views were not
-compared with flat timing of the block in a top.
+``snp_valid`` a rising edge 303.9 to 307.5 ps after the clock edge at 2.9 to
+5.8 fF, where stand-alone timing of the block with its derates reads
+288.0 ps early and 327.4 ps late at the 5 fF load, at the output buffer
+(views run, then ``sta`` on its fast-corner netlist, SPEF and functional
+SDC). A top that reads hold against the view without derating the block's
+arcs therefore sees that output about 16 ps later than the block's own
+early timing. The timing views were not compared with flat timing of the
+block in a top.

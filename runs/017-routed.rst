@@ -146,7 +146,7 @@ build/signoff/pfa_k_eco -j 12 --record``, 20 minutes:
    * - Figure
      - Value
    * - setup, slow / typical / fast
-     - +10.7 ps / +222.9 ps / +285.2 ps
+     - +10.7 ps / +222.9 ps / +285.6 ps
    * - hold, fast / typical / slow
      - +2.1 ps / +13.9 ps / +25.9 ps
    * - clock latency and skew (sign-off)
