@@ -23,7 +23,7 @@ for rail in VDD VSS; do
 done
 cat > "$signoff/report.json" <<JSON
 {"verdict": "SIGNOFF PASS",
- "inputs": {"build/flow/results/asap7/pfa/south_f/6_final.odb": "$(printf '0%.0s' $(seq 64))",
-            "build/flow/results/asap7/pfa/south_f/6_final.gds": "$(printf '0%.0s' $(seq 64))"}}
+ "inputs": {"build/flow/results/asap7/pfa/south_k_eco/6_final.odb": "$(printf '0%.0s' $(seq 64))",
+            "build/flow/results/asap7/pfa/south_k_eco/6_final.gds": "$(printf '0%.0s' $(seq 64))"}}
 JSON
 echo "VIEWS_SIGNOFF=$signoff"
