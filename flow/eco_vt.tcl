@@ -79,6 +79,45 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
+# ECO_SRAM_LEAD_PS: an SRAM clock driver whose pins lead the register mean
+# by more than this at the slow corner (nominal delays) goes to a slower
+# flavour. Run 017's data-buffer pair 1 led by 80.7 ps against the bound of
+# 80; its driver sram_clkbuf_1 as LVT took 12.7 ps more and left setup as it
+# was (10.72 ps against 10.74 ps in a study session).
+if {[env_var_exists_and_non_empty ECO_SRAM_LEAD_PS]} {
+  unset_timing_derate
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![[$inst getMaster] isBlock] && [string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach inst [$block getInsts] {
+    if {![string match sram_clkbuf_* [$inst getName]]} {
+      continue
+    }
+    foreach flavour {SL L R} slower {L R {}} {
+      set net [[$inst findITerm Y] getNet]
+      set lead 0.0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set lead [expr {max($lead, $mean - [get_property $pin arrival_max_rise])}]
+        }
+      }
+      if {$lead <= $::env(ECO_SRAM_LEAD_PS) || ![string match *_$flavour [[$inst getMaster] getName]] || $slower eq ""} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$slower]]
+      utl::info FLW 530 [format "%s led by %.1f ps: now %s" [$inst getName] $lead [[$inst getMaster] getName]]
+    }
+  }
+  read_sdc $::env(RESULTS_DIR)/6_final.sdc
+}
+
 # Only the flavour may change: same cells, size, place and pins
 set swapped 0
 foreach inst [$block getInsts] {

@@ -164,6 +164,24 @@ the fast corner, pass, with the SRAM clock lead of
 ``u_dbuf.g_sram[3].u_sram.u_macro/rclk`` at 80.7 ps against 80 ps, a fail;
 final check, scan flush through all 8 chains and four-state reset: pass.
 
+SRAM clock lead
+===============
+
+``make eco-vt VARIANT=south_k_eco ECO_SRAM_LEAD_PS=75`` swaps an SRAM clock
+driver whose pins lead the register mean by more than 75 ps to a slower
+flavour, on the routed database. It took ``sram_clkbuf_1``, the driver of
+data-buffer pair 1, from SLVT to LVT, which a study session on the same
+extraction put 12.7 ps later, with setup at 10.72 ps against 10.74 ps. The
+stage then stopped on its own rule that a timing ECO may lose no setup or
+hold:
+
+::
+
+   [INFO FLW-0530] sram_clkbuf_1 led by 80.7 ps: now BUFx12_ASAP7_75t_L
+   [ERROR FLW-0528] the ECO made timing worse: setup 10.7 to 10.7, hold 4.7 to 4.7
+
+The lead miss therefore stands.
+
 Not checked
 ===========
 
