@@ -130,6 +130,7 @@ proc best_tap {taps group_x group_y aim radius} {
 }
 
 set driver_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set driver_trim_masters {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 set wanted [expr {$leaf_mean - $sram_lead_ps}]
 set group_index 0
 foreach group $groups {
@@ -180,6 +181,31 @@ foreach group $groups {
   if {[$input getNet] ne $best_net} {
     $input disconnect
     $input connect $best_net
+  }
+  # The taps lie 15 to 35 ps apart, so a group can miss the aim by more than
+  # the tolerance on every tap: in south_k data-buffer pair 1 took its tap
+  # 15.6 ps early and read 80.7 ps of lead at sign-off, against 80. The
+  # driver's flavour then trims the arrival: the LVT and RVT buffers of the
+  # same size come 10 to 25 ps later than the SLVT one.
+  if {abs($best_error) >= 10.0} {
+    set best_master $driver_master
+    foreach name $driver_trim_masters {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} {
+        utl::error FLW 420 "SRAM clock driver cell $name not found"
+      }
+      $driver swapMaster $master
+      estimate_parasitics -placement
+      worst_slack -max
+      set error [expr {[pin_arrival $first_pin] - $wanted}]
+      utl::info FLW 421 [format "SRAM clock group at (%.1f, %.1f) um: driver %s, pins %.1f ps off the aim" \
+        $group_x $group_y $name $error]
+      if {abs($error) < abs($best_error)} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+    $driver swapMaster $best_master
   }
   incr group_index
 }
