@@ -472,7 +472,10 @@ clock net before the tree is built, so that the tree builder does not give
 them a macro tree of their own. Afterwards each face-to-face pair gets one
 ``BUFx12`` driver beside its clock pins, hung on the tree buffer whose arrival
 puts the pins about 60 ps ahead of the mean register arrival, and never more
-than 80 ps. An SRAM input then changes about 100 ps
+than 80 ps. The tree buffers lie 15 to 35 ps apart in arrival, so a pair can
+miss the aim by more than 10 ps on every tap; its driver then takes the LVT
+or RVT flavour of the same size, whichever comes nearer the aim, since those
+arrive 10 to 25 ps later than the SLVT one (``flow/sram_clocks.tcl``). An SRAM input then changes about 100 ps
 after the SRAM's clock edge (launch at the register leaf plus clock-to-output),
 which covers the SRAM's 50 ps hold requirement and the 8 ps hold uncertainty
 without hold buffers. Delaying the SRAM clocks instead would add the delay to

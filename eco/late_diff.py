@@ -15,6 +15,8 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fake)")
 FLOP = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(\w+)$")
 CLOCK_PINS = {"CLK"}
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+BUFFER = re.compile(r"^BUFx\d+f?_ASAP7_75t_\w+$")
+FLAVOUR = re.compile(r"_(R|L|SL)$")
 
 
 def fail(message):
@@ -245,11 +247,15 @@ def prove(out, libs, count, probes):
         os.path.join(out, "miter_abc.log"))
 
     names = {}
+    input_literals = {}
     with open(os.path.join(out, "miter.map")) as handle:
         for line in handle:
             fields = line.split()
             if fields[0] == "output":
                 names[int(fields[1])] = fields[3]
+            elif fields[0] == "input":
+                # ABC keeps the order of the inputs, whose literals are 2, 4, ...
+                input_literals[int(fields[3][1:])] = 2 * (int(fields[1]) + 1)
     with open(os.path.join(out, "swept.aig"), "rb") as handle:
         header = handle.readline().split()
         if header[0] != b"aig":
@@ -275,7 +281,7 @@ def prove(out, libs, count, probes):
             fail(f"unexpected miter output {name}")
     if len(names) > count + probes:
         fail(f"miter has {len(names)} outputs for {count} end points and {probes} probes")
-    return differing, probed
+    return differing, probed, input_literals
 
 
 # ============================================================================
@@ -285,6 +291,295 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# ============================================================================
+# Comparison of a base netlist with the patched one
+# ============================================================================
+# Every combinational output of both netlists is probed, so that each net
+# gets the literal of its equivalence class after SAT sweeping. Register,
+# clock gate, macro and port pins are the inputs of the views.
+class Comparison:
+    def __init__(self, base, late, mapping, database_nets, libs, out):
+        os.makedirs(out, exist_ok=True)
+        self.base, self.late = base, late
+        self.base_sources, self.base_ends, self.base_clocks = sources_and_ends(base, {})
+        self.late_sources, self.late_ends, self.late_clocks = sources_and_ends(late, mapping)
+        self.shared = sorted(set(self.base_ends) & set(self.late_ends))
+        self.index = {}
+        for label in sorted(set(self.base_sources.values()) | set(self.late_sources.values())):
+            self.index[label] = len(self.index)
+        # Base nets that the database still has, by their plain names
+        self.net_of = {}
+        for name, cell in base.cells.items():
+            if base.sequential(name):
+                continue
+            for pin, direction in cell["port_directions"].items():
+                for bit in cell["connections"].get(pin, []):
+                    if direction == "output" and isinstance(bit, int) and bit not in self.net_of:
+                        for label in base.names.get(bit, []):
+                            if label in database_nets:
+                                self.net_of[bit] = database_nets[label]
+                                break
+        self.base_probes = comb_outputs(base)
+        self.late_probes = comb_outputs(late)
+        base_inputs = write_view(os.path.join(out, "gold.v"), "gold", base, self.base_sources, self.base_ends,
+                                 self.shared, self.index, self.base_probes)
+        late_inputs = write_view(os.path.join(out, "gate.v"), "gate", late, self.late_sources, self.late_ends,
+                                 self.shared, self.index, self.late_probes)
+        write_miter(os.path.join(out, "miter.v"), base_inputs, late_inputs, self.shared, len(self.shared),
+                    self.base_probes, self.late_probes)
+        self.differing, self.probed, input_literals = prove(out, libs, len(self.shared),
+                                                            len(self.base_probes) + len(self.late_probes))
+        self.source_literal = {}
+        for label, number in self.index.items():
+            if number in input_literals:
+                self.source_literal[label] = input_literals[number]
+
+    def base_literal(self, bit):
+        if not isinstance(bit, int):
+            return 1 if bit == "1" else 0
+        if bit in self.base_sources:
+            return self.source_literal.get(self.base_sources[bit])
+        return self.probed.get(("b", bit))
+
+    def late_literal(self, bit):
+        if not isinstance(bit, int):
+            return 1 if bit == "1" else 0
+        if bit in self.late_sources:
+            return self.source_literal.get(self.late_sources[bit])
+        return self.probed.get(("l", bit))
+
+    # Patched nets that can be read from the database: a register, clock gate,
+    # macro or port output, or a database net, or the inverse of either.
+    # Database nets in 'barred' are left out.
+    def cuts(self, barred=()):
+        table = {}
+        for label, value in self.source_literal.items():
+            table.setdefault(value, label)
+        for bit, name in sorted(self.net_of.items()):
+            value = self.probed.get(("b", bit))
+            if value is not None and bit not in barred:
+                table.setdefault(value, f"db:{name}")
+        cuts = {}
+        for bit in self.late_probes:
+            value = self.probed.get(("l", bit))
+            if value is None:
+                continue
+            if value in (0, 1):
+                cuts[bit] = "const1" if value else "const0"
+            elif value in table:
+                cuts[bit] = table[value]
+            elif value ^ 1 in table:
+                ref = table[value ^ 1]
+                cuts[bit] = f"dbinv:{ref[3:]}" if ref.startswith("db:") else f"inv:{ref}"
+        return cuts
+
+
+def comb_outputs(netlist):
+    return sorted({bit for name, cell in netlist.cells.items() if not netlist.sequential(name)
+                   for pin, direction in cell["port_directions"].items() if direction == "output"
+                   for bit in cell["connections"].get(pin, []) if isinstance(bit, int)})
+
+
+# ============================================================================
+# Substitutions
+# ============================================================================
+# A changed end point is followed back through both netlists while their
+# cells match: same type, the same pins, inputs equal or followed further.
+# Where they part, the base net takes the patched net's logic, if the
+# database has it: one database net then stands for all the end points
+# behind it, such as a select line shared by a whole register. Pass two
+# proves what the substitutions give, and rebuilds what they leave wrong.
+MAX_DEPTH = 8
+
+
+def find_substitutions(comparison, database_bits, ends):
+    base, late = comparison.base, comparison.late
+    memo = {}
+    # A net that an unchanged end point reads must keep its function
+    changed = set(ends)
+    kept_ends = [comparison.base_ends[label] for label in comparison.base_ends if label not in changed]
+    kept = set(bit for bit in kept_ends if isinstance(bit, int))
+    for name in cone(base, comparison.base_sources, kept_ends):
+        cell = base.cells[name]
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                kept.update(bit for bit in cell["connections"].get(pin, []) if isinstance(bit, int))
+
+    # Synthesis buffers are gone from the database, whose net keeps the name
+    # of the buffer tree's root, so both sides are followed through them
+    def root(netlist, bit):
+        while isinstance(bit, int):
+            driver = netlist.driver.get(bit)
+            if not driver or driver[0] == "port" or not BUFFER.match(netlist.cells[driver[0]]["type"]):
+                break
+            bit = netlist.cells[driver[0]]["connections"]["A"][0]
+        return bit
+
+    def walk(base_bit, late_bit, depth):
+        base_bit = root(base, base_bit)
+        late_bit = root(late, late_bit)
+        key = (base_bit, late_bit)
+        if key in memo:
+            return memo[key]
+        memo[key] = None
+        base_value = comparison.base_literal(base_bit)
+        late_value = comparison.late_literal(late_bit)
+        if base_value is not None and base_value == late_value:
+            memo[key] = {}
+            return memo[key]
+        if not isinstance(base_bit, int) or not isinstance(late_bit, int) or late_value is None:
+            return None
+        result = None
+        base_driver = base.driver.get(base_bit)
+        late_driver = late.driver.get(late_bit)
+        if (depth < MAX_DEPTH and base_driver and late_driver and base_driver[0] != "port"
+                and late_driver[0] != "port" and not base.sequential(base_driver[0])
+                and not late.sequential(late_driver[0]) and base_driver[1] == late_driver[1]):
+            base_cell = base.cells[base_driver[0]]
+            late_cell = late.cells[late_driver[0]]
+            if FLAVOUR.sub("", base_cell["type"]) == FLAVOUR.sub("", late_cell["type"]):
+                result = {}
+                for pin, direction in base_cell["port_directions"].items():
+                    if direction != "input":
+                        continue
+                    inner = walk(base_cell["connections"][pin][0], late_cell["connections"][pin][0], depth + 1)
+                    if inner is None or not merge(result, inner):
+                        result = None
+                        break
+        if result is not None and any(bit in kept for bit in result):
+            result = None
+        if (result is None and base_bit in database_bits and base_bit not in comparison.base_sources
+                and base_bit not in kept):
+            result = {base_bit: late_bit}
+        memo[key] = result
+        return result
+
+    def merge(into, more):
+        for base_bit, late_bit in more.items():
+            if base_bit in into and comparison.late_literal(into[base_bit]) != comparison.late_literal(late_bit):
+                return False
+        into.update(more)
+        return True
+
+    substitutions = {}
+    for label in ends:
+        found = walk(comparison.base_ends[label], comparison.late_ends[label], 0)
+        if found:
+            trial = dict(substitutions)
+            if merge(trial, found):
+                substitutions = trial
+    return substitutions
+
+
+def fanout(netlist, bits):
+    loads = {}
+    for name, cell in netlist.cells.items():
+        if netlist.sequential(name):
+            continue
+        for pin, direction in cell["port_directions"].items():
+            if direction == "input":
+                for bit in cell["connections"].get(pin, []):
+                    if isinstance(bit, int):
+                        loads.setdefault(bit, []).append(name)
+    seen = set()
+    stack = list(bits)
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for name in loads.get(bit, []):
+            cell = netlist.cells[name]
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    stack.extend(b for b in cell["connections"].get(pin, []) if isinstance(b, int))
+    return seen
+
+
+# The base with the substitutions made, as a netlist of its own: the cone
+# cells come from the patched netlist, the old drivers lose their outputs.
+def substituted(base, late, substitutions, cells, cut_of, source_bit, database_bit, new_flops):
+    result = Netlist.__new__(Netlist)
+    result.cells = {name: {"type": cell["type"], "port_directions": cell["port_directions"],
+                           "connections": {pin: list(bits) for pin, bits in cell["connections"].items()}}
+                    for name, cell in base.cells.items()}
+    result.inputs, result.outputs = base.inputs, base.outputs
+    result.names = base.names
+    next_bit = [max(bit for cell in base.cells.values() for bits in cell["connections"].values()
+                    for bit in bits if isinstance(bit, int))]
+    next_bit[0] = max(next_bit[0], max(base.names), max(base.driver)) + 1
+
+    def fresh():
+        next_bit[0] += 1
+        return next_bit[0]
+
+    # The new registers stand in the view with their outputs, which the
+    # substituted logic may read; their inputs are left open
+    for name in new_flops:
+        cell = late.cells[name]
+        connections = {}
+        for pin, bits in cell["connections"].items():
+            connections[pin] = [fresh() for _ in bits]
+            if cell["port_directions"][pin] == "output" and len(bits) == 1:
+                source_bit[f"{name}/{pin}"] = connections[pin][0]
+        result.cells[name] = {"type": cell["type"], "port_directions": cell["port_directions"],
+                              "connections": connections}
+
+    inverters = {}
+    new_bit = {}
+
+    def bit_for_ref(ref):
+        if ref in ("const0", "const1"):
+            return "1" if ref == "const1" else "0"
+        if ref.startswith("dbinv:") or ref.startswith("inv:"):
+            inner = "db:" + ref[6:] if ref.startswith("dbinv:") else ref[4:]
+            if ref not in inverters:
+                output = fresh()
+                result.cells[f"late_sub_inv_{len(inverters)}"] = {
+                    "type": "INVx1_ASAP7_75t_R", "port_directions": {"A": "input", "Y": "output"},
+                    "connections": {"A": [bit_for_ref(inner)], "Y": [output]}}
+                inverters[ref] = output
+            return inverters[ref]
+        if ref.startswith("db:"):
+            return database_bit[ref[3:]]
+        return source_bit[ref]
+
+    def late_bit(bit):
+        if not isinstance(bit, int):
+            return bit
+        if bit in cut_of:
+            return bit_for_ref(cut_of[bit])
+        if bit not in new_bit:
+            new_bit[bit] = fresh()
+        return new_bit[bit]
+
+    for base_bit, patched_bit in substitutions.items():
+        name, pin = base.driver[base_bit]
+        result.cells[name]["connections"][pin] = [fresh()]
+        if patched_bit in cut_of or patched_bit in new_bit:
+            source = late_bit(patched_bit)
+            result.cells[f"late_sub_buf_{base_bit}"] = {
+                "type": "BUFx2_ASAP7_75t_R", "port_directions": {"A": "input", "Y": "output"},
+                "connections": {"A": [source], "Y": [base_bit]}}
+        else:
+            new_bit[patched_bit] = base_bit
+    for name in sorted(cells):
+        cell = late.cells[name]
+        result.cells[f"late_sub${name}"] = {
+            "type": cell["type"], "port_directions": cell["port_directions"],
+            "connections": {pin: [late_bit(b) for b in bits] for pin, bits in cell["connections"].items()}}
+    result.driver = {}
+    for bit in result.inputs.values():
+        result.driver[bit] = ("port", None)
+    for name, cell in result.cells.items():
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"].get(pin, []):
+                    if isinstance(bit, int):
+                        result.driver[bit] = (name, pin)
+    return result, new_bit
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -292,6 +587,8 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--nets", required=True, help="signal nets of the routed base, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--no-substitution", action="store_true",
+                        help="rebuild every changed end point's cone, as before the substitutions")
     args = parser.parse_args()
     libs = args.libs.split()
     if not libs:
@@ -302,14 +599,6 @@ def main():
     base = to_json(args.base, libs, args.out, "base")
     late = to_json(args.late, libs, args.out, "late")
     mapping = match_registers(base, late)
-    base_sources, base_ends, base_clocks = sources_and_ends(base, {})
-    late_sources, late_ends, late_clocks = sources_and_ends(late, mapping)
-
-    shared = sorted(set(base_ends) & set(late_ends))
-    index = {}
-    for label in sorted(set(base_sources.values()) | set(late_sources.values())):
-        index[label] = len(index)
-    # Base nets that the database still has, by their plain names
     database_nets = {}
     with open(args.nets) as handle:
         for line in handle:
@@ -318,56 +607,69 @@ def main():
                 database_nets[name.replace("\\", "")] = name
     if not database_nets:
         fail(f"{args.nets} lists no nets")
-    base_probes = []
-    base_net_of = {}
-    for name, cell in base.cells.items():
-        if base.sequential(name):
-            continue
-        for pin, direction in cell["port_directions"].items():
-            for bit in cell["connections"].get(pin, []):
-                if direction == "output" and isinstance(bit, int) and bit not in base_net_of:
-                    for label in base.names.get(bit, []):
-                        if label in database_nets:
-                            base_net_of[bit] = database_nets[label]
-                            base_probes.append(bit)
-                            break
-    late_probes = sorted({bit for name, cell in late.cells.items() if not late.sequential(name)
-                          for pin, direction in cell["port_directions"].items() if direction == "output"
-                          for bit in cell["connections"].get(pin, []) if isinstance(bit, int)})
-    base_probes.sort()
 
-    base_inputs = write_view(os.path.join(args.out, "gold.v"), "gold", base, base_sources, base_ends, shared, index,
-                             base_probes)
-    late_inputs = write_view(os.path.join(args.out, "gate.v"), "gate", late, late_sources, late_ends, shared, index,
-                             late_probes)
-    write_miter(os.path.join(args.out, "miter.v"), base_inputs, late_inputs, shared, len(shared),
-                base_probes, late_probes)
-    differing, probed = prove(args.out, libs, len(shared), len(base_probes) + len(late_probes))
+    first = Comparison(base, late, mapping, database_nets, libs, os.path.join(args.out, "pass1"))
+    first_changed = sorted(first.shared[k] for k in first.differing)
+    print(f"late-diff: pass 1: {len(first_changed)} of {len(first.shared)} end points changed "
+          f"({time.time() - start:.0f} s)")
 
-    # A patched net that equals a database net, or its inverse, is taken
-    # from the database instead of being built again
-    by_literal = {}
-    for bit in base_probes:
-        if ("b", bit) in probed:
-            by_literal.setdefault(probed[("b", bit)], bit)
-    cuts = {}
-    for bit in late_probes:
-        if ("l", bit) not in probed:
-            continue
-        value = probed[("l", bit)]
-        if value in (0, 1):
-            cuts[bit] = "const1" if value else "const0"
-        elif value in by_literal:
-            cuts[bit] = f"db:{base_net_of[by_literal[value]]}"
-        elif value ^ 1 in by_literal:
-            cuts[bit] = f"dbinv:{base_net_of[by_literal[value ^ 1]]}"
+    # ------------------------------------------------------------------------
+    # Substitutions, proved in pass two
+    # ------------------------------------------------------------------------
+    substitutions = {}
+    sub_refs = {}
+    sub_cells = set()
+    sub_cut = {}
+    second = first
+    if not args.no_substitution:
+        substitutions = find_substitutions(first, set(first.net_of), first_changed)
+        barred = fanout(base, substitutions.keys())
+        sub_cut = first.cuts(barred)
+        sub_cells = cone(late, first.late_sources, list(substitutions.values()), sub_cut)
+        database_bit = {name: bit for bit, name in first.net_of.items()}
+        source_bit = {label: bit for bit, label in first.base_sources.items()}
+        for bit, label in first.late_sources.items():
+            sub_cut.setdefault(bit, label)
+        new_flops = sorted(name for name in late.cells if late.sequential(name) and name not in mapping)
+        modified, new_bit = substituted(base, late, substitutions, sub_cells, sub_cut, source_bit, database_bit,
+                                        new_flops)
+        second = Comparison(modified, late, mapping, database_nets, libs, os.path.join(args.out, "pass2"))
+        print(f"late-diff: pass 2: {len(substitutions)} substituted database nets, {len(sub_cells)} cells, "
+              f"{len(second.differing)} end points still changed ({time.time() - start:.0f} s)")
+    # A substituted net is driven by a new cell ('cell'), or by a buffer from
+    # a net that the database has already
+    sub_targets = {}
+    for base_bit, patched_bit in substitutions.items():
+        name = first.net_of[base_bit]
+        if patched_bit in sub_cut:
+            sub_refs[name] = sub_cut[patched_bit]
+        elif patched_bit in sub_targets:
+            sub_refs[name] = sub_targets[patched_bit]
+        else:
+            sub_refs[name] = "cell"
+            sub_targets[patched_bit] = f"db:{name}"
 
-    changed = sorted(shared[k] for k in differing)
+    # ------------------------------------------------------------------------
+    # Cones of the end points that are still changed
+    # ------------------------------------------------------------------------
+    cuts = second.cuts()
+    # Nets that the substitutions build are there to read: by the database
+    # net that they drive, or by their own name
+    for name in sub_cells:
+        for pin, bits in late.cells[name]["connections"].items():
+            if late.cells[name]["port_directions"][pin] == "output" and isinstance(bits[0], int):
+                cuts[bits[0]] = sub_targets.get(bits[0], f"net:{bits[0]}")
+    for patched_bit, ref in sub_targets.items():
+        cuts[patched_bit] = ref
+
+    late_sources, late_ends, late_clocks = first.late_sources, first.late_ends, first.late_clocks
+    base_ends = first.base_ends
     added_ends = sorted(set(late_ends) - set(base_ends))
     removed_ends = sorted(set(base_ends) - set(late_ends))
+    changed = sorted(set(second.shared[k] for k in second.differing) - set(added_ends))
 
     # Clock of every kept register: the same port or clock gate
-    base_clock_source = {label: base_sources.get(bit, "const") for label, bit in base_clocks.items()}
+    base_clock_source = {label: first.base_sources.get(bit, "const") for label, bit in first.base_clocks.items()}
     late_clock_source = {label: late_sources.get(bit, "const") for label, bit in late_clocks.items()}
     for label in sorted(set(base_clock_source) & set(late_clock_source)):
         if base_clock_source[label] != late_clock_source[label]:
@@ -383,7 +685,6 @@ def main():
         if not FLOP.match(base.cells[name]["type"]):
             fail(f"{base.cells[name]['type']} {name} is removed: only DFFHQN flops can be removed")
 
-    # Cones of the changed and new end points, from the patched netlist
     rewired = changed + [label for label in added_ends if label.startswith("port:")
                          or label.split("/")[0] not in added_cells]
     for label in rewired:
@@ -392,14 +693,29 @@ def main():
     new_flop_ends = [label for label in added_ends if label.split("/")[0] in added_cells]
     cells = cone(late, late_sources, [late_ends[label] for label in rewired + new_flop_ends], cuts)
 
-    def reference(bit):
+    def reference(bit, table):
         if not isinstance(bit, int):
             return "const1" if bit == "1" else "const0"
         if bit in late_sources:
             return late_sources[bit]
-        if bit in cuts:
-            return cuts[bit]
+        if bit in table:
+            return table[bit]
         return f"net:{bit}"
+
+    def cell_line(name, table):
+        cell = late.cells[name]
+        pins = []
+        for pin, bits in sorted(cell["connections"].items()):
+            if len(bits) != 1:
+                fail(f"cell {name} has a bus pin {pin}")
+            if cell["port_directions"][pin] == "output" and not isinstance(bits[0], int):
+                continue
+            if cell["port_directions"][pin] == "output":
+                ref = sub_targets.get(bits[0], f"net:{bits[0]}") if name in sub_cells else f"net:{bits[0]}"
+            else:
+                ref = reference(bits[0], table)
+            pins.append(f"{pin} {tcl_word(ref)}")
+        return f"  {{{tcl_word(name)} {cell['type']} {{{' '.join(pins)}}}}}\n"
 
     with open(os.path.join(args.out, "patch.tcl"), "w") as handle:
         handle.write("# Generated by eco/late_diff.py from\n")
@@ -413,39 +729,38 @@ def main():
         handle.write("}\nset late_removed {\n")
         for name in removed_cells:
             handle.write(f"  {tcl_word(name)}\n")
+        # Database nets whose driver goes, and what drives them instead
+        handle.write("}\nset late_subs {\n")
+        for net, ref in sorted(sub_refs.items()):
+            handle.write(f"  {{{tcl_word(net)} {tcl_word(ref)}}}\n")
         handle.write("}\nset late_cells {\n")
-        for number, name in enumerate(sorted(cells)):
-            cell = late.cells[name]
-            pins = []
-            for pin, bits in sorted(cell["connections"].items()):
-                if len(bits) != 1:
-                    fail(f"cell {name} has a bus pin {pin}")
-                if cell["port_directions"][pin] == "output" and not isinstance(bits[0], int):
-                    continue
-                pins.append(f"{pin} {tcl_word(reference(bits[0]))}")
-            handle.write(f"  {{{tcl_word(name)} {cell['type']} {{{' '.join(pins)}}}}}\n")
+        for name in sorted(sub_cells):
+            handle.write(cell_line(name, sub_cut))
+        for name in sorted(cells - sub_cells):
+            handle.write(cell_line(name, cuts))
         handle.write("}\nset late_ends {\n")
         for label in rewired + new_flop_ends:
-            handle.write(f"  {{{tcl_word(label)} {tcl_word(reference(late_ends[label]))}}}\n")
+            handle.write(f"  {{{tcl_word(label)} {tcl_word(reference(late_ends[label], cuts))}}}\n")
         handle.write("}\n")
 
-    used_refs = {reference(late_ends[label]) for label in rewired + new_flop_ends}
-    for name in cells:
-        used_refs.update(reference(bits[0]) for bits in late.cells[name]["connections"].values())
-    reused = sorted(ref for ref in used_refs if ref.startswith("db"))
-
+    all_cells = sub_cells | cells
     with open(os.path.join(args.out, "diff.txt"), "w") as handle:
-        handle.write(f"end points compared  {len(shared)}\n")
-        handle.write(f"end points changed   {len(changed)}\n")
+        handle.write(f"end points compared  {len(second.shared)}\n")
+        handle.write(f"end points changed   {len(first_changed)}\n")
+        handle.write(f"substituted nets     {len(substitutions)}\n")
+        handle.write(f"end points rebuilt   {len(changed)}\n")
         handle.write(f"end points added     {len(added_ends)}\n")
         handle.write(f"end points removed   {len(removed_ends)}\n")
         handle.write(f"registers added      {len(added_cells)}\n")
         handle.write(f"registers removed    {len(removed_cells)}\n")
         handle.write(f"registers renamed    {sum(1 for late_name, base_name in mapping.items() if late_name != base_name)}\n")
-        handle.write(f"cone cells           {len(cells)}\n")
-        handle.write(f"database nets reused {len(reused)}\n")
-        for label in changed:
+        handle.write(f"cone cells           {len(all_cells)}\n")
+        for label in first_changed:
             handle.write(f"changed  {label}\n")
+        for net, ref in sorted(sub_refs.items()):
+            handle.write(f"subst    {net} = {ref}\n")
+        for label in changed:
+            handle.write(f"rebuilt  {label}\n")
         for label in added_ends:
             handle.write(f"added    {label}\n")
         for label in removed_ends:
@@ -453,10 +768,8 @@ def main():
         for late_name, base_name in sorted(mapping.items()):
             if late_name != base_name:
                 handle.write(f"renamed  {late_name} = {base_name}\n")
-        for ref in reused:
-            handle.write(f"reused   {ref}\n")
     with open(os.path.join(args.out, "diff.txt")) as handle:
-        for line in list(handle)[:9]:
+        for line in list(handle)[:10]:
             print("late-diff: " + line, end="")
     print(f"late-diff: {time.time() - start:.0f} s, details in {os.path.join(args.out, 'diff.txt')}")
 

@@ -162,6 +162,18 @@ proc ref_net {ref} {
       }
       return [dict get $late_nets $ref]
     }
+    inv:* {
+      if {![dict exists $late_nets $ref]} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] late_inv_$::new_count]
+        lappend ::new_insts $inverter
+        [$inverter findITerm A] connect [ref_net [string range $ref 4 end]]
+        set output [new_net late_inv_net_$::new_count]
+        incr ::new_count
+        [$inverter findITerm Y] connect $output
+        dict set late_nets $ref $output
+      }
+      return [dict get $late_nets $ref]
+    }
     const0 {
       return [tie_net 0]
     }
@@ -381,6 +393,32 @@ foreach entry $late_flops {
 }
 
 # ============================================================================
+# Substituted nets
+# ============================================================================
+# A database net whose logic changes keeps its wire and its loads, and
+# loses its driver, which the sweep below takes away with what only it
+# read. A new cell of the patch drives it ('cell'), or a buffer from the
+# net that the patch names.
+set sub_buffers {}
+foreach entry $late_subs {
+  lassign $entry name ref
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 733 "substituted net $name is not in the database"
+  }
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    $driver disconnect
+    set dead [new_net late_dead_[incr new_count]]
+    $driver connect $dead
+    lappend touched_nets [$dead getName]
+  }
+  if {$ref ne "cell"} {
+    lappend sub_buffers $net $ref
+  }
+}
+
+# ============================================================================
 # Cone cells
 # ============================================================================
 set cell_number 0
@@ -397,6 +435,21 @@ foreach entry $late_cells {
     [$inst findITerm $pin] connect [ref_net $ref]
   }
 }
+
+foreach {net ref} $sub_buffers {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] late_sub_buf_$cell_number]
+  incr cell_number
+  lappend new_insts $buffer
+  [$buffer findITerm A] connect [ref_net $ref]
+  [$buffer findITerm Y] connect $net
+}
+foreach entry $late_subs {
+  set net [$block findNet [lindex $entry 0]]
+  if {[driver_of $net] eq ""} {
+    utl::error FLW 734 "substituted net [$net getName] has no driver after the patch"
+  }
+}
+utl::info FLW 735 "[llength $late_subs] database nets substituted, [expr {[llength $sub_buffers] / 2}] of them by buffers"
 
 # ============================================================================
 # End points
@@ -441,8 +494,14 @@ proc removable {inst} {
   return 1
 }
 
-# Nets go by name here, since a net met twice may be gone already
+# Nets go by name here, since a net met twice may be gone already. New
+# cells can go too: a substituted net that only a replaced driver read.
 set swept 0
+set swept_new 0
+set new_lookup [dict create]
+foreach inst $new_insts {
+  dict set new_lookup $inst 1
+}
 set pending [lsort -unique $touched_nets]
 while {[llength $pending]} {
   set net [$block findNet [lindex $pending 0]]
@@ -468,8 +527,13 @@ while {[llength $pending]} {
         lappend outputs [$iterm getNet]
       }
     }
+    if {[dict exists $new_lookup $inst]} {
+      dict unset new_lookup $inst
+      incr swept_new
+    } else {
+      incr swept
+    }
     odb::dbInst_destroy $inst
-    incr swept
     foreach output $outputs {
       if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
         odb::dbNet_destroy $output
@@ -480,7 +544,8 @@ while {[llength $pending]} {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 721 "$swept dead cells swept"
+set new_insts [dict keys $new_lookup]
+utl::info FLW 721 "$swept dead cells swept, and $swept_new new cells that nothing reads"
 foreach name $removed_outputs {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
@@ -738,21 +803,18 @@ utl::info FLW 723 "chain lengths [lsort -integer $lengths]"
 # With LATE_REPAIR=1, slew, capacitance and setup are repaired on the
 # estimated placement. Hold is not: on estimated wires the base shows some
 # 580 hold misses that its extraction does not, and their repair would
-# buffer start nets all over the block. Start cells are dont_touch meanwhile, and so are the
-# nets that reach no new cell, so that only new cells are sized and only
-# new or changed nets are buffered. The spares keep their own flag.
+# buffer start nets all over the block. Nets that reach no new cell are
+# dont_touch, and so are the cells that have no pin on any other net, so
+# that repair buffers only new or changed nets. The cells on those nets
+# stay free: holding them too stopped repair_design on its first such net
+# (RSZ-3006, runs/018). Base cells that repair resizes are counted against
+# the ECO's limit after it. The spares keep their own flag.
 if {[env_var_exists_and_non_empty LATE_REPAIR] && $::env(LATE_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  set held_insts {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $is_new $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_insts $inst
-    }
-  }
   set held_nets {}
+  set free [dict create]
   foreach net [$block getNets] {
     if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
       continue
@@ -764,9 +826,20 @@ if {[env_var_exists_and_non_empty LATE_REPAIR] && $::env(LATE_REPAIR)} {
         break
       }
     }
-    if {!$reaches_new} {
+    if {$reaches_new} {
+      foreach iterm [$net getITerms] {
+        dict set free [$iterm getInst] 1
+      }
+    } else {
       $net setDoNotTouch 1
       lappend held_nets $net
+    }
+  }
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
     }
   }
   set_propagated_clock [all_clocks]
@@ -789,6 +862,16 @@ if {[env_var_exists_and_non_empty LATE_REPAIR] && $::env(LATE_REPAIR)} {
   foreach inst $held_insts {
     $inst setDoNotTouch 0
   }
+  set resized_base 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName]} {
+      # legalized with the new cells
+      $inst setPlacementStatus PLACED
+      incr resized_base
+    }
+  }
+  utl::info FLW 736 "repair resized $resized_base base cells"
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

@@ -18,12 +18,17 @@ LATE_ROUTE_END_ITERATION ?=
 LATE_SRC                 = $(LATE_BUILD)/src
 LATE_JSON                = $(LATE_SRC)/design.json
 BASE_RESULTS             = $(FLOW_BUILD)/results/asap7/pfa/$(BASE_VARIANT)
-BASE_REPORTS             = $(FLOW_BUILD)/reports/asap7/pfa/$(BASE_VARIANT)
+# A base that a hold ECO made keeps the synthesis and the scan chains of the
+# variant that it started from (BASE_PLACE)
+BASE_PLACE               ?= $(BASE_VARIANT)
+BASE_SYNTH               = $(SYNTH_RESULTS)/1_2_yosys.v
+BASE_CHAINS              = $(FLOW_BUILD)/reports/asap7/pfa/$(BASE_PLACE)/scan_chains.rpt
 LATE_SYNTH_RESULTS       = $(FLOW_BUILD)/results/asap7/pfa/$(LATE_SYNTH_VARIANT)
 LATE_RESULTS             = $(FLOW_BUILD)/results/asap7/pfa/$(LATE_VARIANT)
 LATE_REPORTS             = $(FLOW_BUILD)/reports/asap7/pfa/$(LATE_VARIANT)
 LATE_WORK                = $(LATE_BUILD)/$(LATE_VARIANT)
-DRT_LOCK                 = /var/cache/alcovet-pfa/drt.lock
+# Detailed routing sessions of the whole block wait for each other here
+DRT_LOCK                 ?= $(FLOW_BUILD)/drt.lock
 
 # Synthesis and the ECO run with the patched design description and their
 # own thread bound
@@ -50,7 +55,7 @@ late-synth: late-rtl
 # The base's own synthesized netlist is compared with the patched one. Nets
 # of the routed base that equal a patched net are reused by name. The
 # comparison reruns only when one of its inputs is newer than its result.
-LATE_DIFF_INPUTS = $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/6_final.odb \
+LATE_DIFF_INPUTS = $(BASE_SYNTH) $(BASE_RESULTS)/6_final.odb \
   $(LATE_SYNTH_RESULTS)/1_2_yosys.v $(CURDIR)/eco/late_diff.py $(CURDIR)/eco/late_nets.tcl
 
 late-diff: late-synth
@@ -61,7 +66,7 @@ $(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
 	rm -f $@
 	LATE_ODB=$(BASE_RESULTS)/6_final.odb LATE_NETS=$(LATE_WORK)/base_nets.txt \
 	  $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/eco/late_nets.tcl > $(LATE_WORK)/base_nets.log
-	python3 $(CURDIR)/eco/late_diff.py --base $(BASE_RESULTS)/1_2_yosys.v \
+	python3 $(CURDIR)/eco/late_diff.py --base $(BASE_SYNTH) \
 	  --late $(LATE_SYNTH_RESULTS)/1_2_yosys.v --nets $(LATE_WORK)/base_nets.txt \
 	  --libs "$$($(ORFS) FLOW_VARIANT=$(LATE_SYNTH_VARIANT) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 	  --out $(LATE_WORK)
@@ -77,7 +82,7 @@ late-eco: late-diff
 	rm -f $(LATE_RESULTS)/6_0_late_grt.* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
 	cp $(BASE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_0_base.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(LATE_RESULTS)/6_0_base.sdc
-	cp $(BASE_REPORTS)/scan_chains.rpt $(LATE_RESULTS)/6_0_base_chains.rpt
+	cp $(BASE_CHAINS) $(LATE_RESULTS)/6_0_base_chains.rpt
 	env LATE_PATCH=$(LATE_WORK)/patch.tcl LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
 	  LATE_REPAIR=$(LATE_REPAIR) LATE_GRT_ITERATIONS=$(LATE_GRT_ITERATIONS) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_eco.tcl RUN_LOG_NAME_STEM=6_0_late run

@@ -192,13 +192,13 @@ foreach group $groups {
     foreach name $driver_trim_masters {
       set master [$db findMaster $name]
       if {$master eq "NULL"} {
-        utl::error FLW 420 "SRAM clock driver cell $name not found"
+        utl::error FLW 409 "SRAM clock driver cell $name not found"
       }
       $driver swapMaster $master
       estimate_parasitics -placement
       worst_slack -max
       set error [expr {[pin_arrival $first_pin] - $wanted}]
-      utl::info FLW 421 [format "SRAM clock group at (%.1f, %.1f) um: driver %s, pins %.1f ps off the aim" \
+      utl::info FLW 411 [format "SRAM clock group at (%.1f, %.1f) um: driver %s, pins %.1f ps off the aim" \
         $group_x $group_y $name $error]
       if {abs($error) < abs($best_error)} {
         set best_error $error
