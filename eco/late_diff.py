@@ -68,6 +68,9 @@ class Netlist:
                 else:
                     label = f"{name}[{offset + (len(bits) - 1 - index if upto else index)}]"
                 self.names.setdefault(bit, []).append(label)
+        self.index_drivers()
+
+    def index_drivers(self):
         self.driver = {}
         for bit in self.inputs.values():
             self.driver[bit] = ("port", None)
@@ -568,15 +571,7 @@ def substituted(base, late, substitutions, cells, cut_of, source_bit, database_b
         result.cells[f"late_sub${name}"] = {
             "type": cell["type"], "port_directions": cell["port_directions"],
             "connections": {pin: [late_bit(b) for b in bits] for pin, bits in cell["connections"].items()}}
-    result.driver = {}
-    for bit in result.inputs.values():
-        result.driver[bit] = ("port", None)
-    for name, cell in result.cells.items():
-        for pin, direction in cell["port_directions"].items():
-            if direction == "output":
-                for bit in cell["connections"].get(pin, []):
-                    if isinstance(bit, int):
-                        result.driver[bit] = (name, pin)
+    result.index_drivers()
     return result, new_bit
 
 
