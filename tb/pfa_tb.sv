@@ -2274,6 +2274,147 @@ module pfa_tb;
     drain();
   endtask
 
+  // answers a held snoop now, so that its response is the next on the link
+  function automatic void answer_held_snoop(logic [38:0] line);
+    snoop_held.delete(line);
+    foreach (snoops[i]) begin
+      if (snoops[i].line == line) begin
+        if (answer_snoop(snoops[i]))
+          snoops.delete(i);
+        else
+          fail($sformatf("held snoop of line %h could not be answered", line));
+        return;
+      end
+    end
+    fail($sformatf("no held snoop of line %h to answer", line));
+  endfunction
+
+  // each line taken from home by RdUnique, peers in turn, one dirty sector
+  task automatic own_lines(logic [38:0] lines[$], int first_peer);
+    int owner;
+    foreach (lines[i])
+      send_request((first_peer + i) % 8, OP_RDUNIQUE, lines[i], 4'b0001);
+    drain();
+    foreach (lines[i]) begin
+      owner = owner_in_bench(lines[i]);
+      if (owner < 0)
+        fail($sformatf("slot reuse: line %h has no owner", lines[i]));
+      else
+        peer_write(owner, lines[i]);
+    end
+  endtask
+
+  // forwards to the owners, snoops held
+  task automatic open_held_forwards(logic [38:0] lines[$], int offset);
+    int owner;
+    foreach (lines[i]) begin
+      owner = owner_in_bench(lines[i]);
+      snoop_held[lines[i]] = 1;
+      send_request((owner + offset) % 8, OP_RDUNIQUE, lines[i], 4'b0001);
+    end
+    foreach (lines[i])
+      wait_snoop_at(owner_in_bench(lines[i]), lines[i], 100);
+  endtask
+
+  // Sixteen messages held in the egress queues take the lower half of the
+  // buffer, so that the next response lands in the upper half, and a
+  // RdUnique forward streams from there as the forward channel's last data
+  // job. The buffer is then filled again with no forward data leaving, and
+  // eight one-flit responses wait in ingress, four back to back and four
+  // more from five cycles later. A slot given up too early is then taken
+  // again while its data waits, which the data flits show once both
+  // channels drain. The steps rely on the lowest free slot being taken.
+  task automatic upper_slot_reuse();
+    logic [38:0] fwd_line[$];
+    logic [38:0] wb_line[$];
+    logic [38:0] ingress_line[$];
+    logic [38:0] held_fwd[$];
+    int          owner;
+
+    // one credit at a time on the channels that hold the slots, none held
+    places[RX_FWDH]  = 1;
+    places[RX_HOMED] = 1;
+    starve[RX_FWDH]  = 1;
+    starve[RX_HOMED] = 1;
+    core_reset(4);
+    wait_ready();
+    workload_mode = 1;
+    fill_latencies();
+    for (int i = 0; i < 8; i++)
+      fwd_line.push_back(make_line(i % 8, 180, 93));
+    for (int j = 0; j < 14; j++)
+      wb_line.push_back(make_line(j % 8, 182 + j / 8, 93));
+    for (int k = 0; k < 4; k++)
+      ingress_line.push_back(make_line(k, 186, 93));
+    held_fwd = fwd_line[0:6];
+
+    // first fill, seven FwdData and nine Wb, then the eighth forward
+    own_lines(fwd_line, 0);
+    own_lines(wb_line[0:8], 2);
+    open_held_forwards(fwd_line, 3);
+    fill_slots(held_fwd, wb_line);
+    snoop_held.delete(fwd_line[7]);
+    wait_cycles(peer_latency + 30);
+    starve[RX_HOMED] = 0;
+    starve[RX_FWDH]  = 0;
+    drain();
+
+    // second fill, with the held credits spent on a Retry and one Wb
+    starve[RX_FWDH]  = 1;
+    starve[RX_HOMED] = 1;
+    if (granted[RX_FWDH] != 1 || granted[RX_HOMED] != 1)
+      fail($sformatf("slot reuse: agent holds %0d forward header and %0d home data credits, one each expected",
+                     granted[RX_FWDH], granted[RX_HOMED]));
+    own_lines(wb_line, 4);
+    own_lines(ingress_line, 1);
+    open_held_forwards(held_fwd, 2);
+    open_held_forwards(ingress_line, 5);
+    owner = owner_in_bench(wb_line[13]);
+    send_request((owner_in_bench(fwd_line[0]) + 6) % 8, OP_RDSHARED, fwd_line[0], 4'b0001);
+    peer_writeback(owner, wb_line[13]);
+    for (int i = 0; i < 200 && (granted[RX_FWDH] != 0 || granted[RX_HOMED] != 0); i++)
+      wait_cycles(1);
+    if (granted[RX_FWDH] != 0 || granted[RX_HOMED] != 0)
+      fail($sformatf("slot reuse: agent still holds %0d forward header and %0d home data credits",
+                     granted[RX_FWDH], granted[RX_HOMED]));
+    fill_slots(held_fwd, wb_line);
+
+    // eight one-flit responses wait in ingress
+    if (wb_credits != 4 || snp_credits != 4 || rsp_q.size() != 0)
+      fail($sformatf("slot reuse: %0d writeback and %0d snoop-response credits, %0d responses queued", wb_credits,
+                     snp_credits, rsp_q.size()));
+    for (int j = 9; j < 13; j++)
+      peer_writeback(owner_in_bench(wb_line[j]), wb_line[j]);
+    wait_cycles(5);
+    foreach (ingress_line[k])
+      answer_held_snoop(ingress_line[k]);
+    wait_cycles(40);
+    starve[RX_HOMED] = 0;
+    starve[RX_FWDH]  = 0;
+    drain();
+    workload_mode = 0;
+    default_knobs();
+  endtask
+
+  // Short peer and home latencies, so that the data buffer fills from the
+  // response side faster than the credits let it drain
+  task automatic fill_latencies();
+    peer_latency  = 4;
+    home_latency  = 8;
+    cpl_min       = 6;
+    cpl_max       = 10;
+  endtask
+
+  // The held forwards' snoop responses come back, and nine Wb follow
+  task automatic fill_slots(ref logic [38:0] held[$], ref logic [38:0] wbs[$]);
+    foreach (held[i])
+      snoop_held.delete(held[i]);
+    wait_cycles(40);
+    for (int j = 0; j < 9; j++)
+      peer_writeback(owner_in_bench(wbs[j]), wbs[j]);
+    wait_cycles(80);
+  endtask
+
   task automatic run_starve();
     string names[5];
     names = '{"snoop", "forward header", "forward data", "home header", "home data"};
@@ -2285,10 +2426,7 @@ module pfa_tb;
     places[RX_HOMEH] = 1;
     core_reset(4);
     wait_ready();
-    peer_latency  = 4;
-    home_latency  = 8;
-    cpl_min       = 6;
-    cpl_max       = 10;
+    fill_latencies();
     workload_mode = 1;
     for (int round = 0; round < 2; round++)
       buffer_fill(round);
@@ -2314,6 +2452,8 @@ module pfa_tb;
       drain();
       $display("starve: %s channel released, %0d completions so far", names[rx], model.count[EV_COMPLETES]);
     end
+
+    upper_slot_reuse();
   endtask
 
   // ==========================================================================
