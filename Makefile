@@ -112,7 +112,10 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # hold get buffers in front of them on the routed database
 # (scripts/hold_pins.py, flow/eco_hold.tcl with ECO_HOLD_PINS), and the ECO's
 # variant is signed off again: run 017's routed database missed hold by
-# 8.4 ps at one port path. Then the project's own checks run: the floorplan
+# 8.4 ps at one port path. The same stage runs, with or without hold pins,
+# where detailed routing left violations: its detailed route starts from
+# the routed wires and repairs them (run 019 ended iteration 24 with one
+# M3 spacing marker). Then the project's own checks run: the floorplan
 # check on the placed database, the others on the signed database. Each step
 # runs even where an earlier one misses, and the target fails unless the
 # verdict is SIGNOFF PASS and every own check passes. The repairing timing
@@ -123,6 +126,12 @@ HOLD_ECO_MARGIN_NS ?= 0.002
 HOLD_ECO_SETTINGS  = ECO_HOLD_BUFFERS=2 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_ROUTE_END_ITERATION=24
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
 OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
+# The late change's revision is then built from the signed base by its ECO
+# (eco/layout.mk) and signed off with its own configuration. Its own checks
+# run on the ECO's database and netlist; reset-x reads the base RTL, so the
+# late RTL's four-state reset is simulated only as the ECO's netlist.
+LATE_SIGNOFF_GRT_ITERATIONS ?= 5
+LATE_OWN_CHECKS = clock-tree final-check scan-flush reset-x-netlist
 
 signoff: final
 	status=0; signed=$(VARIANT); \
@@ -132,7 +141,8 @@ signoff: final
 	  signoff run signoff/pfa.toml -D variant=$(VARIANT) --out build/signoff/pfa_routed -j $(SIGNOFF_JOBS) \
 	    | tee build/signoff-pfa-routed.log; \
 	  pins=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
-	  if [ -n "$$pins" ]; then \
+	  markers=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt || true); \
+	  if [ -n "$$pins" ] || [ "$${markers:-0}" -gt 0 ]; then \
 	    env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco || status=1; \
 	    signed=$(ECO_VARIANT); \
 	  fi; \
@@ -144,6 +154,18 @@ signoff: final
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target VARIANT=$$signed CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
 	done; \
+	echo $$signed > build/signoff/pfa.variant; \
+	late=$${signed}_late; \
+	$(MAKE) --no-print-directory late-eco BASE_VARIANT=$$signed BASE_PLACE=$(VARIANT) LATE_CORES=$(NUM_CORES) \
+	  LATE_GRT_ITERATIONS=$(LATE_SIGNOFF_GRT_ITERATIONS) || status=1; \
+	signoff run signoff/pfa_eco.toml -D base=$$signed -D variant=$$late --out build/signoff/pfa_eco -j $(SIGNOFF_JOBS) \
+	  | tee build/signoff-pfa_eco.log; \
+	tail -1 build/signoff-pfa_eco.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for target in $(LATE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target VARIANT=$$late \
+	    CHAINS=$(FLOW_BUILD)/reports/asap7/pfa/$$late/scan_chains.rpt || status=1; \
+	done; \
+	echo $$late > build/signoff/pfa_eco.variant; \
 	exit $$status
 
 # ============================================================================

@@ -2,10 +2,11 @@
 # late_route.tcl  Detailed routing and fill of the late-change ECO
 # ============================================================================
 # Runs inside ORFS (make run) on the global route that eco/late_eco.tcl
-# kept. Untouched nets keep their wires; the router takes the rest.
+# kept, as eco/late_repair.tcl sized it. Untouched nets keep their wires;
+# the router takes the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_late_grt.odb 6_0_late_grt.sdc
+load_design 6_0_late_rep.odb 6_0_late_rep.sdc
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -32,8 +32,8 @@ DRT_LOCK                 ?= $(FLOW_BUILD)/drt.lock
 
 # Synthesis and the ECO run with the patched design description and their
 # own thread bound
-late-synth late-diff late-eco: DESIGN_JSON = $(LATE_JSON)
-late-synth late-diff late-eco: NUM_CORES = $(LATE_CORES)
+late-synth late-diff late-eco late-place late-repair late-route: DESIGN_JSON = $(LATE_JSON)
+late-synth late-diff late-eco late-place late-repair late-route: NUM_CORES = $(LATE_CORES)
 
 ORFS_LATE = $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
 
@@ -74,23 +74,49 @@ $(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
 # ============================================================================
 # ECO on the routed base
 # ============================================================================
-# The base variant's folders are only read. The edits end with the
-# incremental global route. Detailed routing of the whole block needs up to
-# 35 GB, so its session runs under the routing lock.
-late-eco: late-diff
+# The base variant's folders are only read. Three stages, each with its own
+# database, so that a stage starts again from the one before it:
+#   late-place   the edits, placement, design repair and the incremental
+#                global route (eco/late_eco.tcl): 6_0_late_grt.odb
+#   late-repair  setup repair by sizing (eco/late_repair.tcl): 6_0_late_rep.odb
+#   late-route   detailed routing and fill (eco/late_route.tcl), the final
+#                report and GDS
+# Detailed routing of the whole block needs up to 35 GB, so its session runs
+# under the routing lock.
+LATE_REPAIR_PASSES ?= 100
+
+.PHONY: late-place late-repair late-route
+
+late-eco: late-route
+	grep -h "^late-eco:" $(LATE_REPORTS)/late_eco_counts.txt
+
+late-place: late-diff
 	mkdir -p $(LATE_RESULTS) $(LATE_REPORTS)
-	rm -f $(LATE_RESULTS)/6_0_late_grt.* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
+	rm -f $(LATE_RESULTS)/6_0_late_* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
 	cp $(BASE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_0_base.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(LATE_RESULTS)/6_0_base.sdc
 	cp $(BASE_CHAINS) $(LATE_RESULTS)/6_0_base_chains.rpt
+	LATE_ODB=$(LATE_RESULTS)/6_0_base.odb LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt \
+	  $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/eco/late_cells.tcl > $(LATE_WORK)/base_cells.log
 	env LATE_PATCH=$(LATE_WORK)/patch.tcl LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
 	  LATE_REPAIR=$(LATE_REPAIR) LATE_GRT_ITERATIONS=$(LATE_GRT_ITERATIONS) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_eco.tcl RUN_LOG_NAME_STEM=6_0_late run
 	test -f $(LATE_RESULTS)/6_0_late_grt.odb
+
+late-repair: $(if $(LATE_FROM_REPAIR),,late-place)
+	test -f $(LATE_RESULTS)/6_0_late_grt.odb
+	rm -f $(LATE_RESULTS)/6_0_late_rep.* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
+	env LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
+	  LATE_REPAIR_PASSES=$(LATE_REPAIR_PASSES) \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_repair.tcl RUN_LOG_NAME_STEM=6_0_late_repair run
+	test -f $(LATE_RESULTS)/6_0_late_rep.odb
+
+late-route: $(if $(LATE_FROM_ROUTE),,late-repair)
+	test -f $(LATE_RESULTS)/6_0_late_rep.odb
+	rm -f $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
 	flock $(DRT_LOCK) env LATE_ROUTE_END_ITERATION=$(LATE_ROUTE_END_ITERATION) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_route.tcl RUN_LOG_NAME_STEM=6_0_late_route run
 	test -f $(LATE_RESULTS)/6_1_fill.odb
 	$(ORFS_LATE) do-6_report
 	$(ORFS_LATE) do-gds
 	test -f $(LATE_RESULTS)/6_final.gds
-	grep -h "^late-eco:" $(LATE_REPORTS)/late_eco_counts.txt
