@@ -112,10 +112,13 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # hold get buffers in front of them on the routed database
 # (scripts/hold_pins.py, flow/eco_hold.tcl with ECO_HOLD_PINS), and the ECO's
 # variant is signed off again: run 017's routed database missed hold by
-# 8.4 ps at one port path. The same stage runs, with or without hold pins,
-# where detailed routing left violations: its detailed route starts from
-# the routed wires and repairs them (run 019 ended iteration 24 with one
-# M3 spacing marker). Then the project's own checks run: the floorplan
+# 8.4 ps at one port path. The stage runs with or without hold pins: its
+# detailed route starts from the routed wires and repairs what the flow's
+# left (run 019 ended iteration 24 with one M3 spacing marker), and a net
+# over the slew limit gets a buffer for its farther loads (ECO_SLEW_SPLIT).
+# Then setup misses on the extraction are mended by threshold swaps alone,
+# to VT_ECO_SETUP_MARGIN ps (make eco-vt), which move no cell and no wire:
+# run 019 routed with -39.1 ps of setup, and 134 swaps gave +2.8 ps. Then the project's own checks run: the floorplan
 # check on the placed database, the others on the signed database. Each step
 # runs even where an earlier one misses, and the target fails unless the
 # verdict is SIGNOFF PASS and every own check passes. The repairing timing
@@ -123,13 +126,17 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # (runs/015).
 SIGNOFF_JOBS      ?= 8
 HOLD_ECO_MARGIN_NS ?= 0.002
-HOLD_ECO_SETTINGS  = ECO_HOLD_BUFFERS=2 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_ROUTE_END_ITERATION=24
+HOLD_ECO_SETTINGS  = ECO_HOLD_BUFFERS=2 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_ROUTE_END_ITERATION=24 \
+  ECO_HOLD_ONLY=1 ECO_SLEW_SPLIT=1 ECO_SLEW_CELL=BUFx6f_ASAP7_75t_SL
+VT_ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
 OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 # The late change's revision is then built from the signed base by its ECO
 # (eco/layout.mk) and signed off with its own configuration. Its own checks
 # run on the ECO's database and netlist; reset-x reads the base RTL, so the
 # late RTL's four-state reset is simulated only as the ECO's netlist.
+# LATE_REVISION=0 stops after the base revision.
+LATE_REVISION ?= 1
 LATE_SIGNOFF_GRT_ITERATIONS ?= 5
 LATE_OWN_CHECKS = clock-tree final-check scan-flush reset-x-netlist
 
@@ -141,11 +148,9 @@ signoff: final
 	  signoff run signoff/pfa.toml -D variant=$(VARIANT) --out build/signoff/pfa_routed -j $(SIGNOFF_JOBS) \
 	    | tee build/signoff-pfa-routed.log; \
 	  pins=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
-	  markers=$$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt || true); \
-	  if [ -n "$$pins" ] || [ "$${markers:-0}" -gt 0 ]; then \
-	    env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco || status=1; \
-	    signed=$(ECO_VARIANT); \
-	  fi; \
+	  env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco || status=1; \
+	  $(MAKE) --no-print-directory eco-vt VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) || status=1; \
+	  signed=$(ECO_VARIANT)_vt; \
 	fi; \
 	signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
 	  | tee build/signoff-pfa.log; \
@@ -155,6 +160,7 @@ signoff: final
 	  $(MAKE) --no-print-directory $$target VARIANT=$$signed CHAINS=$(REPORTS)/scan_chains.rpt || status=1; \
 	done; \
 	echo $$signed > build/signoff/pfa.variant; \
+	[ "$(LATE_REVISION)" = 1 ] || exit $$status; \
 	late=$${signed}_late; \
 	$(MAKE) --no-print-directory late-eco BASE_VARIANT=$$signed BASE_PLACE=$(VARIANT) LATE_CORES=$(NUM_CORES) \
 	  LATE_GRT_ITERATIONS=$(LATE_SIGNOFF_GRT_ITERATIONS) || status=1; \

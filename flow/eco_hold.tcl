@@ -174,10 +174,70 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
     report_checks -path_delay min -to $pin -format end
   }
   utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] endpoints"
-} else {
+} elseif {![env_var_exists_and_non_empty ECO_HOLD_ONLY] || !$::env(ECO_HOLD_ONLY)} {
   repair_design -verbose {*}$design_args
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+}
+# ECO_SLEW_SPLIT: a net over the slew limit on the routed extraction gets a
+# buffer of ECO_SLEW_CELL for the half of its loads farthest from its
+# driver, at that half's centre. Run 019's routed database had 19 pins over
+# 320 ps at the slow corner, all on one net of 35 loads behind a BUFx6f,
+# which a faster flavour of the same buffer did not bring under the limit.
+if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT] && $::env(ECO_SLEW_SPLIT)} {
+  set slew_cell [lindex [get_lib_cells */$::env(ECO_SLEW_CELL)] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set slow_nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 516 "slew report names $name, which is not one pin"
+      }
+      dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+    }
+  }
+  set split 0
+  foreach net [dict keys $slow_nets] {
+    set net_name [$net getName]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 517 "net $net_name is over the slew limit but has no driver cell and two loads: not split"
+      continue
+    }
+    lassign $driver dx dy
+    set far [lrange [lsort -real -decreasing -index 0 [lmap load $loads {
+      lassign $load iterm x y
+      list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+    }]] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+      lassign $entry distance iterm x y
+      lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {$sum_x / [llength $far] / $dbu}]
+    set cy [expr {$sum_y / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $cx $cy] \
+      -buffer_name eco_slew_buf_$split -net_name eco_slew_net_$split
+    utl::info FLW 518 [format "net %s: %d of %d loads behind eco_slew_buf_%d at (%.1f, %.1f) um" \
+      $net_name [llength $far] [llength $loads] $split $cx $cy]
+    incr split
+  }
+  utl::info FLW 519 "$split nets over the slew limit split"
 }
 slack_line "after repair, new nets estimated"
 # A resized cell stays locked from above, and a locked cell that grew

@@ -79,6 +79,41 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
+# Drivers of nets over the slew limit go to SLVT too, a round at a time.
+# Run 019's routed database had 19 pins over 320 ps at the slow corner, all
+# on one net of 35 loads behind a BUFx6f in LVT.
+for {set round 1} {$round <= 3} {incr round} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 532 "slew report names $name, which is not one pin"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set faster [pfa_faster_master [$inst getMaster]]
+    if {$faster ne ""} {
+      $inst swapMaster $faster
+      incr changed
+    }
+  }
+  utl::info FLW 531 [format "slew round %d: %d drivers of nets over the limit, %d to SLVT" $round [dict size $drivers] $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+
 # ECO_SRAM_LEAD_PS: an SRAM clock driver whose pins lead the register mean
 # by more than this at the slow corner (nominal delays) goes to a slower
 # flavour. Run 017's data-buffer pair 1 led by 80.7 ps against the bound of

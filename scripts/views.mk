@@ -3,8 +3,9 @@
 # ============================================================================
 
 VIEWS              ?= pfa
-VIEWS_BASE          = south_k_eco
-VIEWS_BASE_SIGNOFF  = pfa_k_eco
+# The base revision's signed variant, as make signoff records it
+VIEWS_BASE         ?= $(or $(shell cat $(CURDIR)/build/signoff/pfa.variant 2>/dev/null),south_eco)
+VIEWS_BASE_SIGNOFF ?= pfa
 VIEWS_OUT           = $(CURDIR)/build/views/$(VIEWS)
 VIEWS_WORK          = $(VIEWS_OUT)/work
 VIEWS_THREADS       = 3
@@ -18,7 +19,8 @@ VIEWS_CORNERS = slow:WC:SS typical:TC:TT fast:BC:FF
 VIEWS_MODES   = func shift
 
 # Without VARIANT on the command line, the views are the base revision's.
-# A revision's sign-off record is build/signoff/VIEWS, the base's pfa_k_eco.
+# A revision's sign-off record is build/signoff/VIEWS, the base's that of
+# make signoff (build/signoff/pfa).
 views views-check: VARIANT = $(VIEWS_BASE)
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/$(if $(filter $(VIEWS_BASE),$(VARIANT)),$(VIEWS_BASE_SIGNOFF),$(VIEWS))
 

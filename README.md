@@ -64,12 +64,18 @@ sign-off is that of `south_k_eco`.
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
 completion is written into it, and the reset of bank 0's `write_valid_q` in
-`pfa_dir_bank`, whose input is already low one cycle into reset. In the late change
-revision the first of these survives too, with `u_dbuf.fwd_release` stuck at
-1 in the release count of data-buffer slot 16, for which no test has been
-written yet (runs/018). The bench
-steps that target an entry or slot number rely on the lowest free one being
-taken, which the specification leaves open.
+`pfa_dir_bank`, whose input is already low one cycle into reset. In the late
+change revision the first of these survives too; a k-induction proof of the
+unit against its mutant, run outside the repository, found no difference at
+the unit's outputs while the head is valid, and the sign-off's own
+equivalence check did not finish on the whole design, so it stays listed.
+The late revision's other survivor, `u_dbuf.fwd_release` stuck at 1 in the
+release count of data-buffer slot 16, is caught since the `starve` run ends
+with `upper_slot_reuse`, which fills the data buffer twice so that a
+forward's data ends in slot 16 while ingress responses retake freed slots
+(runs/018: 29 of 30 in both revisions). The bench steps that target an entry
+or slot number rely on the lowest free one being taken, which the
+specification leaves open.
 
 ## Tools
 
