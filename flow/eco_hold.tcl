@@ -185,18 +185,12 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
 # 320 ps at the slow corner, all on one net of 35 loads behind a BUFx6f,
 # which a faster flavour of the same buffer did not bring under the limit.
 if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT] && $::env(ECO_SLEW_SPLIT)} {
+  source $::env(PFA_FLOW)/slew_pins.tcl
   set slew_cell [lindex [get_lib_cells */$::env(ECO_SLEW_CELL)] 0]
   set dbu [$block getDbUnitsPerMicron]
-  sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set slow_nets [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {[llength $pin] != 1} {
-        utl::error FLW 516 "slew report names $name, which is not one pin"
-      }
-      dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
-    }
+  foreach pin [pfa_slew_violators] {
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
   }
   set split 0
   foreach net [dict keys $slow_nets] {

@@ -82,26 +82,16 @@ for {set round 1} {$round <= 20} {incr round} {
 # Drivers of nets over the slew limit go to SLVT too, a round at a time.
 # Run 019's routed database had 19 pins over 320 ps at the slow corner, all
 # on one net of 35 loads behind a BUFx6f in LVT.
+source $::env(PFA_FLOW)/slew_pins.tcl
 for {set round 1} {$round <= 3} {incr round} {
-  sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {[llength $pin] != 1} {
-        utl::error FLW 532 "slew report names $name, which is not one pin"
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
+  foreach pin [pfa_slew_violators] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
     }
   }
   set changed 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
+  foreach inst [dict keys $drivers] {
     set faster [pfa_faster_master [$inst getMaster]]
     if {$faster ne ""} {
       $inst swapMaster $faster
