@@ -325,11 +325,12 @@ measured it.
        (``south_l``) costs the pair's read path 38 ps, and setup at global
        route falls from +10.9 to -18.6 ps.
      - medium
-     - None yet: the taps are too coarse for a lead of 60 to 80 ps at that
-       pair. A delay cell after a tap 75 to 80 ps ahead would close it; it
-       has not been built or run.
-     - ``make clock-tree-grt`` on ``south_k`` and ``south_l`` (run 016);
-       ``make clock-tree`` on the routed ``south_k``
+     - A group that misses its aim by 10 ps or more on every tap takes the
+       LVT or RVT flavour of its ``BUFx12`` driver, whichever comes nearer
+       (``flow/sram_clocks.tcl``): the pair took LVT, 2.7 ps off the aim.
+     - ``make clock-tree-grt`` on ``south_m`` (run 019); ``make clock-tree``
+       on run 019's signed database: 50.3 to 68.4 ps ahead at the slow
+       corner, 32.9 to 52.2 ps at the fast
    * - C7
      - The timing ECO's buffers in the bank channels are detoured by the
        bounded incremental route, and setup falls from +13.6 to -789.5 ps
@@ -341,6 +342,21 @@ measured it.
        gets worse.
      - ``make eco-vt`` on run 013's database: 50 cells to SLVT, setup +13.6
        to +26.0 ps on the flow's extraction, hold unchanged
+   * - C8
+     - The rebuilt base, with only the SRAM driver changed, routes
+       differently: detailed routing ends at iteration 24 with one M3
+       spacing marker, setup at -39.1 ps over 100 endpoints behind a
+       buffer tree of 27 and 18 loads, and one net of 35 loads at 334 ps
+       of slew against 320 (run 019).
+     - high
+     - ``make signoff`` always runs the routed-database ECO, whose
+       detailed route starts from the wires and clears markers; a net over
+       the slew limit gets a buffer for its farther half of loads
+       (``ECO_SLEW_SPLIT``); then threshold swaps to 5 ps of setup
+       (``make eco-vt``, which also swaps drivers of slow nets).
+     - ``make signoff`` on run 019's routed database: the ECO's route
+       reached 0 violations at its iteration 10, the split net passed, and
+       149 swaps took setup from -41.1 to +6.5 ps; sign-off passed (run 019)
 
 4 Late change review
 ====================

@@ -15,19 +15,20 @@ Its ports and protocol are defined in the interface specification. This
 note gives what the chip needs to place, clock, reset, test, power and time
 the block.
 
-Every figure names the run that made it. *Run 017* is the routed base
-revision (variant ``south_k_eco``, runs/017): the routed ``south_k`` with a
-hold ECO of 10 buffers at 5 port-path endpoints (``make eco
-VARIANT=south_k``). *Sign-off of run 017* is ``signoff run signoff/pfa.toml
--D variant=south_k_eco --out build/signoff/pfa_k_eco``. *The views run* is
-``make views`` on that database (views ``pfa``, section 10). Sign-off of
-run 017 ended SIGNOFF PASS. The items still open are listed in section 11.
+Every figure names the run that made it. *Run 019* is the routed base
+revision that ``make signoff`` built (variant ``south_eco_vt``, runs/019):
+the routed ``south`` with a routed-database ECO of two hold buffers and one
+buffer on a slow net, then 149 threshold swaps. *Sign-off of run 019* is
+``signoff run signoff/pfa.toml -D variant=south_eco_vt --out
+build/signoff/pfa``, which ``make signoff`` runs. *The views run* is ``make
+views`` on that database (views ``pfa``, section 10). Sign-off of run 019
+ended SIGNOFF PASS. The items still open are listed in section 11.
 
 1 Block
 =======
 
 The block's physical figures are listed in the following table (sign-off of
-run 017 unless stated).
+run 019 unless stated).
 
 .. list-table:: Block
    :header-rows: 1
@@ -42,9 +43,9 @@ run 017 unless stated).
      - 8 x ``fakeram_256x128`` in one row on the south edge, 4 x
        ``fakeregfile_128x64`` in the logic band above it; 12,359 um2
    * - standard cells
-     - 67,150 placed, 9,998 um2; 10,041 registers
+     - 67,189 placed, 10,002 um2; 10,041 registers
    * - signal routing
-     - M2 to M7, 909,647 um of wire
+     - M2 to M7, 910,675 um of wire
    * - supply grid
      - M1 and M2 rails, M5 to M7 straps, an M8 and M9 mesh at 10.8 um
    * - supply pins
@@ -144,12 +145,12 @@ enters 0.3 um to its west. The block's tree is built and routed, and the top
 balances its own tree against the block's insertion delay.
 
 The measured insertion delay of ``clk_core`` is listed in the following
-table. The register figures are from the clock-tree report of run 017
-(``make clock-tree VARIANT=south_k_eco``, extracted, nominal delays). The mean
+table. The register figures are from the clock-tree report of run 019
+(``make clock-tree VARIANT=south_eco_vt``, extracted, nominal delays). The mean
 arrival is the sign-off figure against which every port budget is taken
 (section 6), with the 5% derates of the sign-off constraints.
 
-.. list-table:: clk_core insertion delay and skew, run 017
+.. list-table:: clk_core insertion delay and skew, run 019
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -158,47 +159,47 @@ arrival is the sign-off figure against which every port budget is taken
      - Typical
      - Fast
    * - earliest register (clock-tree report)
-     - 263.9 ps
+     - 265.4 ps
      - not measured
-     - 178.6 ps
+     - 180.1 ps
    * - mean register (clock-tree report)
-     - 290.8 ps
+     - 291.7 ps
      - not measured
-     - 198.4 ps
+     - 198.9 ps
    * - latest register, the insertion delay (clock-tree report)
-     - 314.6 ps
+     - 314.9 ps
      - not measured
-     - 220.8 ps
+     - 218.2 ps
    * - skew between registers (clock-tree report)
-     - 50.7 ps
+     - 49.5 ps
      - not measured
-     - 42.3 ps
-   * - mean arrival, both modes (sign-off of run 017)
-     - 285.0 ps
-     - 226.2 ps
-     - 194.9 ps
+     - 38.1 ps
+   * - mean arrival, both modes (sign-off of run 019)
+     - 285.9 ps
+     - 226.8 ps
+     - 195.4 ps
    * - SRAM clock pins ahead of the register mean (clock-tree report)
-     - 51.4 to 80.7 ps
+     - 50.3 to 68.4 ps
      - not measured
-     - 34.0 to 56.9 ps
+     - 32.9 to 52.2 ps
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew
-at every corner, and run 017 meets both at both corners. The clock-tree
+at every corner, and run 019 meets both at both corners. The clock-tree
 report also requires every SRAM clock pin to lie 0 to 80 ps ahead of the
-register mean. One pin, ``u_dbuf.g_sram[3].u_sram.u_macro/rclk``, is 80.7 ps
-ahead at the slow corner (section 11). Sign-off of run 017 reads 49.1 ps of
-skew and a worst clock slew of 32.8 ps at the typical corner, against 60 ps.
+register mean, and every pin does at both corners; data-buffer pair 1 has an
+LVT driver for that (specification, section 7.1). Sign-off of run 019 reads
+47.8 ps of skew and a worst clock slew of 34.0 ps, against 60 ps.
 
-The mean ``clk_ring`` arrival is 61.4 ps (slow), 46.7 ps (typical) and
-39.0 ps (fast) in the sign-off of run 017.
+The mean ``clk_ring`` arrival is 60.1 ps (slow), 45.5 ps (typical) and
+37.7 ps (fast) in the sign-off of run 019.
 
 The timing views carry the insertion delay at the clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so that the top
 can balance its leaves to them. Their values from the views run are listed in
 the following table (rise, fall). The late values include the 5% derate of
-section 6. At the slow corner the latest arc is 327.4 ps, where the
-clock-tree report reads 314.6 ps nominal for the latest register. That is
-2.9 ps less than the derate alone would give, and the difference has not
+section 6. At the slow corner the latest arc is 327.1 ps, where the
+clock-tree report reads 314.9 ps nominal for the latest register. That is
+3.5 ps less than the derate alone would give, and the difference has not
 been traced.
 
 .. list-table:: Clock tree arcs of the timing views, views run
@@ -211,20 +212,20 @@ been traced.
      - ``clk_ring`` min
      - ``clk_ring`` max
    * - slow
-     - 195.8, 205.6 ps
-     - 303.7, 327.4 ps
-     - 46.8, 51.4 ps
-     - 54.5, 59.2 ps
+     - 208.9, 217.7 ps
+     - 304.0, 327.1 ps
+     - 45.9, 50.4 ps
+     - 52.8, 57.3 ps
    * - typical
-     - 155.9, 161.9 ps
-     - 245.0, 264.2 ps
-     - 36.9, 38.6 ps
-     - 43.6, 45.5 ps
+     - 163.8, 169.4 ps
+     - 244.6, 260.4 ps
+     - 36.0, 37.6 ps
+     - 41.9, 43.6 ps
    * - fast
-     - 134.1, 138.5 ps
-     - 216.0, 230.6 ps
-     - 31.7, 32.0 ps
-     - 38.0, 38.6 ps
+     - 139.2, 143.5 ps
+     - 213.3, 225.2 ps
+     - 30.7, 31.0 ps
+     - 36.2, 36.7 ps
 
 4 Resets
 ========
@@ -281,7 +282,7 @@ node when it starts is lost.
 ====================
 
 Every flop is a scan flop, stitched by location into 8 chains of 1,255 and
-1,256 flops (scan flush of the routed netlist, run 017). The scan ports are
+1,256 flops (scan flush of the routed netlist, run 019). The scan ports are
 listed in the following table.
 
 .. list-table:: Scan ports
@@ -375,17 +376,17 @@ The stand-alone SDCs of the views hold the same budgets as plain numbers
 against the clock pin: the arrival at the register that sign-off takes as
 the mean is added to every input delay and taken from every output delay.
 In the views run at the slow corner, for example, the ``req_*`` inputs have
-755.9 ps (450 ps plus the 305.9 ps late arrival) and their hold side
-264.1 ps (the early arrival).
+756.6 ps (450 ps plus the 306.6 ps late arrival) and their hold side
+265.3 ps (the early arrival).
 
 7 Timing at sign-off
 ====================
 
-The worst slacks of sign-off of run 017 are listed in the following table.
+The worst slacks of sign-off of run 019 are listed in the following table.
 The views run reproduced every one of them from the stand-alone SDCs of
 section 10 with the kit's Liberty and the views' netlist and SPEF.
 
-.. list-table:: Worst slack, sign-off of run 017
+.. list-table:: Worst slack, sign-off of run 019
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -395,36 +396,36 @@ section 10 with the kit's Liberty and the views' netlist and SPEF.
      - Fast
      - Limit
    * - functional, setup
-     - +10.7 ps
-     - +222.9 ps
-     - +285.6 ps
+     - +6.5 ps
+     - +214.9 ps
+     - +295.6 ps
      - 0
    * - functional, hold
-     - +25.9 ps
-     - +13.9 ps
-     - +2.1 ps
+     - +28.1 ps
+     - +14.7 ps
+     - +4.2 ps
      - 0
    * - shift, setup
-     - +758.0 ps
-     - +836.5 ps
-     - +877.4 ps
+     - +757.3 ps
+     - +835.4 ps
+     - +876.3 ps
      - 0
    * - shift, hold
-     - +25.9 ps
-     - +13.9 ps
-     - +2.1 ps
+     - +28.1 ps
+     - +14.7 ps
+     - +4.2 ps
      - 0
 
 8 Power and IR drop
 ===================
 
-The block's power and static IR drop in sign-off of run 017 are listed in
+The block's power and static IR drop in sign-off of run 019 are listed in
 the following table. Power is taken at the typical corner with the activity
 of the testbench workload run. The drop is static, with ideal supplies on
 the M9 pin straps (16 shapes of ``VDD``, 17 of ``VSS``), so it is the
 block's own share and comes on top of the chip grid's drop at those straps.
 
-.. list-table:: Power and static IR drop, sign-off of run 017
+.. list-table:: Power and static IR drop, sign-off of run 019
    :header-rows: 1
    :widths: 50 50
 
@@ -470,30 +471,32 @@ its pins. The revisions are listed in the following table.
      - Views
    * - base
      - ``pfa``
-     - ``south_k_eco``
-     - the flow to 6_final (``south_k``) and ``make eco VARIANT=south_k``
-       (run 017)
+     - ``south_eco_vt``
+     - ``make signoff``: the flow to 6_final (``south``), the routed-database
+       ECO (``south_eco``) and threshold swaps (run 019)
      - ``make views``, into ``build/views/pfa``
    * - late change
      - ``pfa_eco``
-     - ``south_k_late``
-     - ``make late-eco BASE_VARIANT=south_k``, on the routed ``south_k``
-     - none yet (``make views VARIANT=south_k_late VIEWS=pfa_eco``, into
+     - ``south_eco_vt_late`` from ``make signoff``; run 020 built
+       ``south_k_eco_late``
+     - ``make late-eco BASE_VARIANT=V``, on a routed base
+     - none yet (``make views VARIANT=V_late VIEWS=pfa_eco``, into
        ``build/views/pfa_eco``, once it is routed and signed off)
 
 The chip selects a revision by the views folder that its macro entry names
 (LEF, GDS and Liberty). The views of a revision are made only from a
 database that its own sign-off run has judged: the base's from
-``build/signoff/pfa_k_eco``, any other from ``build/signoff/VIEWS`` (or the
-folder given as ``VIEWS_SIGNOFF``). ``make views`` stops before writing
-anything when that record is missing or was made on another database.
+``build/signoff/pfa``, which ``make signoff`` writes, any other from
+``build/signoff/VIEWS`` (or the folder given as ``VIEWS_SIGNOFF``). ``make
+views`` stops before writing anything when that record is missing or was
+made on another database.
 
 The late change is specified, and the whole testbench passes on the patched
-RTL (runs/018). Its ECO database is placed but not routed: 19,322 cells are
-added and 12,830 removed, none moved or resized, and the repair of the new
-logic stops on ``dont_touch`` cells. It has no sign-off record, so it has no
-views yet, and that its pins match the base's has not been checked. Until
-then the chip can use the base revision only.
+RTL (runs/018). Its ECO database is placed and sized but not routed (run
+020): 16,836 cells are added and 11,051 removed, 60 base cells moved and 195
+resized, and setup stands at -94.6 ps on the flow's estimate. It has no
+sign-off record, so it has no views yet, and that its pins match the base's
+has not been checked. Until then the chip can use the base revision only.
 
 10 Views
 ========
@@ -560,7 +563,8 @@ sequential libraries without that condition, as sign-off does. A chip team
 that times the block stand-alone in shift mode needs the same copies.
 
 The views run on run 017 took 650 s with 3 threads and one session at a
-time, on a machine shared with other runs. Each of the nine timing sessions
+time, on a machine shared with other runs; the run on run 019's database
+was not timed. Each of the nine timing sessions
 took about 40 to 60 s, the read-back and the six SDC checks about 190 s.
 The views take 854 MB, most of it the database, the GDS and the three SPEF
 copies of 176 MB each.
@@ -574,31 +578,33 @@ against 5% for the rest), the arcs of the timing views that pass through an
 SRAM, the slow and fast slacks of section 7 wherever an SRAM lies on the
 path, the SRAMs' 61.1 mW, and the total power and IR drop built on it.
 
-Sign-off of run 017 passed all 28 checks that apply, in both modes at every
+Sign-off of run 019 passed all 28 checks that apply, in both modes at every
 corner (SIGNOFF PASS). Antenna rules are not checked, because the kit has
 none. The items still open are listed in the following table
-(``signoff/pending`` and runs/017).
+(``signoff/pending`` and runs/019, runs/020).
 
-.. list-table:: Open items of run 017
+.. list-table:: Open items of run 019
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - State
-   * - SRAM clock lead
-     - ``u_dbuf.g_sram[3].u_sram.u_macro/rclk`` is 80.7 ps ahead of the
-       register mean at the slow corner, against 80 ps (clock-tree report of
-       run 017, section 3). A later tap for that SRAM pair passed at global
-       route and cost its read path 38 ps of setup (runs/016).
    * - late change
-     - ECO database placed, not routed, not signed off, no views (section 9)
+     - ECO database placed and sized, not routed, not signed off, no views
+       (section 9)
+   * - rebuild
+     - ``make signoff`` rebuilt the base from an empty ``build/`` at one
+       commit and ran its rewritten post-route stages at the next on the
+       same routed database (runs/019); one uninterrupted run at the later
+       commit has not been made
 
-The timing views hold one table per arc. At the fast corner the view gives
+The timing views hold one table per arc. In the views of run 017's
+database, at the fast corner the view gives
 ``snp_valid`` a rising edge 303.9 to 307.5 ps after the clock edge at 2.9 to
 5.8 fF, where stand-alone timing of the block with its derates reads
 288.0 ps early and 327.4 ps late at the 5 fF load, at the output buffer
 (views run, then ``sta`` on its fast-corner netlist, SPEF and functional
 SDC). A top that reads hold against the view without derating the block's
 arcs therefore sees that output about 16 ps later than the block's own
-early timing. The timing views were not compared with flat timing of the
-block in a top.
+early timing; this comparison was not made again on run 019's views. The
+timing views were not compared with flat timing of the block in a top.

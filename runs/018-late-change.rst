@@ -83,6 +83,21 @@ two-sector message model cut to one line and one entry 1,216,884 states in
 failing variants, two of them new (the drain rule of race 10 and the way
 mark of a draining entry), fail as required.
 
+A later bench step, ``upper_slot_reuse`` at the end of the ``starve`` run
+(commit ``7144552``), fills the data buffer twice so that a forward's data
+job ends in slot 16 while ingress responses retake freed slots; the
+``fwd_release`` mutant frees slot 16 while its data waits, and the bench
+reads a corrupt home data flit (cycle 16,572 in the late revision, 16,733 in
+the base), with the unmutated RTL passing in both. ``signoff run
+signoff/pfa_eco.toml --only lock,design,bench,coverage,mutants`` then gave
+29 of 30 mutants and 20 of 20 control mutants, and the same five groups of
+``signoff/pfa.toml`` 29 of 30 and 19 of 20; the coverage figures did not
+change. The place 3 reset mutant stays listed: a k-induction proof of
+``pfa_rsp_in`` against its mutant, with the head's consumer modelled as in
+``pfa_lookup``, found the outputs equal while the head is valid, but it
+rests on a hand-written invariant, was run outside the repository, and the
+consumer side was read, not proved.
+
 ECO on the routed base
 ======================
 

@@ -254,3 +254,33 @@ did not produce the figure.
      - -
      - -
      - 018-late-change
+   * - 019 south
+     - ``f96786e``
+     - ``make signoff`` from a clean clone: synthesis to GDS and sign-off (SIGNOFF FAIL: one routing marker, setup, slew of one net)
+     - -39.1 (sign-off, extracted)
+     - -1.075
+     - -4.3 (sign-off, fast corner)
+     - 0
+     - 1 after 24 iterations
+     - 10,002 (sign-off)
+     - 019-clean-signoff
+   * - 019 south_eco_vt
+     - ``d8150a0``
+     - ``make signoff`` post-route stages on the same database: hold and slew ECO, threshold swaps, whole sign-off (SIGNOFF PASS)
+     - +6.5 (sign-off, extracted)
+     - 0
+     - +4.2 (sign-off, fast corner)
+     - 0, incremental
+     - 0 after 10 iterations
+     - 10,002 (sign-off)
+     - 019-clean-signoff
+   * - 020 south_k_eco_late
+     - ``58025db``
+     - late change ECO on south_k_eco with substitutions: placed, repaired by sizing; not routed
+     - -94.6 (flow's estimate)
+     - -
+     - -
+     - congested (incremental)
+     - -
+     - -
+     - 020-late-eco

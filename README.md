@@ -12,54 +12,59 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 (`fakeram_256x128`), 4 data-buffer SRAMs (`fakeregfile_128x64`) and about
 64,100 synthesized and 67,150 placed cells (32 table entries).
 
-![Routed pfa, run 017](runs/images/pfa_south_017_routed.png)
+![Routed pfa, run 019](runs/images/pfa_south_019_routed.png)
 
 ## Status
 
-The base revision is signed off: `signoff run signoff/pfa.toml` on run 017's
-database (`south_k_eco`) gives SIGNOFF PASS in both modes at every corner
-(runs/017, figures in `runs/signoff.csv`). The RTL is frozen at commit
-`f2b7edd`, and the outline is fixed from its placed cell area (die 183.60 um
-square, 33,709 um2). Run 017 is the bounded clock tree of run 016 on run
-013's placement, routed to zero violations, with a hold ECO of 10 buffers at
-the 5 port paths that sign-off found within 2 ps of hold. The project's own
-clock-tree check passes insertion and skew at both corners and misses its
-SRAM clock lead bound by 0.7 ps at one data-buffer SRAM pin; the other own
-checks pass. `make signoff` runs the same stages, but has not yet been run
-from a clean checkout.
+The base revision is signed off: `make signoff` rebuilt it from a clean
+clone, and `signoff run signoff/pfa.toml` on the result (`south_eco_vt`)
+gives SIGNOFF PASS in both modes at every corner, with every own check
+passing (runs/019, figures in `runs/signoff.csv`). The rebuild ran from an
+empty `build/` at commit `f96786e` through synthesis, placement (equal to
+run 013's), the tree, routing and GDS; that commit's post-route stages
+left one routing marker, -39.1 ps of setup and one slow net, so they were
+rewritten and `make signoff` at `d8150a0` ran them again on the same routed
+database (the earlier stages were up to date): the routed-database ECO
+(hold buffers, a buffer on the slow net, a route from the routed wires) and
+threshold swaps. A rebuild from an empty `build/` at `d8150a0` itself has
+not been run. The RTL is frozen at commit `f2b7edd`, and the outline is
+fixed from its placed cell area (die 183.60 um square, 33,709 um2).
 
 The late change (level `pfa_eco`) is specified, reviewed, modelled and
 written as an RTL patch, and its bench, coverage and mutants pass on the
-patched RTL. Its ECO on the routed base is placed (19,322 new and 12,830
-removed cells, none moved or resized) but not routed, so `pfa_eco` has no
-layout and is not signed off (runs/018). Every open item stands in
-`signoff/pending` with its figure.
+patched RTL. Its ECO on the routed base substitutes 3,003 base nets and
+rebuilds 688 end points (16,836 new and 11,051 removed cells, 60 moved and
+195 resized), and is repaired by sizing to -94.6 ps of setup on the flow's
+estimate; it is not routed, so `pfa_eco` has no layout and is not signed
+off (runs/020). `make signoff` builds that revision after the base, but has
+not yet run it. Every open item stands in `signoff/pending` with its
+figure, and no release has been made.
 
 Targets against measured results are listed below. Each figure names the run
-record in `runs/` that made it and the commit it was made at; run 017's
-sign-off is that of `south_k_eco`.
+record in `runs/` that made it and the commit it was made at; run 019's
+sign-off is that of `south_eco_vt`.
 
 | Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/017, runs/018; f300268 |
-| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/017; f300268 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/019, runs/018; d8150a0 |
+| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/019; d8150a0 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
-| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,150 placed cells, 55,142 logic cells) | 32 | runs/017; f300268 |
-| Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/017; f300268 |
-| Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,152 um2 of cells and taps in 18,462 um2) | no layout | runs/017; a1dbd23 |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 1,256 to 1,258 flops placed | runs/017, runs/018; f300268 |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/017, runs/018; f300268 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (two survivors listed) | runs/017, runs/018; f300268 |
-| Setup and hold at every corner, both modes | no negative slack | setup +10.7 ps (slow), hold +2.1 ps (fast) | no layout | runs/017; f300268 |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.6 ps, 50.7 ps between registers, extracted (fast corner 220.8 ps, 42.3 ps) | no layout | runs/017; f300268 |
-| SRAM clock lead | 0 to 80 ps ahead of the register mean | 34.0 to 80.7 ps, over at one data-buffer SRAM pin | no layout | runs/017; f300268 |
-| Clock slew | 60 ps | 32.8 ps | no layout | runs/017; f300268 |
-| Slew, capacitance | sign-off limits | pass | no layout | runs/017; f300268 |
-| SLVT share | at most 35% of cells | 14.0% of logic cells, routed | no layout | runs/017; a1dbd23 |
-| Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/017; f300268 |
-| DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/017; f300268 |
-| Power | | 75.7 mW at the workload | no layout | runs/017; f300268 |
-| Moved plus resized cells in the ECO | at most 300 | | 0 (placed) | runs/018; f300268 |
+| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,189 placed cells, 55,142 logic cells) | 32 | runs/019; d8150a0 |
+| Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/019; d8150a0 |
+| Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,157 um2 of cells and taps in 18,462 um2) | no layout | runs/019; d8150a0 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 1,256 to 1,258 flops placed | runs/019, runs/020; d8150a0, 58025db |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/019, runs/018; d8150a0, 7144552 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/019, runs/018; d8150a0, 7144552 |
+| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | -94.6 ps setup, flow's estimate after sizing; no route | runs/019, runs/020; d8150a0, 58025db |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/019; d8150a0 |
+| SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/019; d8150a0 |
+| Clock slew | 60 ps | 34.0 ps | no layout | runs/019; d8150a0 |
+| Slew, capacitance | sign-off limits | pass | no layout | runs/019; d8150a0 |
+| SLVT share | at most 35% of cells | 13.9% of logic cells, routed | no layout | runs/019; d8150a0 |
+| Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/019; d8150a0 |
+| DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/019; d8150a0 |
+| Power | | 75.7 mW at the workload | no layout | runs/019; d8150a0 |
+| Moved plus resized cells in the ECO | at most 300 | | 255 (placed and sized, not routed) | runs/020; 58025db |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -100,18 +105,22 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads and
-runs `signoff run signoff/pfa.toml` on the routed database. Endpoints that
-it finds within 2 ps of hold then get two buffers each on the routed
-database (`scripts/hold_pins.py`, `flow/eco_hold.tcl` with
-`ECO_HOLD_PINS`), the ECO's variant is signed off again, and the own checks
-run on it. The target fails unless the verdict is SIGNOFF PASS and every
-check passes. It takes hours and runs outside CI. The repairing timing ECO
-(`make eco` without `ECO_HOLD_PINS`, runs 011 to 015) runs only with
-`TIMING_ECO=1`: on run 013's database its new nets in the bank channels
-detoured and setup fell to -789.5 ps (runs/015). `make eco-vt` mends setup
-by threshold swaps alone, which move no cell and change no wire
-(`flow/eco_vt.tcl`; on run 013's database 50 cells took setup from +13.6 to
-+26.0 ps on the flow's extraction).
+runs `signoff run signoff/pfa.toml` on the routed database. It then always
+runs the routed-database ECO (`flow/eco_hold.tcl`): two buffers in front of
+each endpoint that sign-off found within 2 ps of hold
+(`scripts/hold_pins.py`, `ECO_HOLD_PINS`), a buffer for the farther half of
+the loads of any net over the slew limit (`ECO_SLEW_SPLIT`), and a detailed
+route that starts from the routed wires and clears what the flow's route
+left. Then `make eco-vt` mends setup to 5 ps by threshold swaps alone, which
+move no cell and change no wire (`flow/eco_vt.tcl`), the result is signed
+off again, and the own checks run on it. After the base, it builds the late
+change revision from the signed base (`make late-eco`) and signs it off
+with `signoff/pfa_eco.toml`; `LATE_REVISION=0` stops after the base. The
+target fails unless each verdict is SIGNOFF PASS and every check passes. It
+takes hours and runs outside CI. The repairing timing ECO (`make eco`
+without `ECO_HOLD_ONLY`, runs 011 to 015) runs only with `TIMING_ECO=1`: on
+run 013's database its new nets in the bank channels detoured and setup
+fell to -789.5 ps (runs/015).
 
 Other targets:
 
@@ -120,7 +129,7 @@ Other targets:
 | `make do-STEP VARIANT=V` | one ORFS step on what the variant has built (for example `do-cts`, `do-grt`, `do-5_2_route`, `do-finish`) |
 | `make clock-tree-grt VARIANT=V` | the clock-tree check on the global route, before detailed routing (runs/016) |
 | `make views` | hand-off views of the signed-off base into `build/views/pfa`: database, GDS, LEF abstract, Liberty and SPEF at three corners, an SDC for each mode and corner, the pin order, timing and IR-drop reports (`doc/integration.rst`) |
-| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` (runs/018) |
+| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in three stages, `late-place`, `late-repair` and `late-route` (runs/018, runs/020) |
 | `make -C model model findings` | the Murphi models and their failing variants |
 
 ## Test command
