@@ -106,12 +106,20 @@ platform's unscaled ones, and the two repairs went different ways from the
 same -212.2 ps; the stage's -94.6 ps is the figure of record. On the base
 database, placement parasitics read +51.4 ps where sign-off reads +10.7 ps.
 
+Detailed routing
+================
+
+``make late-route BASE_VARIANT=south_k_eco BASE_PLACE=south_k
+LATE_FROM_ROUTE=1 LATE_CORES=12``, started after run 019 had finished:
+after 16 minutes its first iteration stood at 40% with 297,582
+violations, against 39,899 at the end of the flow's first iteration on the
+whole block (run 019). It was stopped as not converging; no routed
+database of the late change exists.
+
 Not run
 =======
 
-- Detailed routing (``make late-route``), fill, GDS and ``signoff run
-  signoff/pfa_eco.toml``: held back so that the base's rebuild (run 019)
-  had the memory, and not worth a route at -94.6 ps.
+- Fill, GDS and ``signoff run signoff/pfa_eco.toml``: no routed database.
 - Hold of the late revision: not repaired anywhere yet.
 
 Open
@@ -122,4 +130,6 @@ Open
   placement of the new cells alone, with the base cells fixed, followed by
   repair with buffering allowed on the new nets, is the next thing to try.
 - The incremental global route took 90 minutes on one thread for 10,636
-  nets; a full global route of the block took about 20 minutes in the flow.
+  nets and ended congested, and detailed routing from it started at about
+  seven times the violations of a whole first route; a full global route of
+  the block took about 20 minutes in the flow.
