@@ -130,6 +130,7 @@ Open
   placement of the new cells alone, with the base cells fixed, followed by
   repair with buffering allowed on the new nets, is the next thing to try.
 - The incremental global route took 90 minutes on one thread for 10,636
-  nets and ended congested, and detailed routing from it started at about
-  seven times the violations of a whole first route; a full global route of
+  nets and ended congested, and detailed routing from it counted, 40% into
+  its first iteration, over seven times the violations of a whole first
+  route; a full global route of
   the block took about 20 minutes in the flow.
