@@ -132,12 +132,12 @@ VT_ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
 OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 # The late change's revision is then built from the signed base by its ECO
-# (eco/layout.mk) and signed off with its own configuration. Its own checks
+# (eco/layout.mk), goes through the same routed-database ECO and threshold
+# swaps as the base, and is signed off with its own configuration. Its own checks
 # run on the ECO's database and netlist; reset-x reads the base RTL, so the
 # late RTL's four-state reset is simulated only as the ECO's netlist.
 # LATE_REVISION=0 stops after the base revision.
 LATE_REVISION ?= 1
-LATE_SIGNOFF_GRT_ITERATIONS ?= 5
 LATE_OWN_CHECKS = clock-tree final-check scan-flush reset-x-netlist
 
 signoff: final
@@ -163,13 +163,21 @@ signoff: final
 	[ "$(LATE_REVISION)" = 1 ] || exit $$status; \
 	late=$${signed}_late; \
 	$(MAKE) --no-print-directory late-eco BASE_VARIANT=$$signed BASE_PLACE=$(VARIANT) LATE_CORES=$(NUM_CORES) \
-	  LATE_GRT_ITERATIONS=$(LATE_SIGNOFF_GRT_ITERATIONS) || status=1; \
+	  || status=1; \
+	signoff run signoff/pfa_eco.toml -D base=$$signed -D variant=$$late --out build/signoff/pfa_eco_routed \
+	  -j $(SIGNOFF_JOBS) | tee build/signoff-pfa_eco-routed.log; \
+	pins=$$($(HOLD_PINS) build/signoff/pfa_eco_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
+	env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco VARIANT=$$late \
+	  DESIGN_JSON=$(LATE_JSON) || status=1; \
+	$(MAKE) --no-print-directory eco-vt VARIANT=$${late}_eco ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) \
+	  DESIGN_JSON=$(LATE_JSON) || status=1; \
+	late=$${late}_eco_vt; \
 	signoff run signoff/pfa_eco.toml -D base=$$signed -D variant=$$late --out build/signoff/pfa_eco -j $(SIGNOFF_JOBS) \
 	  | tee build/signoff-pfa_eco.log; \
 	tail -1 build/signoff-pfa_eco.log | grep -q '^SIGNOFF PASS' || status=1; \
 	for target in $(LATE_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target VARIANT=$$late \
-	    CHAINS=$(FLOW_BUILD)/reports/asap7/pfa/$$late/scan_chains.rpt || status=1; \
+	    CHAINS=$(FLOW_BUILD)/reports/asap7/pfa/$${signed}_late/scan_chains.rpt || status=1; \
 	done; \
 	echo $$late > build/signoff/pfa_eco.variant; \
 	exit $$status

@@ -2,7 +2,8 @@
 # late_eco.tcl  Functional ECO of the late change on the routed base
 # ============================================================================
 # Runs inside ORFS (make run) in the ECO variant's results folder, on a copy
-# of the base's routed database, up to the incremental global route.
+# of the base's routed database, up to the legalized placement of the new
+# logic.
 # LATE_PATCH, from eco/late_diff.py, lists the new flops, the removed ones,
 # the cone cells taken from the patched netlist and the end points that
 # they drive.
@@ -17,23 +18,7 @@ source $::env(LATE_PATCH)
 # ============================================================================
 # Start state
 # ============================================================================
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 remove_fillers
-set before [net_pins $block]
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -46,11 +31,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The incremental route counts the existing wires against the flow's layer
-# capacities, so it gets the flow's adjustments first. Every edit below is
-# seen by it.
+# The flow's wire parasitics and routing adjustments, for the repair below
+# and the global route of eco/late_repair.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 
 # ============================================================================
 # Names and nets
@@ -785,6 +768,47 @@ foreach inst $new_insts {
 }
 global_connect
 
+# ============================================================================
+# Global placement of the new cells
+# ============================================================================
+# The base cells are LOCKED, which the placer takes as fixed, so that only
+# the new cells move: from the estimates above, spread by density into the
+# free rows and the room of the swept cells. Legalizing the estimates
+# directly (run 020) left 16,836 cells crowded at the means of their
+# connections, setup at -212.2 ps and a congested global route.
+# LATE_GPL=0 keeps the estimates. LATE_GPL_TIMING=1 (make's default) makes
+# the placement timing-driven: on run 019's base it left the new logic at
+# -62.3 ps on the flow's parasitics before repair, against -361.4 ps
+# without (run 022). The placer's routability mode is left off: its congestion
+# estimate counts every base net as unrouted, read 45% of the tiles as
+# overflowed on a block that routes, and inflated the new cells' area
+# fourfold (1,671 to 7,137 um2), so that they spread far from what they
+# connect to (run 022).
+if {![env_var_exists_and_non_empty LATE_GPL] || $::env(LATE_GPL)} {
+  set gpl_args [list -skip_initial_place -density $::env(LATE_PLACE_DENSITY)]
+  foreach {variable option} {CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_left
+                             CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_right} {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend gpl_args $option $::env($variable)
+    }
+  }
+  if {[env_var_exists_and_non_empty LATE_GPL_TIMING] && $::env(LATE_GPL_TIMING)} {
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
+    set_propagated_clock [all_clocks]
+    lappend gpl_args -timing_driven
+  }
+  set new_area 0
+  foreach inst $new_insts {
+    set master [$inst getMaster]
+    set new_area [expr {$new_area + [$master getWidth] * [$master getHeight]}]
+  }
+  utl::info FLW 537 [format "global placement of %d new cells, %.1f um2, at a density of %s" \
+    [llength $new_insts] [expr {$new_area / double($dbu * $dbu)}] $::env(LATE_PLACE_DENSITY)]
+  global_placement {*}$gpl_args
+}
+
 # Scan chain report of the variant
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach chain [lsort -integer [dict keys $chain_members]] {
@@ -944,38 +968,8 @@ proc report_changes {block start stage} {
 report_changes $block $start placed
 
 # ============================================================================
-# Global routing
+# Result
 # ============================================================================
-# Nets whose pins changed, or whose cells moved, lose their wires
-set after [net_pins $block]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set iname [$inst getName]
-      if {![dict exists $start $iname] || [lindex [dict get $start $iname] 0] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-utl::info FLW 726 "$touched nets lose their wires"
-
-set incremental_args {}
-if {[env_var_exists_and_non_empty LATE_GRT_ITERATIONS]} {
-  lappend incremental_args -congestion_iterations $::env(LATE_GRT_ITERATIONS) -allow_congestion
-}
-global_route -end_incremental {*}$incremental_args
-
-# Detailed routing runs in its own session under the routing lock
-# (eco/late_route.tcl), from the global route kept here
-orfs_write_db $::env(RESULTS_DIR)/6_0_late_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_late_grt.sdc
+# Global routing follows the sizing of eco/late_repair.tcl, in its session
+orfs_write_db $::env(RESULTS_DIR)/6_0_late_place.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_late_place.sdc

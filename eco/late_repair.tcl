@@ -1,129 +1,133 @@
 # ============================================================================
-# late_repair.tcl  Setup repair of the late-change ECO on its global route
+# late_repair.tcl  Repair of the late-change ECO on its global route
 # ============================================================================
-# Runs inside ORFS (make run) on the global route that eco/late_eco.tcl
-# kept. The repair there ends on its first move that touches a held net
-# (ODB-0372), so the new logic leaves it unrepaired: -212.2 ps on placement
-# parasitics at the slow corner. Here the base cells that share no net with
-# a new cell are dont_touch, and repair_timing only sizes and swaps flavours,
-# since pin swaps, clones and buffers before a held cell stop it (ODB-0370,
-# RSZ-3006). Base cells that it resizes count against the ECO's limit of
-# moved and resized cells; the others keep their places through the
-# legalization. Wires are not touched: the sized cells keep their nets, and
-# detailed routing takes their pins as they are.
+# Runs inside ORFS (make run) on the global route of eco/late_grt.tcl: design
+# and setup repair, as the flow's global route stage does, with every move
+# and no cell held, each followed by legalization and an incremental route.
+# Base cells that a repair resizes count against the ECO's limit of moved
+# and resized cells; the others stay LOCKED through each legalization, so
+# that only new and resized cells move.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_late_grt.odb 6_0_late_grt.sdc
-set block [ord::get_db_block]
+source $::env(LATE_SCRIPTS)/late_common.tcl
+estimate_parasitics -global_routing
+utl::info FLW 539 "global route, before repair: [slack_line]"
 
 # ============================================================================
-# Base cells
+# Repair on the global route
 # ============================================================================
-set start [dict create]
-set handle [open $::env(LATE_CELLS)]
-while {[gets $handle line] >= 0} {
-  lassign [split $line "\t"] name master x y
-  dict set start $name [list $master $x $y]
+# On run 022's first global route, new cells that read base nets had
+# stretched some of those nets to 60 fF, which left 282 slew violations and
+# base paths at -243.6 ps: what the flow's global route stage repairs. No
+# cell is held here, since a held cell stops buffering; the base cells that
+# the repair resizes are counted below.
+set design_args {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend design_args $option $::env($variable)
+  }
 }
-close $handle
-if {[dict size $start] == 0} {
-  utl::error FLW 740 "no base cells in $::env(LATE_CELLS)"
+repair_design {*}$design_args
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/late_congestion_design.rpt
+estimate_parasitics -global_routing
+utl::info FLW 547 "global route, after design repair: [slack_line]"
+
+# The slack of the worst path through a cell, from its outputs
+proc inst_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      return -1e30
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      return -1e30
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
 }
 
-set is_new [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]]} {
-    dict set is_new $inst 1
-  }
+# Base cells that a round swapped to a faster threshold flavour go back to
+# their start flavour where the worst path through them has the margin and
+# LATE_GIVE_BACK_GUARD more: on run 022's first repair, 398 base cells were
+# resized, 547 of the 699 sizings being threshold swaps, against the ECO's
+# limit of 300 moved and resized. A flavour keeps the cell's footprint and
+# pins, and changes its delay by a fifth or so; cells of another size stay,
+# since giving those back too left drivers with 460 ps of slew. The slacks
+# are read once, before any cell goes back, since timing read between
+# single swaps on this parasitic estimate came out wrong by hundreds of
+# picoseconds; the next round repairs what a give-back broke.
+proc flavourless {name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {} name
+  return $name
 }
-set free [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[dict exists $is_new [$iterm getInst]]} {
-      foreach other [$net getITerms] {
-        dict set free [$other getInst] 1
-      }
-      break
+proc give_back {margin} {
+  global block start
+  set back {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      continue
+    }
+    set master [lindex [dict get $start $name] 0]
+    set current [[$inst getMaster] getName]
+    if {$master eq $current} {
+      continue
+    }
+    incr count
+    if {[flavourless $master] eq [flavourless $current]
+        && [inst_slack $inst] >= $margin + $::env(LATE_GIVE_BACK_GUARD)} {
+      lappend back $inst
     }
   }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $free $inst] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+  foreach inst $back {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $start [$inst getName]] 0]]
   }
-}
-utl::info FLW 741 "[dict size $is_new] new cells; [llength $held] base cells held"
-
-# ============================================================================
-# Repair
-# ============================================================================
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-utl::info FLW 742 [format "before repair: worst setup slack %.1f ps" [sta::worst_slack -max]]
-if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
-              -max_passes $::env(LATE_REPAIR_PASSES)} message]} {
-  utl::error FLW 743 "repair_timing stopped: $message"
-}
-utl::info FLW 744 [format "after repair: worst setup slack %.1f ps" [sta::worst_slack -max]]
-foreach inst $held {
-  $inst setDoNotTouch 0
+  utl::info FLW 549 "[llength $back] of $count resized base cells back to their start flavour"
 }
 
-# ============================================================================
-# Legalization and counts
-# ============================================================================
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    continue
-  }
-  if {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The repair's own estimate of the nets that it changes reads better than
+# the estimate after the incremental route (+20.1 ps against -99.9 ps in run
+# 022's first repair), so the repair runs in rounds, each judged on the
+# route.
+set margin $::env(LATE_SETUP_MARGIN)
+for {set round 1} {$round <= $::env(LATE_GRT_REPAIR_ROUNDS)} {incr round} {
+  repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN) -skip_last_gasp \
+    -max_passes $::env(LATE_REPAIR_PASSES)
+  global_route -start_incremental
+  give_back $margin
+  repair_design {*}$design_args
+  legalize
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/late_congestion_timing_$round.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 548 "global route, after setup repair round $round: [slack_line]"
+  if {[sta::worst_slack -max] >= 0} {
+    break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Hold, as the flow's global route stage repairs it, with its margin: the
+# buffers are new cells, placed by the legalizer beside their loads
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp \
+  -max_passes $::env(LATE_REPAIR_PASSES)
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/late_congestion_hold.rpt
+estimate_parasitics -global_routing
+utl::info FLW 551 "global route, after hold repair: [slack_line]"
+
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/late_grt_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/late_grt_hold.rpt
 check_placement -verbose
 
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    continue
-  }
-  lassign [dict get $start $name] master x y
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-set line [format "late-eco: repaired: moved cells %d, resized cells %d, moved and resized %d of %d allowed" \
-  $moved $resized [expr {$moved + $resized}] $::env(LATE_MAX_CHANGED)]
-utl::info FLW 745 $line
-set handle [open $::env(REPORTS_DIR)/late_eco_counts.txt a]
-puts $handle $line
-close $handle
-if {$moved + $resized > $::env(LATE_MAX_CHANGED)} {
-  utl::error FLW 746 "$moved moved and $resized resized cells exceed the limit of $::env(LATE_MAX_CHANGED)"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/6_0_late_rep.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_late_rep.sdc
+count_base_changes repaired 6_0_late_rep.odb

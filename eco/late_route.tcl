@@ -1,9 +1,9 @@
 # ============================================================================
 # late_route.tcl  Detailed routing and fill of the late-change ECO
 # ============================================================================
-# Runs inside ORFS (make run) on the global route that eco/late_eco.tcl
-# kept, as eco/late_repair.tcl sized it. Untouched nets keep their wires;
-# the router takes the rest.
+# Runs inside ORFS (make run) on the global route of eco/late_repair.tcl,
+# where no net has wires left: the router routes the whole block, as the
+# flow does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_late_rep.odb 6_0_late_rep.sdc

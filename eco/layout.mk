@@ -9,8 +9,12 @@ LATE_PATCHES             ?= $(CURDIR)/eco
 LATE_BUILD               ?= $(CURDIR)/build/late
 LATE_CORES               ?= 4
 LATE_MAX_CHANGED         ?= 300
-# Repair of the new logic (eco/late_eco.tcl); bounds on the incremental
-# global route and on detailed routing, empty for the tools' own
+# Global placement of the new logic with the base cells fixed, its target
+# density and timing drive (eco/late_eco.tcl); repair of the new logic;
+# bounds on global and detailed routing, empty for the flow's own
+LATE_GPL                 ?= 1
+LATE_PLACE_DENSITY       ?= 0.60
+LATE_GPL_TIMING          ?= 1
 LATE_REPAIR              ?= 1
 LATE_GRT_ITERATIONS      ?=
 LATE_ROUTE_END_ITERATION ?=
@@ -32,8 +36,8 @@ DRT_LOCK                 ?= $(FLOW_BUILD)/drt.lock
 
 # Synthesis and the ECO run with the patched design description and their
 # own thread bound
-late-synth late-diff late-eco late-place late-repair late-route: DESIGN_JSON = $(LATE_JSON)
-late-synth late-diff late-eco late-place late-repair late-route: NUM_CORES = $(LATE_CORES)
+late-synth late-diff late-eco late-place late-grt late-repair late-route: DESIGN_JSON = $(LATE_JSON)
+late-synth late-diff late-eco late-place late-grt late-repair late-route: NUM_CORES = $(LATE_CORES)
 
 ORFS_LATE = $(ORFS) FLOW_VARIANT=$(LATE_VARIANT) PFA_ARRANGEMENT=$(ARRANGEMENT)
 
@@ -74,18 +78,30 @@ $(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
 # ============================================================================
 # ECO on the routed base
 # ============================================================================
-# The base variant's folders are only read. Three stages, each with its own
+# The base variant's folders are only read. Four stages, each with its own
 # database, so that a stage starts again from the one before it:
-#   late-place   the edits, placement, design repair and the incremental
-#                global route (eco/late_eco.tcl): 6_0_late_grt.odb
-#   late-repair  setup repair by sizing (eco/late_repair.tcl): 6_0_late_rep.odb
+#   late-place   the edits, global placement of the new cells, design repair
+#                and legalization (eco/late_eco.tcl): 6_0_late_place.odb
+#   late-grt     setup repair by sizing and the global route of the whole
+#                block (eco/late_grt.tcl): 6_0_late_grt.odb
+#   late-repair  design and setup repair on the global route, in rounds
+#                (eco/late_repair.tcl): 6_0_late_rep.odb
 #   late-route   detailed routing and fill (eco/late_route.tcl), the final
 #                report and GDS
-# Detailed routing of the whole block needs up to 35 GB, so its session runs
-# under the routing lock.
+# LATE_FROM_GRT=1, LATE_FROM_REPAIR=1 and LATE_FROM_ROUTE=1 start from the
+# database of the stage before. Detailed routing of the whole block needs up
+# to 35 GB, so its session runs under the routing lock.
 LATE_REPAIR_PASSES ?= 100
+# Setup margin of the repair on the global route (ps), and its rounds
+LATE_SETUP_MARGIN  ?= 30
+LATE_GRT_REPAIR_ROUNDS ?= 4
+# Base cells swapped to a faster flavour with this much slack (ps) over the
+# margin go back to their start flavour after each round
+LATE_GIVE_BACK_GUARD ?= 20
+LATE_STAGE_ENV = LATE_SCRIPTS=$(CURDIR)/eco LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt \
+  LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) LATE_REPAIR_PASSES=$(LATE_REPAIR_PASSES)
 
-.PHONY: late-place late-repair late-route
+.PHONY: late-place late-grt late-repair late-route
 
 late-eco: late-route
 	grep -h "^late-eco:" $(LATE_REPORTS)/late_eco_counts.txt
@@ -99,15 +115,25 @@ late-place: late-diff
 	LATE_ODB=$(LATE_RESULTS)/6_0_base.odb LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt \
 	  $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/eco/late_cells.tcl > $(LATE_WORK)/base_cells.log
 	env LATE_PATCH=$(LATE_WORK)/patch.tcl LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
-	  LATE_REPAIR=$(LATE_REPAIR) LATE_GRT_ITERATIONS=$(LATE_GRT_ITERATIONS) \
+	  LATE_REPAIR=$(LATE_REPAIR) LATE_GPL=$(LATE_GPL) LATE_PLACE_DENSITY=$(LATE_PLACE_DENSITY) \
+	  LATE_GPL_TIMING=$(LATE_GPL_TIMING) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_eco.tcl RUN_LOG_NAME_STEM=6_0_late run
+	test -f $(LATE_RESULTS)/6_0_late_place.odb
+
+late-grt: $(if $(LATE_FROM_GRT),,late-place)
+	test -f $(LATE_RESULTS)/6_0_late_place.odb
+	rm -f $(LATE_RESULTS)/6_0_late_grt* $(LATE_RESULTS)/6_0_late_rep* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
+	sed -i '/: global route:/d; /: repaired:/d' $(LATE_REPORTS)/late_eco_counts.txt
+	env $(LATE_STAGE_ENV) LATE_GRT_ITERATIONS=$(LATE_GRT_ITERATIONS) \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_grt.tcl RUN_LOG_NAME_STEM=6_0_late_grt run
 	test -f $(LATE_RESULTS)/6_0_late_grt.odb
 
-late-repair: $(if $(LATE_FROM_REPAIR),,late-place)
+late-repair: $(if $(LATE_FROM_REPAIR),,late-grt)
 	test -f $(LATE_RESULTS)/6_0_late_grt.odb
-	rm -f $(LATE_RESULTS)/6_0_late_rep.* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
-	env LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
-	  LATE_REPAIR_PASSES=$(LATE_REPAIR_PASSES) \
+	rm -f $(LATE_RESULTS)/6_0_late_rep* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
+	sed -i '/: repaired:/d' $(LATE_REPORTS)/late_eco_counts.txt
+	env $(LATE_STAGE_ENV) LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_GRT_REPAIR_ROUNDS=$(LATE_GRT_REPAIR_ROUNDS) \
+	  LATE_GIVE_BACK_GUARD=$(LATE_GIVE_BACK_GUARD) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_repair.tcl RUN_LOG_NAME_STEM=6_0_late_repair run
 	test -f $(LATE_RESULTS)/6_0_late_rep.odb
 
