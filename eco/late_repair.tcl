@@ -100,9 +100,16 @@ proc give_back {margin} {
 # 022's first repair), so the repair runs in rounds, each judged on the
 # route.
 set margin $::env(LATE_SETUP_MARGIN)
+# LATE_REPAIR_SEQUENCE orders the repair's moves. A base cell that grows is
+# counted twice, resized and moved by the legalization: all 57 moved base
+# cells of run 022's repair had grown.
+set sequence_args {}
+if {[env_var_exists_and_non_empty LATE_REPAIR_SEQUENCE]} {
+  set sequence_args [list -sequence $::env(LATE_REPAIR_SEQUENCE)]
+}
 for {set round 1} {$round <= $::env(LATE_GRT_REPAIR_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN) -skip_last_gasp \
-    -max_passes $::env(LATE_REPAIR_PASSES)
+    -max_passes $::env(LATE_REPAIR_PASSES) {*}$sequence_args
   global_route -start_incremental
   give_back $margin
   repair_design {*}$design_args

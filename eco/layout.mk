@@ -95,6 +95,9 @@ LATE_REPAIR_PASSES ?= 100
 # Setup margin of the repair on the global route (ps), and its rounds
 LATE_SETUP_MARGIN  ?= 30
 LATE_GRT_REPAIR_ROUNDS ?= 4
+# Order of the setup repair's moves: buffering before sizing up, since a
+# base cell that grows counts twice against the limit (resized and moved)
+LATE_REPAIR_SEQUENCE ?= unbuffer,vt_swap,buffer,clone,split,sizeup,swap
 # Base cells swapped to a faster flavour with this much slack (ps) over the
 # margin go back to their start flavour after each round
 LATE_GIVE_BACK_GUARD ?= 20
@@ -133,7 +136,7 @@ late-repair: $(if $(LATE_FROM_REPAIR),,late-grt)
 	rm -f $(LATE_RESULTS)/6_0_late_rep* $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
 	sed -i '/: repaired:/d' $(LATE_REPORTS)/late_eco_counts.txt
 	env $(LATE_STAGE_ENV) LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_GRT_REPAIR_ROUNDS=$(LATE_GRT_REPAIR_ROUNDS) \
-	  LATE_GIVE_BACK_GUARD=$(LATE_GIVE_BACK_GUARD) \
+	  LATE_GIVE_BACK_GUARD=$(LATE_GIVE_BACK_GUARD) LATE_REPAIR_SEQUENCE=$(LATE_REPAIR_SEQUENCE) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_repair.tcl RUN_LOG_NAME_STEM=6_0_late_repair run
 	test -f $(LATE_RESULTS)/6_0_late_rep.odb
 

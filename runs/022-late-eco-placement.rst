@@ -1,0 +1,139 @@
+.. ====================================================================
+.. 022-late-eco-placement.rst  Late change ECO placed by the placer
+.. ====================================================================
+
+==============================================================
+Run 022: the late change ECO, global placement and global route
+==============================================================
+
+Run 020 put the late change's new cells at the mean of what they connect
+to and legalized them there; setup was -212.2 ps before repair, and the
+incremental global route ended congested. This run places the new cells
+with the global placer, the base cells fixed, routes the whole block
+globally again and repairs on that route. The base is run 019's signed
+database ``south_eco_vt``, in the clone that run 019 built; the stages ran
+from the scripts of commit ``2b94409`` and the changes after it, copied
+into that clone (``make late-place``, ``late-grt``, ``late-repair`` with
+``BASE_VARIANT=south_eco_vt BASE_PLACE=south``).
+
+The substitution step gave the same figures as in run 020 on this base:
+4,854 of 13,025 end points changed, 3,003 base nets substituted, 688 end
+points rebuilt, 15 new flops and 11,058 cells swept (11,051 on run 017's
+base).
+
+Placement of the new cells
+==========================
+
+``eco/late_eco.tcl`` now ends with ``global_placement -skip_initial_place
+-density 0.60`` over the 15,748 new cells (1,638.5 um2), the base cells
+LOCKED, which the placer takes as fixed. Three settings were placed side
+by side and judged on placement parasitics at the slow corner, before the
+repair that follows:
+
+.. list-table:: Placement of the new cells
+   :header-rows: 1
+
+   * - Variant
+     - Placer mode
+     - WNS at the repair's start (flow's scaled estimate)
+     - Timing session on the placed database, platform wire estimate
+     - Global route, whole block, after sizing
+   * - ``south_eco_vt_late``
+     - routability-driven
+     - -
+     - -232.1 ps, -315.2 ns
+     - not routed
+   * - ``south_eco_vt_late_n``
+     - wirelength only
+     - -361.4 ps at 3,261 endpoints
+     - -95.6 ps, -63.1 ns
+     - -363.6 ps, 457 slew violations, 1,214,387 um
+   * - ``south_eco_vt_late_t``
+     - timing-driven
+     - -62.3 ps at 210 endpoints
+     - +21.3 ps, 0 ns
+     - -243.6 ps, 282 slew violations, 1,191,285 um
+
+The routability mode read 45% of the global route's tiles as overflowed,
+since its estimate counts every base net as unrouted on a block that
+routes, inflated the new cells from 1,671 to 7,137 um2 and spread them far
+from their connections; ``eco/late_eco.tcl`` leaves it off. Timing-driven
+placement (``LATE_GPL_TIMING=1``, now make's default) is kept. Both global
+routes ran without overflow.
+
+.. image:: images/pfa_late_022_placed.png
+   :width: 480
+
+The picture shows ``south_eco_vt_late_t`` after placement, with the cells
+of the copied cones (``late_*``) in green: they gather in the table's rows
+above the directory banks and east of the data-buffer SRAMs, and some go
+into the bank channels.
+
+Global route and repair
+=======================
+
+``eco/late_grt.tcl`` sizes on placement parasitics with the base cells
+that share no net with a new cell held (-7.5 ps to +0.2 ps), removes the
+wires of every signal net and routes the whole block globally. The first
+version also removed the clock wires and reported -166.7 ps; repair on
+that route moved launch clocks about 25 ps later, through a longer global
+route of upper tree nets, so the clock nets now keep their routed wires
+for detailed routing to start from.
+
+``eco/late_repair.tcl`` repairs on the global route as the flow's own stage
+does: design repair, then setup repair in rounds, each round followed by
+legalization, an incremental route and a fresh estimate, then hold. The
+setup repair's own estimate read far better than the route after it
+(+20.1 ps against -99.9 ps on the first version), so each round is judged
+on the route. Every round gives threshold swaps of base cells back where
+the worst path through the cell keeps the margin and 20 ps more: the first
+version resized 398 base cells, over the ECO's limit of 300 moved and
+resized cells, and stopped (FLW-0746).
+
+.. list-table:: Repair on the global route of ``south_eco_vt_late_t``
+   :header-rows: 1
+
+   * - Setting
+     - After design repair
+     - Setup rounds
+     - After hold repair
+     - Base cells moved, resized
+   * - margin 10 ps, give-back of every resize
+     - -105.0 ps, 0 slew
+     - -75.8, -20.0, -20.0 ps; 102 slew violations from given-back drivers
+     - not run
+     - 29, 57
+   * - margin 10 ps, threshold give-back, design repair in each round
+     - -105.0 ps
+     - -23.4, -16.5, -16.5, -16.5 ps
+     - -16.5 ps setup, +9.8 ps hold
+     - 39, 119
+   * - margin 30 ps
+     - -105.0 ps
+     - -0.5, -6.4, +3.3 ps
+     - +3.3 ps setup, +9.8 ps hold
+     - 58, 145
+   * - margin 30 ps, base cells of their start width locked
+     - -105.0 ps
+     - -0.5, -6.4, +3.3 ps
+     - +3.3 ps setup, +9.8 ps hold
+     - 57, 145
+   * - margin 30 ps, buffering before sizing up (``LATE_REPAIR_SEQUENCE``)
+     - -105.0 ps
+     - -1.6, +3.3 ps
+     - +3.3 ps setup, +9.8 ps hold
+     - 30, 122
+
+All 57 moved base cells of the fourth row had grown, so each counts twice;
+the repair's move order with buffering ahead of sizing up (make's default
+now) halved them. The last row, ``south_eco_vt_late_m30c``, is the
+database that goes on to detailed routing: 152 of the 300 moved and
+resized cells used, its worst setup path a tag compare from
+``u_lookup.r_wb_line[0]`` to ``u_lookup.d_tag_equal_q[5]`` at +3.3 ps,
+its worst hold path into the new flop ``u_ttable.last_wb_slot_q[0]`` at
++9.8 ps, no overflow.
+The -16.5 ps path of the 10 ps setting is the base's own tag compare into
+``u_lookup.d_hit_r``, whose routed slack run 019 mended with threshold
+swaps after routing. On the base, the flow's global route read +3.5 ps and
+the routed database -39.1 ps, so the late revision is expected to need the
+same post-route threshold swaps, which count against the same limit.
