@@ -481,3 +481,26 @@ revision, which runs them inside ``races`` and alone under ``+test=late``.
        stitching report is written again, and section 11.5 lists the checks.
      - ``make late-eco`` on ``south_k`` (runs/018); scan flush of the placed
        ECO netlist of ``south_f``
+   * - E15
+     - The new cells, put at the mean of their connections and legalized
+       there, crowd their rows: setup -212.2 ps before repair, and the
+       incremental global route of the 10,636 touched nets ends congested
+       after 90 minutes (run 020).
+     - high
+     - The global placer places the new cells with the base cells fixed,
+       timing-driven and without its routability mode, whose estimate
+       counts every base net as unrouted; the whole block is then routed
+       globally again, the clock nets keeping their wires
+       (``eco/late_eco.tcl``, ``eco/late_grt.tcl``).
+     - run 022 on run 019's base: -62.3 ps before repair against -361.4 ps
+       placed for wirelength alone; global routes without overflow
+   * - E16
+     - Repair on the new global route resizes 398 base cells, over the
+       limit of 300 moved and resized, and a base cell that grows also
+       moves (run 022).
+     - high
+     - Threshold swaps of base cells go back after each round where the
+       path keeps its margin and 20 ps more, and the repair buffers before
+       it sizes up (``eco/late_repair.tcl``).
+     - run 022: 30 moved and 122 resized base cells at +3.3 ps setup and
+       +9.8 ps hold on the global route

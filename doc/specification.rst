@@ -1034,10 +1034,10 @@ timing decides.
 11.5 ECO
 --------
 
-The ECO turns the routed database of the base revision (now run 013) into the
-late change revision. Macros, the power grid and the clock tree stay as they
-are, new cells are allowed, and at most 300 existing cells may be moved or
-resized. New cells and removed cells do not count. Its steps are as follows.
+The ECO turns the signed routed database of the base revision (run 019's
+``south_eco_vt``) into the late change revision. Macros, the power grid and
+the clock tree stay as they are, new cells are allowed, and at most 300
+existing cells may be moved or resized. New cells and removed cells do not count. Its steps are as follows.
 
 1. The patched RTL is synthesized by the flow's synthesis step with the same
    clock gate, scan flop and naming settings. The changed registers are those
@@ -1060,26 +1060,30 @@ resized. New cells and removed cells do not count. Its steps are as follows.
    next to that chain's nearest flop, so that the chains stay balanced within
    one flop, and the stitching report is written again for the scan flush of
    section 12.4.
-4. New cells are placed on free sites near their cones, away from the bank
-   channel mouths, and the spare gates of section 11.6 serve where a cone edit
-   needs only their cells. Existing cells move only to legalize. Every moved
-   or resized cell counts. The ECO stops when the count would pass 300, and
-   its database is then not signed off.
-5. The changed nets are routed incrementally, global route first, and the
-   detailed route runs under the routing lock. Timing is repaired with new
-   buffers and with resizing within the same count. Clock buffers and clock
-   gates are never resized or moved.
+4. New cells are placed by the global placer, timing-driven, with every
+   base cell fixed, on the free sites and those of the removed cells, and
+   then legalized; the spare gates of section 11.6 stay where they are.
+   Existing cells move only to legalize, when they grow. Every moved or
+   resized cell counts. The ECO stops when the count would pass 300, and its
+   database is then not signed off.
+5. Every signal net is routed again, global route first, while the clock
+   nets keep their routed wires; the detailed route starts from them and
+   runs under the routing lock. Before it, timing is repaired on the global
+   route with new buffers first, then threshold swaps and resizing within
+   the same count; swaps of base cells that their paths do not need go back
+   after each round. Clock buffers and clock gates are never resized or
+   moved. After it, the routed-database ECO and the threshold swaps of the
+   base revision's flow run within the same count.
 6. The result is extracted and signed off against the targets of sections
    12.3 and 12.5, with equivalence of its netlist to the patched RTL, timing
    in both modes at every corner, DRC, LVS, the scan flush, the reset
    simulation, IR drop, power, the clock tree check, SLVT share,
    utilization, pin sides and routing layers.
 
-Run 013 already fails its own clock tree check, with a slow corner insertion
-delay of 366.3 ps and a register skew of 110.8 ps against 350 ps and 80 ps
-(runs/013), because of one leaf buffer's long wire. The frozen tree leaves no
-remedy inside the ECO, so step 6 inherits that failure. The clock pins of step
-3 add load only to leaves with margin, which step 6 measures.
+Run 019's base passes its own clock tree check, with a slow corner insertion
+delay of 314.9 ps and a register skew of 49.5 ps against 350 ps and 80 ps
+(runs/019). The clock pins of step 3 add load only to leaves with margin,
+which step 6 measures.
 
 11.6 Spare gates
 ----------------

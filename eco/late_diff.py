@@ -729,8 +729,12 @@ def main():
         for net, ref in sorted(sub_refs.items()):
             handle.write(f"  {{{tcl_word(net)} {tcl_word(ref)}}}\n")
         handle.write("}\nset late_cells {\n")
+        # Inside the substitutions' cones, a net that drives a database net
+        # is read by that net's name too: its cell's output goes there
+        sub_table = dict(sub_cut)
+        sub_table.update(sub_targets)
         for name in sorted(sub_cells):
-            handle.write(cell_line(name, sub_cut))
+            handle.write(cell_line(name, sub_table))
         for name in sorted(cells - sub_cells):
             handle.write(cell_line(name, cuts))
         handle.write("}\nset late_ends {\n")

@@ -536,6 +536,41 @@ foreach name $removed_outputs {
   }
 }
 
+# Every net that has a load has a driver. Before this check, 221 nets
+# inside the substitutions' cones were read and never driven, since
+# eco/late_diff.py wrote the cells that drive database nets under those
+# nets' names and their readers under the cone's own (runs 020 and 022):
+# the four-state reset simulation of the ECO netlist left three outputs
+# unknown.
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads > 0} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven] > 0} {
+  utl::error FLW 552 "[llength $undriven] nets have loads and no driver: [lrange $undriven 0 9]"
+}
+
 # ============================================================================
 # Placement of the new cells
 # ============================================================================

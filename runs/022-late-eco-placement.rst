@@ -137,3 +137,64 @@ The -16.5 ps path of the 10 ps setting is the base's own tag compare into
 swaps after routing. On the base, the flow's global route read +3.5 ps and
 the routed database -39.1 ps, so the late revision is expected to need the
 same post-route threshold swaps, which count against the same limit.
+
+A fault in the patch
+====================
+
+The scan flush and the four-state reset simulation were run on the
+netlist of ``south_eco_vt_late_m30c`` before routing
+(``scripts/scan_flush.sh``, ``scripts/reset_x.sh`` on its written
+Verilog). The flush passed through all 8 chains (1,256 to 1,258 flops, both
+ring lags). The reset simulation failed:
+
+::
+
+   req_credit       clk_core      1      175   293.304         0  FAIL unknown in 175 cycles
+   rsp_credit_wb    clk_core      1      175   293.304         0  FAIL unknown in 175 cycles
+   home_hdr_valid   clk_core      0      432     7.777         0  FAIL unknown in 432 cycles
+
+The ECO's netlist had 221 nets with loads and no driver, and so had run
+020's database: inside the cones that build substituted base nets,
+``eco/late_diff.py`` wrote a cell that drives a database net under that
+net's name, while the cells of the same cone that read it used the cone's
+own net number, which nothing drove. The proof of pass two did not see it,
+since it proves the substituted netlist that the script builds in memory,
+not the patch that it writes. The readers now take the database net's name
+(``eco/late_diff.py``), and ``eco/late_eco.tcl`` stops (FLW-0552) when
+any net has loads and no driver: on the placed database of
+``south_eco_vt_late_t`` it stopped with 221 nets, and on run 019's base it
+passes. All figures above come from the faulty patch; with the fix, 15,766
+new cells are placed (15,748 before), and no new cell is swept for want of
+a load (18 before).
+
+The ECO with the fixed patch
+============================
+
+``make late-repair BASE_VARIANT=south_eco_vt BASE_PLACE=south
+LATE_CORES=6`` ran every stage again with make's defaults into
+``south_eco_vt_late``: timing-driven placement, margin 30 ps, buffering
+before sizing up, four rounds.
+
+::
+
+   [INFO FLW-0721] 11058 dead cells swept, and 0 new cells that nothing reads
+   [INFO FLW-0724] late-eco: placed: new cells 17723, removed cells 11058,
+                   moved cells 9, resized cells 21, moved and resized 30 of 300 allowed
+   [INFO FLW-0744] placement, after repair: worst setup slack 0.2 ps, ...
+   [INFO FLW-0550] global route: worst setup slack -154.9 ps, total -68.2 ns,
+                   worst hold slack 5.2 ps, 232 slew and 0 capacitance violations
+   [INFO FLW-0547] global route, after design repair: worst setup slack -143.3 ps,
+                   total -108.4 ns, ...
+   [INFO FLW-0548] global route, after setup repair round 1: worst setup slack -23.9 ps, total -0.1 ns
+   [INFO FLW-0548] global route, after setup repair round 2: worst setup slack -3.9 ps, total -0.0 ns
+   [INFO FLW-0548] ... round 3: -3.9 ps; round 4: -3.9 ps
+   [INFO FLW-0551] global route, after hold repair: worst setup slack -3.9 ps,
+                   total -0.0 ns, worst hold slack 10.0 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0745] late-eco: repaired: moved cells 36, resized cells 127,
+                   moved and resized 163 of 300 allowed
+
+The nets that the fault had left undriven carry paths now, so the total
+negative slack before repair is three times that of the study (-117.8 ns
+against -37.6 ns when the stage starts), and the repair ends 7.2 ps lower.
+On this netlist, written from the repaired database, the four-state reset
+simulation passes, with every control output known after reset.

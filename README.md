@@ -114,8 +114,9 @@ route that starts from the routed wires and clears what the flow's route
 left. Then `make eco-vt` mends setup to 5 ps by threshold swaps alone, which
 move no cell and change no wire (`flow/eco_vt.tcl`), the result is signed
 off again, and the own checks run on it. After the base, it builds the late
-change revision from the signed base (`make late-eco`) and signs it off
-with `signoff/pfa_eco.toml`; `LATE_REVISION=0` stops after the base. The
+change revision from the signed base (`make late-eco`), runs the same
+routed-database ECO and threshold swaps on it, and signs it off with
+`signoff/pfa_eco.toml`; `LATE_REVISION=0` stops after the base. The
 target fails unless each verdict is SIGNOFF PASS and every check passes. It
 takes hours and runs outside CI. The repairing timing ECO (`make eco`
 without `ECO_HOLD_ONLY`, runs 011 to 015) runs only with `TIMING_ECO=1`: on
@@ -129,7 +130,7 @@ Other targets:
 | `make do-STEP VARIANT=V` | one ORFS step on what the variant has built (for example `do-cts`, `do-grt`, `do-5_2_route`, `do-finish`) |
 | `make clock-tree-grt VARIANT=V` | the clock-tree check on the global route, before detailed routing (runs/016) |
 | `make views` | hand-off views of the signed-off base into `build/views/pfa`: database, GDS, LEF abstract, Liberty and SPEF at three corners, an SDC for each mode and corner, the pin order, timing and IR-drop reports (`doc/integration.rst`) |
-| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in three stages, `late-place`, `late-repair` and `late-route` (runs/018, runs/020) |
+| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in four stages, `late-place` (edits, global placement of the new cells), `late-grt` (global route of the block), `late-repair` (repair on that route) and `late-route`; `LATE_FROM_GRT=1`, `LATE_FROM_REPAIR=1` or `LATE_FROM_ROUTE=1` starts from the stage before's database (runs/018, runs/020, runs/022) |
 | `make -C model model findings` | the Murphi models and their failing variants |
 
 ## Test command
