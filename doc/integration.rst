@@ -22,7 +22,10 @@ buffer on a slow net, then 149 threshold swaps. *Sign-off of run 019* is
 ``signoff run signoff/pfa.toml -D variant=south_eco_vt --out
 build/signoff/pfa``, which ``make signoff`` runs. *The views run* is ``make
 views`` on that database (views ``pfa``, section 10). Sign-off of run 019
-ended SIGNOFF PASS. The items still open are listed in section 11.
+ended SIGNOFF PASS. Run 021, one ``make signoff`` from an empty ``build/``
+at commit ``f65d420``, built the same databases byte for byte and ended
+SIGNOFF PASS with the same figures (runs/021). The items still open are
+listed in section 11.
 
 1 Block
 =======
@@ -477,8 +480,8 @@ its pins. The revisions are listed in the following table.
      - ``make views``, into ``build/views/pfa``
    * - late change
      - ``pfa_eco``
-     - ``south_eco_vt_late`` from ``make signoff``; run 020 built
-       ``south_k_eco_late``
+     - ``south_eco_vt_late_eco_vt`` from ``make signoff``; run 022 built
+       ``south_eco_vt_late`` up to its global route
      - ``make late-eco BASE_VARIANT=V``, on a routed base
      - none yet (``make views VARIANT=V_late VIEWS=pfa_eco``, into
        ``build/views/pfa_eco``, once it is routed and signed off)
@@ -492,9 +495,10 @@ views`` stops before writing anything when that record is missing or was
 made on another database.
 
 The late change is specified, and the whole testbench passes on the patched
-RTL (runs/018). Its ECO database is placed and sized but not routed (run
-020): 16,836 cells are added and 11,051 removed, 60 base cells moved and 195
-resized, and setup stands at -94.6 ps on the flow's estimate. It has no
+RTL (runs/018). Its ECO database is placed, routed globally and repaired,
+but not routed in detail (run 022): 17,723 cells are added and 11,058
+removed, 36 base cells moved and 127 resized, and setup stands at -3.9 ps
+and hold at +10.0 ps on the flow's global-route estimate. It has no
 sign-off record, so it has no views yet, and that its pins match the base's
 has not been checked. Until then the chip can use the base revision only.
 

@@ -198,3 +198,13 @@ negative slack before repair is three times that of the study (-117.8 ns
 against -37.6 ns when the stage starts), and the repair ends 7.2 ps lower.
 On this netlist, written from the repaired database, the four-state reset
 simulation passes, with every control output known after reset.
+
+Detailed routing
+================
+
+``make late-route LATE_FROM_ROUTE=1 BASE_VARIANT=south_eco_vt
+BASE_PLACE=south LATE_CORES=7`` started on ``south_eco_vt_late`` while run
+021's post-route stages were still running. Its first iteration counted
+72,135 violations at 90%, against 31,880 at the same point of the whole
+block's own first iteration (run 019): about 2.3 times as many. The route
+had not ended when this record was written.

@@ -284,3 +284,23 @@ did not produce the figure.
      - -
      - -
      - 020-late-eco
+   * - 021 south_eco_vt
+     - ``f65d420``
+     - one ``make signoff LATE_REVISION=0`` from an empty ``build/``: synthesis to GDS, routed sign-off, hold and slew ECO, threshold swaps, whole sign-off and own checks
+     - +6.5 (sign-off, extracted)
+     - 0
+     - +4.2 (sign-off, fast corner)
+     - 0
+     - 0 after 10 iterations (hold ECO)
+     - 10,002 (sign-off)
+     - 021-clean-signoff
+   * - 022 south_eco_vt_late
+     - ``fc5050a``
+     - late change ECO on run 019's base: new cells placed by the global placer, whole block routed globally, repaired on that route
+     - -3.9 (scaled global-route estimate)
+     - -0.0
+     - +10.0 (global-route estimate)
+     - 0
+     - -
+     - -
+     - 022-late-eco-placement

@@ -16,55 +16,59 @@ in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 
 ## Status
 
-The base revision is signed off: `make signoff` rebuilt it from a clean
-clone, and `signoff run signoff/pfa.toml` on the result (`south_eco_vt`)
-gives SIGNOFF PASS in both modes at every corner, with every own check
-passing (runs/019, figures in `runs/signoff.csv`). The rebuild ran from an
-empty `build/` at commit `f96786e` through synthesis, placement (equal to
-run 013's), the tree, routing and GDS; that commit's post-route stages
-left one routing marker, -39.1 ps of setup and one slow net, so they were
-rewritten and `make signoff` at `d8150a0` ran them again on the same routed
-database (the earlier stages were up to date): the routed-database ECO
-(hold buffers, a buffer on the slow net, a route from the routed wires) and
-threshold swaps. A rebuild from an empty `build/` at `d8150a0` itself has
-not been run. The RTL is frozen at commit `f2b7edd`, and the outline is
-fixed from its placed cell area (die 183.60 um square, 33,709 um2).
+The base revision is signed off: one `make signoff LATE_REVISION=0` in a
+clean clone at commit `f65d420`, with `build/` an empty folder, rebuilt it
+from synthesis to GDS, ran the routed-database ECO (hold buffers, a buffer
+on the one slow net, a route from the routed wires) and the threshold
+swaps, and `signoff run signoff/pfa.toml` on the result (`south_eco_vt`)
+gives SIGNOFF PASS in both modes at every corner; every own check passed
+and the target exited 0 after 4 h 55 min (runs/021). Its databases are
+equal, byte for byte, to those of run 019, which built the same revision in
+two steps, and whose `--record` gave `runs/signoff.csv`. The RTL is frozen
+at commit `f2b7edd`, and the outline is fixed from its placed cell area
+(die 183.60 um square, 33,709 um2).
 
 The late change (level `pfa_eco`) is specified, reviewed, modelled and
 written as an RTL patch, and its bench, coverage and mutants pass on the
-patched RTL. Its ECO on the routed base substitutes 3,003 base nets and
-rebuilds 688 end points (16,836 new and 11,051 removed cells, 60 moved and
-195 resized), and is repaired by sizing to -94.6 ps of setup on the flow's
-estimate; it is not routed, so `pfa_eco` has no layout and is not signed
-off (runs/020). `make signoff` builds that revision after the base, but has
-not yet run it. Every open item stands in `signoff/pending` with its
-figure, and no release has been made.
+patched RTL. Its ECO on the signed base (runs/022) substitutes 3,003 base
+nets and rebuilds 688 end points, places the 17,723 new cells with the
+global placer around the fixed base, routes the whole block globally
+again, the clock nets keeping their wires, and repairs on that route: setup
+-3.9 ps and hold +10.0 ps on the flow's estimate, 36 moved and 127 resized
+base cells of the 300 allowed. A fault of the patch that had left 221 nets
+read and never driven since run 020 was found by the four-state reset
+simulation and fixed; the netlist now passes that simulation and the scan
+flush. Its detailed route is the open step: `pfa_eco` has no routed
+database, GDS or sign-off yet, and `make signoff` has not yet run the
+late revision. Every open item stands in `signoff/pending` with its figure,
+and no release has been made.
 
 Targets against measured results are listed below. Each figure names the run
-record in `runs/` that made it and the commit it was made at; run 019's
-sign-off is that of `south_eco_vt`.
+record in `runs/` that made it and the commit it was made at; the base's
+sign-off is that of `south_eco_vt`, whose database runs 019 and 021 built
+alike.
 
 | Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/019, runs/018; d8150a0 |
-| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/019; d8150a0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/021, runs/018; f65d420 |
+| Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/021 (as runs/019); f65d420 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
-| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,189 placed cells, 55,142 logic cells) | 32 | runs/019; d8150a0 |
-| Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/019; d8150a0 |
-| Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,157 um2 of cells and taps in 18,462 um2) | no layout | runs/019; d8150a0 |
-| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 1,256 to 1,258 flops placed | runs/019, runs/020; d8150a0, 58025db |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/019, runs/018; d8150a0, 7144552 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/019, runs/018; d8150a0, 7144552 |
-| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | -94.6 ps setup, flow's estimate after sizing; no route | runs/019, runs/020; d8150a0, 58025db |
-| Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/019; d8150a0 |
-| SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/019; d8150a0 |
-| Clock slew | 60 ps | 34.0 ps | no layout | runs/019; d8150a0 |
-| Slew, capacitance | sign-off limits | pass | no layout | runs/019; d8150a0 |
-| SLVT share | at most 35% of cells | 13.9% of logic cells, routed | no layout | runs/019; d8150a0 |
-| Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/019; d8150a0 |
-| DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/019; d8150a0 |
-| Power | | 75.7 mW at the workload | no layout | runs/019; d8150a0 |
-| Moved plus resized cells in the ECO | at most 300 | | 255 (placed and sized, not routed) | runs/020; 58025db |
+| Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,189 placed cells, 55,142 logic cells) | 32 | runs/021 (as runs/019); f65d420 |
+| Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/021 (as runs/019); f65d420 |
+| Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,157 um2 of cells and taps in 18,462 um2) | no layout | runs/021 (as runs/019); f65d420 |
+| Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 8 chains of 1,256 to 1,258 flops, flushed in simulation of the repaired netlist before routing | runs/021, runs/022; f65d420, fc5050a |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/021, runs/018; f65d420, 7144552 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/021, runs/018; f65d420, 7144552 |
+| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | setup -3.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/022; f65d420, fc5050a |
+| Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/021 (as runs/019); f65d420 |
+| SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/021 (as runs/019); f65d420 |
+| Clock slew | 60 ps | 34.0 ps | no layout | runs/021 (as runs/019); f65d420 |
+| Slew, capacitance | sign-off limits | pass | no layout | runs/021 (as runs/019); f65d420 |
+| SLVT share | at most 35% of cells | 13.9% of logic cells, routed | no layout | runs/021 (as runs/019); f65d420 |
+| Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/021 (as runs/019); f65d420 |
+| DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/021 (as runs/019); f65d420 |
+| Power | | 75.7 mW at the workload | no layout | runs/021 (as runs/019); f65d420 |
+| Moved plus resized cells in the ECO | at most 300 | | 163: 36 moved, 127 resized (repaired on the global route, not routed) | runs/022; fc5050a |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
