@@ -2,9 +2,9 @@
 .. 022-late-eco-placement.rst  Late change ECO placed by the placer
 .. ====================================================================
 
-==============================================================
+===============================================================
 Run 022: the late change ECO, global placement and global route
-==============================================================
+===============================================================
 
 Run 020 put the late change's new cells at the mean of what they connect
 to and legalized them there; setup was -212.2 ps before repair, and the
@@ -38,7 +38,7 @@ repair that follows:
      - WNS at the repair's start (flow's scaled estimate)
      - Timing session on the placed database, platform wire estimate
      - Global route, whole block, after sizing
-   * - ``south_eco_vt_late``
+   * - ``south_eco_vt_late`` (the name's first use)
      - routability-driven
      - -
      - -232.1 ps, -315.2 ns
