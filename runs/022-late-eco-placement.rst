@@ -204,7 +204,25 @@ Detailed routing
 
 ``make late-route LATE_FROM_ROUTE=1 BASE_VARIANT=south_eco_vt
 BASE_PLACE=south LATE_CORES=7`` started on ``south_eco_vt_late`` while run
-021's post-route stages were still running. Its first iteration counted
-72,135 violations at 90%, against 31,880 at the same point of the whole
-block's own first iteration (run 019): about 2.3 times as many. The route
-had not ended when this record was written.
+021's post-route stages were still running, with the clock nets' routed
+wires as its start. Against the whole block's own route (run 019, 8
+threads):
+
+.. list-table:: Detailed routing, first iterations
+   :header-rows: 1
+
+   * - Iteration
+     - Late ECO: violations, time, CPU
+     - Base (run 019)
+   * - 0
+     - 99,450; 29 min; 3 h 16 min
+     - 48,806; 17 min; 2 h 08 min
+   * - 1
+     - 33,792; 32 min; 3 h 35 min
+     - 16,447; 20 min; 2 h 30 min
+
+About twice the violations and one and a half times the work of the
+block's own route, and falling at the same rate so far; at this pace the
+route needs about three hours on 7 threads. It had not ended when this
+record was written, so the ECO has no routed database, GDS or sign-off
+yet.
