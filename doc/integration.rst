@@ -496,7 +496,8 @@ made on another database.
 
 The late change is specified, and the whole testbench passes on the patched
 RTL (runs/018). Its ECO database is placed, routed globally and repaired,
-but not routed in detail (run 022): 17,723 cells are added and 11,058
+but not routed in detail, since its detailed route did not converge (run
+022): 17,723 cells are added and 11,058
 removed, 36 base cells moved and 127 resized, and setup stands at -3.9 ps
 and hold at +10.0 ps on the flow's global-route estimate. It has no
 sign-off record, so it has no views yet, and that its pins match the base's

@@ -221,8 +221,32 @@ threads):
      - 33,792; 32 min; 3 h 35 min
      - 16,447; 20 min; 2 h 30 min
 
-About twice the violations and one and a half times the work of the
-block's own route, and falling at the same rate so far; at this pace the
-route needs about three hours on 7 threads. It had not ended when this
-record was written, so the ECO has no routed database, GDS or sign-off
-yet.
+The later iterations did not follow the block's own drop:
+
+::
+
+   iteration       0       1       2       3       4
+   late ECO   99,450  33,792  25,261  18,851  17,262
+   base       48,806  16,447  14,874   2,759   1,262
+
+After iteration 4 (2 h 22 min, 29.7 GB at its peak) the route was stopped
+as not converging, and the ECO has no routed database, GDS or sign-off.
+Its violations at iteration 4 lie mostly on M2 (3,894 end-of-line
+keep-out, 2,797 shorts, 1,084 end-of-line), then M3 and M4. The repaired
+database holds 10,924 um2 of cells and taps against the base's 10,157 um2
+(utilization 59.2% of the row area against 55.0%, with a ceiling of 60% in
+the final check), and its global route is 10% longer, so the new cells
+crowd the rows that the placer gave them at a target density of 0.60.
+
+Open
+====
+
+- The detailed route of the late ECO: the next tries are a lower density
+  for the new cells, with padding for pin access, judged on the global
+  route's congestion map and on the first route iterations, and a leaner
+  patch (the cones copy 14,988 cells for 688 rebuilt end points).
+- The written patch is not proved by ``eco/late_diff.py``, whose second
+  pass proves the netlist it builds in memory; only sign-off's equivalence
+  check would prove it, and that has not run on a late database.
+- Sign-off, own checks on a routed netlist, views and one ``make signoff``
+  building both revisions.

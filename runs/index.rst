@@ -296,11 +296,11 @@ did not produce the figure.
      - 021-clean-signoff
    * - 022 south_eco_vt_late
      - ``fc5050a``
-     - late change ECO on run 019's base: new cells placed by the global placer, whole block routed globally, repaired on that route
+     - late change ECO on run 019's base: new cells placed by the global placer, whole block routed globally, repaired on that route; detailed route stopped as not converging
      - -3.9 (scaled global-route estimate)
      - -0.0
      - +10.0 (global-route estimate)
      - 0
-     - -
+     - 17,262 after 5 iterations, stopped
      - -
      - 022-late-eco-placement

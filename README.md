@@ -38,7 +38,9 @@ again, the clock nets keeping their wires, and repairs on that route: setup
 base cells of the 300 allowed. A fault of the patch that had left 221 nets
 read and never driven since run 020 was found by the four-state reset
 simulation and fixed; the netlist now passes that simulation and the scan
-flush. Its detailed route is the open step: `pfa_eco` has no routed
+flush. Its detailed route did not converge (17,262 violations after five
+iterations, where the block's own route had 1,262; the cells fill 59.2% of
+the row area against 55.0%) and was stopped: `pfa_eco` has no routed
 database, GDS or sign-off yet, and `make signoff` has not yet run the
 late revision. Every open item stands in `signoff/pending` with its figure,
 and no release has been made.
