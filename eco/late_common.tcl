@@ -26,12 +26,29 @@ if {[dict size $start] == 0} {
   utl::error FLW 740 "no base cells in $::env(LATE_CELLS)"
 }
 
+# Padding of LATE_PAD_SITES sites on each side of the new cells, for
+# detailed placement: the ECO's new logic lands in the gaps of a placed
+# block, and without it run 022 left 44 of 183 tiles of 10 um at 70 to 90%
+# of their rows (the base: 14), and a detailed route that did not converge.
+# The padding holds in this session only, so each legalization sets it.
+proc pad_new_cells {insts} {
+  if {![env_var_exists_and_non_empty LATE_PAD_SITES] || $::env(LATE_PAD_SITES) == 0} {
+    return
+  }
+  set padded [lmap inst $insts {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $padded -left $::env(LATE_PAD_SITES) -right $::env(LATE_PAD_SITES)
+}
+
 # Legalization: base cells of their start width are LOCKED around it, so
 # that only new cells and base cells that grew move. A threshold swap keeps
 # the width; with only the base cells of their start size locked, run 022
 # moved 58 base cells, each counted against the ECO's limit.
 proc legalize {} {
   global block start
+  pad_new_cells [lmap inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    set inst
+  }]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -819,6 +819,57 @@ global_connect
 # overflowed on a block that routes, and inflated the new cells' area
 # fourfold (1,671 to 7,137 um2), so that they spread far from what they
 # connect to (run 022).
+# ============================================================================
+# Placement blockages over crowded tiles
+# ============================================================================
+# The placer fills a given share of each bin's free room, so that new cells
+# raise the tiles that the base already fills most: run 023's detailed route
+# left two thirds of its violations in tiles of 10 um at 70 to 88% of their
+# rows, where the base stood at 60 to 74%. With LATE_BLOCK_DENSITY, each
+# tile of LATE_BLOCK_TILE um whose rows the remaining base cells fill to at
+# least that share gets a placement blockage, which the placer and the
+# legalizer keep new cells out of. eco/late_route.tcl removes them before
+# detailed routing and fill; they are hard, and the base's own are soft.
+if {[env_var_exists_and_non_empty LATE_BLOCK_DENSITY]} {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      utl::error FLW 556 "the base has a hard placement blockage, which eco/late_route.tcl would remove"
+    }
+  }
+  set tile [expr {round($::env(LATE_BLOCK_TILE) * $dbu)}]
+  set row_area [dict create]
+  set used [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x $next} {
+      set next [expr {min(($x / $tile + 1) * $tile, [$box xMax])}]
+      dict incr row_area "[expr {$x / $tile}],[expr {[$box yMin] / $tile}]" [expr {($next - $x) * [$box dy]}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]"
+    dict incr used $key [expr {[$box getDX] * [$box getDY]}]
+  }
+  set blocked 0
+  dict for {key area} $row_area {
+    if {$area < $tile * $tile / 2 || ![dict exists $used $key]} {
+      continue
+    }
+    if {[dict get $used $key] >= $::env(LATE_BLOCK_DENSITY) * $area} {
+      lassign [split $key ,] tx ty
+      set x1 [expr {min(($tx + 1) * $tile, [$core xMax])}]
+      set y1 [expr {min(($ty + 1) * $tile, [$core yMax])}]
+      odb::dbBlockage_create $block [expr {$tx * $tile}] [expr {$ty * $tile}] $x1 $y1
+      incr blocked
+    }
+  }
+  utl::info FLW 554 "$blocked of [dict size $row_area] tiles of $::env(LATE_BLOCK_TILE) um blocked for new cells, base cells at $::env(LATE_BLOCK_DENSITY) of their rows or more"
+}
+
 if {![env_var_exists_and_non_empty LATE_GPL] || $::env(LATE_GPL)} {
   set gpl_args [list -skip_initial_place -density $::env(LATE_PLACE_DENSITY)]
   foreach {variable option} {CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_left
@@ -826,6 +877,15 @@ if {![env_var_exists_and_non_empty LATE_GPL] || $::env(LATE_GPL)} {
     if {[env_var_exists_and_non_empty $variable]} {
       lappend gpl_args $option $::env($variable)
     }
+  }
+  if {[env_var_exists_and_non_empty LATE_PAD_SITES] && $::env(LATE_PAD_SITES) > 0} {
+    lappend gpl_args -pad_left $::env(LATE_PAD_SITES) -pad_right $::env(LATE_PAD_SITES)
+  }
+  # LATE_GPL_KEEP_RESIZE=0 drops the buffers that the timing-driven
+  # placer's own design repair inserts (4,268 net in run 022), which the
+  # repair on the global route redoes on real wires
+  if {[env_var_exists_and_non_empty LATE_GPL_KEEP_RESIZE]} {
+    lappend gpl_args -keep_resize_below_overflow $::env(LATE_GPL_KEEP_RESIZE)
   }
   if {[env_var_exists_and_non_empty LATE_GPL_TIMING] && $::env(LATE_GPL_TIMING)} {
     if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -947,6 +1007,18 @@ if {[env_var_exists_and_non_empty LATE_REPAIR] && $::env(LATE_REPAIR)} {
 # ============================================================================
 # Legalization
 # ============================================================================
+# LATE_PAD_SITES keeps that many free sites on each side of a new cell
+# (eco/late_common.tcl, pad_new_cells)
+if {[env_var_exists_and_non_empty LATE_PAD_SITES] && $::env(LATE_PAD_SITES) > 0} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+      lappend padded [sta::find_instance [$inst getName]]
+    }
+  }
+  set_placement_padding -instances $padded -left $::env(LATE_PAD_SITES) -right $::env(LATE_PAD_SITES)
+  utl::info FLW 553 "[llength $padded] new cells padded by $::env(LATE_PAD_SITES) sites on each side"
+}
 detailed_placement
 check_placement -verbose
 # Swept cells are gone, so cells are found again by name

@@ -8,11 +8,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_late_rep.odb 6_0_late_rep.sdc
 set block [ord::get_db_block]
+# The hard placement blockages of eco/late_eco.tcl (LATE_BLOCK_DENSITY) go;
+# the base's own are soft, over the mouths of the SRAM channels, and stay
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 555 "$removed placement blockages of the ECO removed"
 
 # ============================================================================
 # Detailed routing
 # ============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+# A violation report after every iteration, so that a route that does not
+# converge shows where it stands
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -drc_report_iter_step 1]
 if {[env_var_exists_and_non_empty LATE_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(LATE_ROUTE_END_ITERATION)
 }

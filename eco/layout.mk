@@ -15,6 +15,15 @@ LATE_MAX_CHANGED         ?= 300
 LATE_GPL                 ?= 1
 LATE_PLACE_DENSITY       ?= 0.60
 LATE_GPL_TIMING          ?= 1
+# Free sites kept on each side of a new cell in placement and legalization,
+# and the placer's bound for keeping its own repair's buffers (empty: the
+# placer's default, which keeps them)
+LATE_PAD_SITES           ?=
+LATE_GPL_KEEP_RESIZE     ?=
+# Tiles (um) whose base cells fill this share of their rows or more are
+# blocked for new cells (empty: none)
+LATE_BLOCK_DENSITY       ?=
+LATE_BLOCK_TILE          ?= 5.4
 LATE_REPAIR              ?= 1
 LATE_GRT_ITERATIONS      ?=
 LATE_ROUTE_END_ITERATION ?=
@@ -102,7 +111,7 @@ LATE_REPAIR_SEQUENCE ?= unbuffer,vt_swap,buffer,clone,split,sizeup,swap
 # margin go back to their start flavour after each round
 LATE_GIVE_BACK_GUARD ?= 20
 LATE_STAGE_ENV = LATE_SCRIPTS=$(CURDIR)/eco LATE_CELLS=$(LATE_RESULTS)/6_0_base_cells.txt \
-  LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) LATE_REPAIR_PASSES=$(LATE_REPAIR_PASSES)
+  LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) LATE_REPAIR_PASSES=$(LATE_REPAIR_PASSES) LATE_PAD_SITES=$(LATE_PAD_SITES)
 
 .PHONY: late-place late-grt late-repair late-route
 
@@ -119,7 +128,8 @@ late-place: late-diff
 	  $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/eco/late_cells.tcl > $(LATE_WORK)/base_cells.log
 	env LATE_PATCH=$(LATE_WORK)/patch.tcl LATE_MAX_CHANGED=$(LATE_MAX_CHANGED) \
 	  LATE_REPAIR=$(LATE_REPAIR) LATE_GPL=$(LATE_GPL) LATE_PLACE_DENSITY=$(LATE_PLACE_DENSITY) \
-	  LATE_GPL_TIMING=$(LATE_GPL_TIMING) \
+	  LATE_GPL_TIMING=$(LATE_GPL_TIMING) LATE_PAD_SITES=$(LATE_PAD_SITES) LATE_GPL_KEEP_RESIZE=$(LATE_GPL_KEEP_RESIZE) \
+	  LATE_BLOCK_DENSITY=$(LATE_BLOCK_DENSITY) LATE_BLOCK_TILE=$(LATE_BLOCK_TILE) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_eco.tcl RUN_LOG_NAME_STEM=6_0_late run
 	test -f $(LATE_RESULTS)/6_0_late_place.odb
 
