@@ -828,12 +828,12 @@ global_connect
 # rows, where the base stood at 60 to 74%. With LATE_BLOCK_DENSITY, each
 # tile of LATE_BLOCK_TILE um whose rows the remaining base cells fill to at
 # least that share gets a placement blockage, which the placer and the
-# legalizer keep new cells out of. eco/late_route.tcl removes them before
-# detailed routing and fill; they are hard, and the base's own are soft.
+# legalizer keep new cells out of, until the new cells are legal (below).
+# They are hard, and the base's own are soft.
 if {[env_var_exists_and_non_empty LATE_BLOCK_DENSITY]} {
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-      utl::error FLW 556 "the base has a hard placement blockage, which eco/late_route.tcl would remove"
+      utl::error FLW 556 "the base has a hard placement blockage, which this script would remove"
     }
   }
   set tile [expr {round($::env(LATE_BLOCK_TILE) * $dbu)}]
@@ -1020,6 +1020,19 @@ if {[env_var_exists_and_non_empty LATE_PAD_SITES] && $::env(LATE_PAD_SITES) > 0}
   utl::info FLW 553 "[llength $padded] new cells padded by $::env(LATE_PAD_SITES) sites on each side"
 }
 detailed_placement
+# The placement check reads the cells under a hard blockage as out of their
+# rows, so the ECO's blockages go once the new cells are legal; the later
+# stages' repairs place their buffers without them
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+if {$removed > 0} {
+  utl::info FLW 557 "$removed placement blockages of the ECO removed after legalization"
+}
 check_placement -verbose
 # Swept cells are gone, so cells are found again by name
 foreach name $locked {

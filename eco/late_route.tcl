@@ -5,11 +5,21 @@
 # where no net has wires left: the router routes the whole block, as the
 # flow does.
 
+# With LATE_ROUTE_CONTINUE=1 the router starts from the wires of an earlier
+# session that stopped at LATE_ROUTE_END_ITERATION with violations left
+# (6_0_late_routed.odb), so that a long route can run in parts.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_late_rep.odb 6_0_late_rep.sdc
+if {[env_var_exists_and_non_empty LATE_ROUTE_CONTINUE] && $::env(LATE_ROUTE_CONTINUE)} {
+  file copy -force $::env(RESULTS_DIR)/6_0_late_routed.odb $::env(RESULTS_DIR)/6_0_late_routed_start.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_late_rep.sdc $::env(RESULTS_DIR)/6_0_late_routed_start.sdc
+  load_design 6_0_late_routed_start.odb 6_0_late_routed_start.sdc
+} else {
+  load_design 6_0_late_rep.odb 6_0_late_rep.sdc
+}
 set block [ord::get_db_block]
-# The hard placement blockages of eco/late_eco.tcl (LATE_BLOCK_DENSITY) go;
-# the base's own are soft, over the mouths of the SRAM channels, and stay
+# Hard placement blockages, which eco/late_eco.tcl (LATE_BLOCK_DENSITY)
+# removes after its legalization, go if any is left; the base's own are
+# soft, over the mouths of the SRAM channels, and stay
 set removed 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -82,6 +92,14 @@ if {[llength $unrouted] > 0} {
   utl::error FLW 728 "[llength $unrouted] nets have no wires after detailed routing: [lrange $unrouted 0 9]"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_late_routed.odb
+# A route with violations left stops here, its wires kept for a session
+# with LATE_ROUTE_CONTINUE=1
+set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$violations > 0} {
+  utl::error FLW 558 "$violations routing violations left; 6_0_late_routed.odb keeps the wires for LATE_ROUTE_CONTINUE=1"
+}
 if {[check_antennas]} {
   repair_antennas
   late_route $route_args

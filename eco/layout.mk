@@ -18,7 +18,7 @@ LATE_GPL_TIMING          ?= 1
 # Free sites kept on each side of a new cell in placement and legalization,
 # and the placer's bound for keeping its own repair's buffers (empty: the
 # placer's default, which keeps them)
-LATE_PAD_SITES           ?=
+LATE_PAD_SITES           ?= 1
 LATE_GPL_KEEP_RESIZE     ?=
 # Tiles (um) whose base cells fill this share of their rows or more are
 # blocked for new cells (empty: none)
@@ -27,6 +27,9 @@ LATE_BLOCK_TILE          ?= 5.4
 LATE_REPAIR              ?= 1
 LATE_GRT_ITERATIONS      ?=
 LATE_ROUTE_END_ITERATION ?=
+# 1: detailed routing goes on from the wires of a session that stopped with
+# violations left (6_0_late_routed.odb)
+LATE_ROUTE_CONTINUE      ?=
 
 LATE_SRC                 = $(LATE_BUILD)/src
 LATE_JSON                = $(LATE_SRC)/design.json
@@ -153,7 +156,7 @@ late-repair: $(if $(LATE_FROM_REPAIR),,late-grt)
 late-route: $(if $(LATE_FROM_ROUTE),,late-repair)
 	test -f $(LATE_RESULTS)/6_0_late_rep.odb
 	rm -f $(LATE_RESULTS)/6_1_fill.* $(LATE_RESULTS)/6_final.*
-	flock $(DRT_LOCK) env LATE_ROUTE_END_ITERATION=$(LATE_ROUTE_END_ITERATION) \
+	flock $(DRT_LOCK) env LATE_ROUTE_END_ITERATION=$(LATE_ROUTE_END_ITERATION) LATE_ROUTE_CONTINUE=$(LATE_ROUTE_CONTINUE) \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/eco/late_route.tcl RUN_LOG_NAME_STEM=6_0_late_route run
 	test -f $(LATE_RESULTS)/6_1_fill.odb
 	$(ORFS_LATE) do-6_report
