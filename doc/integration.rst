@@ -480,8 +480,9 @@ its pins. The revisions are listed in the following table.
      - ``make views``, into ``build/views/pfa``
    * - late change
      - ``pfa_eco``
-     - ``south_eco_vt_late_eco_vt`` from ``make signoff``; run 022 built
-       ``south_eco_vt_late`` up to its global route
+     - ``south_eco_vt_late_eco_vt`` from ``make signoff``; runs 022 and
+       023 built ``south_eco_vt_late`` and its variants up to their global
+       route
      - ``make late-eco BASE_VARIANT=V``, on a routed base
      - none yet (``make views VARIANT=V_late VIEWS=pfa_eco``, into
        ``build/views/pfa_eco``, once it is routed and signed off)
@@ -496,12 +497,12 @@ made on another database.
 
 The late change is specified, and the whole testbench passes on the patched
 RTL (runs/018). Its ECO database is placed, routed globally and repaired,
-but not routed in detail, since its detailed route did not converge (run
-022): 17,723 cells are added and 11,058
-removed, 36 base cells moved and 127 resized, and setup stands at -3.9 ps
-and hold at +10.0 ps on the flow's global-route estimate. It has no
-sign-off record, so it has no views yet, and that its pins match the base's
-has not been checked. Until then the chip can use the base revision only.
+but not routed in detail, since its detailed route does not converge (runs
+022 and 023): with the new cells padded by one site, 17,663 cells are added
+and 11,058 removed, 39 base cells moved and 132 resized, and setup stands
+at +10.9 ps and hold at +10.0 ps on the flow's global-route estimate. It
+has no sign-off record, so it has no views yet, and that its pins match the
+base's has not been checked. Until then the chip can use the base revision only.
 
 10 Views
 ========

@@ -1062,7 +1062,11 @@ existing cells may be moved or resized. New cells and removed cells do not count
    section 12.4.
 4. New cells are placed by the global placer, timing-driven, with every
    base cell fixed, on the free sites and those of the removed cells, and
-   then legalized; the spare gates of section 11.6 stay where they are.
+   then legalized with one free site on each side of each new cell; the
+   spare gates of section 11.6 stay where they are. The padding lowers the
+   pin density where the new cells gather; a lower target density or
+   blockages over crowded rows spread them farther and lengthen the route
+   (runs/023).
    Existing cells move only to legalize, when they grow. Every moved or
    resized cell counts. The ECO stops when the count would pass 300, and its
    database is then not signed off.

@@ -304,3 +304,13 @@ did not produce the figure.
      - 17,262 after 5 iterations, stopped
      - -
      - 022-late-eco-placement
+   * - 023 south_eco_vt_late_p
+     - ``1f98040``
+     - late change ECO: cause of the route's failure, placement settings for the new cells (padding, densities, blockages), padded variant routed to iteration 9 and stopped as not converging
+     - +10.9 (scaled global-route estimate)
+     - 0.0
+     - +10.0 (global-route estimate)
+     - 0
+     - 9,540 after 10 iterations, stopped
+     - -
+     - 023-late-eco-routability

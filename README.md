@@ -30,20 +30,23 @@ at commit `f2b7edd`, and the outline is fixed from its placed cell area
 
 The late change (level `pfa_eco`) is specified, reviewed, modelled and
 written as an RTL patch, and its bench, coverage and mutants pass on the
-patched RTL. Its ECO on the signed base (runs/022) substitutes 3,003 base
-nets and rebuilds 688 end points, places the 17,723 new cells with the
-global placer around the fixed base, routes the whole block globally
-again, the clock nets keeping their wires, and repairs on that route: setup
--3.9 ps and hold +10.0 ps on the flow's estimate, 36 moved and 127 resized
-base cells of the 300 allowed. A fault of the patch that had left 221 nets
-read and never driven since run 020 was found by the four-state reset
-simulation and fixed; the netlist now passes that simulation and the scan
-flush. Its detailed route did not converge (17,262 violations after five
-iterations, where the block's own route had 1,262; the cells fill 59.2% of
-the row area against 55.0%) and was stopped: `pfa_eco` has no routed
-database, GDS or sign-off yet, and `make signoff` has not yet run the
-late revision. Every open item stands in `signoff/pending` with its figure,
-and no release has been made.
+patched RTL. Its ECO on the signed base (runs/022, runs/023) substitutes
+3,003 base nets and rebuilds 688 end points, places the new cells with the
+global placer around the fixed base, one free site on each side of each,
+routes the whole block globally again, the clock nets keeping their wires,
+and repairs on that route: 17,663 new cells, setup +10.9 ps and hold
++10.0 ps on the flow's estimate, 39 moved and 132 resized base cells of the
+300 allowed. A fault of the patch that had left 221 nets read and never
+driven since run 020 was found by the four-state reset simulation and
+fixed; the netlist now passes that simulation and the scan flush. Its
+detailed route does not converge: the violations fall by only 7 to 8% an
+iteration after the fourth (10,761 after iteration 7, where the block's
+own route had 270), and two thirds of them lie in the transaction table's
+rows, where the copied cones crowd rows that the base already fills.
+A lower placement density routed worse, and placement blockages over the
+crowded rows lengthened the global route (runs/023). So `pfa_eco` has no routed database, GDS or sign-off
+yet, and `make signoff` has not yet run the late revision. Every open item
+stands in `signoff/pending` with its figure, and no release has been made.
 
 Targets against measured results are listed below. Each figure names the run
 record in `runs/` that made it and the commit it was made at; the base's
@@ -61,7 +64,7 @@ alike.
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 8 chains of 1,256 to 1,258 flops, flushed in simulation of the repaired netlist before routing | runs/021, runs/022; f65d420, fc5050a |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/021, runs/018; f65d420, 7144552 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/021, runs/018; f65d420, 7144552 |
-| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | setup -3.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/022; f65d420, fc5050a |
+| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | setup +10.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/023; f65d420, 1f98040 |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/021 (as runs/019); f65d420 |
 | SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/021 (as runs/019); f65d420 |
 | Clock slew | 60 ps | 34.0 ps | no layout | runs/021 (as runs/019); f65d420 |
@@ -70,7 +73,7 @@ alike.
 | Static IR drop | 2% per rail | 1.05% worst rail | no layout | runs/021 (as runs/019); f65d420 |
 | DRC, LVS, routing | clean | DRC passes in the 73 windows drawn; LVS passes; 0 routing violations | no layout | runs/021 (as runs/019); f65d420 |
 | Power | | 75.7 mW at the workload | no layout | runs/021 (as runs/019); f65d420 |
-| Moved plus resized cells in the ECO | at most 300 | | 163: 36 moved, 127 resized (repaired on the global route, not routed) | runs/022; fc5050a |
+| Moved plus resized cells in the ECO | at most 300 | | 171: 39 moved, 132 resized (repaired on the global route, not routed) | runs/023; 1f98040 |
 
 Two mutants survive the bench, and no port shows what they change: a reset
 value of completion-queue place 3 in `pfa_rsp_in`, which is read only after a
@@ -136,7 +139,7 @@ Other targets:
 | `make do-STEP VARIANT=V` | one ORFS step on what the variant has built (for example `do-cts`, `do-grt`, `do-5_2_route`, `do-finish`) |
 | `make clock-tree-grt VARIANT=V` | the clock-tree check on the global route, before detailed routing (runs/016) |
 | `make views` | hand-off views of the signed-off base into `build/views/pfa`: database, GDS, LEF abstract, Liberty and SPEF at three corners, an SDC for each mode and corner, the pin order, timing and IR-drop reports (`doc/integration.rst`) |
-| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in four stages, `late-place` (edits, global placement of the new cells), `late-grt` (global route of the block), `late-repair` (repair on that route) and `late-route`; `LATE_FROM_GRT=1`, `LATE_FROM_REPAIR=1` or `LATE_FROM_ROUTE=1` starts from the stage before's database (runs/018, runs/020, runs/022) |
+| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in four stages, `late-place` (edits, global placement of the new cells), `late-grt` (global route of the block), `late-repair` (repair on that route) and `late-route`; `LATE_FROM_GRT=1`, `LATE_FROM_REPAIR=1` or `LATE_FROM_ROUTE=1` starts from the stage before's database; `LATE_ROUTE_END_ITERATION=N` stops the detailed route after iteration N, keeping its wires, and `LATE_ROUTE_CONTINUE=1` goes on from them (runs/018, runs/020, runs/022, runs/023) |
 | `make -C model model findings` | the Murphi models and their failing variants |
 
 ## Test command
