@@ -82,7 +82,7 @@ estimate after the stage's repair, at the slow corner.
      - 17,820
      - +0.5 ps, +10.0 ps
      - 143
-     - below
+     - 100,785; 31,801; 23,348; 16,654 (15 threads)
    * - ``south_eco_vt_late_k``
      - density 0.60, the placer's own repair buffers dropped
      - 17,354
@@ -171,9 +171,15 @@ Two sites of padding
 cells, setup +0.5 ps and hold +10.0 ps after repair, 143 base cells moved
 and resized, a global route at 41.1% of the resources after 13 extra
 rounds. ``make late-route ... LATE_CORES=15
-LATE_VARIANT=south_eco_vt_late_p2 LATE_ROUTE_END_ITERATION=3`` routes it to
-iteration 3, to be set against the padded variant's counts above; its
-figures are not in this record yet.
+LATE_VARIANT=south_eco_vt_late_p2 LATE_ROUTE_END_ITERATION=3`` routed it to
+iteration 3: 100,785, 31,801, 23,348 and 16,654 violations, each a little
+above the one-site variant's, so one site stays make's default. The
+session then stopped as it should, with its wires kept:
+
+::
+
+   [ERROR FLW-0558] 16654 routing violations left; 6_0_late_routed.odb keeps
+                    the wires for LATE_ROUTE_CONTINUE=1
 
 Open
 ====
@@ -185,3 +191,5 @@ Open
   already fills. A patch that keeps the base's own logic wherever it is
   equal, cut by cut rather than end point by end point, would add fewer
   cells and wires where the route fails.
+- A session with ``LATE_ROUTE_CONTINUE=1``, which starts the router from
+  a stopped session's wires, has not been run.
