@@ -11,6 +11,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import late_match  # noqa: E402
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fake)")
 FLOP = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(\w+)$")
 CLOCK_PINS = {"CLK"}
@@ -545,6 +548,8 @@ def substituted(base, late, substitutions, cells, cut_of, source_bit, database_b
             return inverters[ref]
         if ref.startswith("db:"):
             return database_bit[ref[3:]]
+        if ref.startswith("net:"):
+            return late_bit(int(ref[4:]))
         return source_bit[ref]
 
     def late_bit(bit):
@@ -584,6 +589,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--no-substitution", action="store_true",
                         help="rebuild every changed end point's cone, as before the substitutions")
+    parser.add_argument("--substitution", choices=("simulation", "structure"), default="structure",
+                        help="substitution points found by simulation (eco/late_match.py) or by "
+                             "following both netlists while their cells match")
     args = parser.parse_args()
     libs = args.libs.split()
     if not libs:
@@ -617,9 +625,15 @@ def main():
     sub_cut = {}
     second = first
     if not args.no_substitution:
-        substitutions = find_substitutions(first, set(first.net_of), first_changed)
-        barred = fanout(base, substitutions.keys())
-        sub_cut = first.cuts(barred)
+        if args.substitution == "simulation":
+            substitutions, sub_cut = late_match.find(
+                first, late_match.cell_functions(libs), set(first.net_of),
+                lambda line: print(f"late-diff: {line} ({time.time() - start:.0f} s)"),
+                folder=os.path.join(args.out, "pass1"))
+        else:
+            substitutions = find_substitutions(first, set(first.net_of), first_changed)
+            barred = fanout(base, substitutions.keys())
+            sub_cut = first.cuts(barred)
         sub_cells = cone(late, first.late_sources, list(substitutions.values()), sub_cut)
         database_bit = {name: bit for bit, name in first.net_of.items()}
         source_bit = {label: bit for bit, label in first.base_sources.items()}
@@ -643,6 +657,14 @@ def main():
         else:
             sub_refs[name] = "cell"
             sub_targets[patched_bit] = f"db:{name}"
+    # A cut on a net of the patch that a substitution drives reads the
+    # database net
+    for bit, ref in list(sub_cut.items()):
+        if ref.startswith("net:") and int(ref[4:]) in sub_targets:
+            sub_cut[bit] = sub_targets[int(ref[4:])]
+    for name, ref in list(sub_refs.items()):
+        if ref.startswith("net:") and int(ref[4:]) in sub_targets:
+            sub_refs[name] = sub_targets[int(ref[4:])]
 
     # ------------------------------------------------------------------------
     # Cones of the end points that are still changed

@@ -9,6 +9,10 @@ LATE_PATCHES             ?= $(CURDIR)/eco
 LATE_BUILD               ?= $(CURDIR)/build/late
 LATE_CORES               ?= 4
 LATE_MAX_CHANGED         ?= 300
+# How the changed logic finds the base nets that it replaces (eco/late_diff.py):
+# 'structure' follows both netlists while their cells match, 'simulation'
+# tries base nets in place by simulation (eco/late_match.py)
+LATE_SUBSTITUTION        ?= structure
 # Global placement of the new logic with the base cells fixed, its target
 # density and timing drive (eco/late_eco.tcl); repair of the new logic;
 # bounds on global and detailed routing, empty for the flow's own
@@ -72,10 +76,20 @@ late-synth: late-rtl
 # of the routed base that equal a patched net are reused by name. The
 # comparison reruns only when one of its inputs is newer than its result.
 LATE_DIFF_INPUTS = $(BASE_SYNTH) $(BASE_RESULTS)/6_final.odb \
-  $(LATE_SYNTH_RESULTS)/1_2_yosys.v $(CURDIR)/eco/late_diff.py $(CURDIR)/eco/late_nets.tcl
+  $(LATE_SYNTH_RESULTS)/1_2_yosys.v $(CURDIR)/eco/late_diff.py $(CURDIR)/eco/late_match.py \
+  $(CURDIR)/eco/late_nets.tcl $(LATE_WORK)/substitution.txt
 
 late-diff: late-synth
 	$(MAKE) --no-print-directory $(LATE_WORK)/patch.tcl
+
+# The substitution setting, rewritten only when it changes, so that the
+# patch is made again for another setting
+$(LATE_WORK)/substitution.txt: FORCE
+	mkdir -p $(LATE_WORK)
+	echo $(LATE_SUBSTITUTION) | cmp -s - $@ || echo $(LATE_SUBSTITUTION) > $@
+
+.PHONY: FORCE
+FORCE:
 
 $(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
 	mkdir -p $(LATE_WORK)
@@ -85,7 +99,7 @@ $(LATE_WORK)/patch.tcl: $(LATE_DIFF_INPUTS)
 	python3 $(CURDIR)/eco/late_diff.py --base $(BASE_SYNTH) \
 	  --late $(LATE_SYNTH_RESULTS)/1_2_yosys.v --nets $(LATE_WORK)/base_nets.txt \
 	  --libs "$$($(ORFS) FLOW_VARIANT=$(LATE_SYNTH_VARIANT) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
-	  --out $(LATE_WORK)
+	  --substitution $(LATE_SUBSTITUTION) --out $(LATE_WORK)
 
 # ============================================================================
 # ECO on the routed base
