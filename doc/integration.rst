@@ -498,7 +498,7 @@ made on another database.
 The late change is specified, and the whole testbench passes on the patched
 RTL (runs/018). Its ECO database is placed, routed globally and repaired,
 but not routed in detail, since its detailed route does not converge (runs
-022 and 023): with the new cells padded by one site, 17,663 cells are added
+022 to 024): with the new cells padded by one site, 17,663 cells are added
 and 11,058 removed, 39 base cells moved and 132 resized, and setup stands
 at +10.9 ps and hold at +10.0 ps on the flow's global-route estimate. It
 has no sign-off record, so it has no views yet, and that its pins match the

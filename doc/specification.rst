@@ -1052,7 +1052,12 @@ existing cells may be moved or resized. New cells and removed cells do not count
    at nets whose function is unchanged so that their drivers are reused, and
    the new flops are added. Gates that lose every load are removed, except
    spare, tie and other ``dont_touch`` cells. The cell counts of the synthesis
-   above are the estimate of the cone size.
+   above are the estimate of the cone size. Where a base net can take the
+   patched logic so that the gates behind it stay, that net is substituted
+   instead: found by following both netlists while their cells match (the
+   default), or by simulating both (``LATE_SUBSTITUTION=simulation``), which
+   reads fewer of the table's entry registers but adds more cells and routed
+   worse (runs/024). A second SAT pass proves what the substitutions give.
 3. Each new flop's clock pin joins the ungated leaf net of its neighbours of
    section 11.4, or of another leaf nearby, and never that of the leaf buffer
    whose long wire fails the clock tree check of run 013. Its scan enable

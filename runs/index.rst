@@ -314,3 +314,13 @@ did not produce the figure.
      - 9,540 after 10 iterations, stopped
      - -
      - 023-late-eco-routability
+   * - 024 south_eco_vt_late_s3
+     - ``88a9f24``
+     - late change ECO with substitution points found by simulation: fewer entry register pins read, more cells; repaired, detailed route stopped during iteration 2 as worse than run 023's; run 023's two-site route continued from its kept wires
+     - +4.0 (scaled global-route estimate)
+     - 0.0
+     - +10.0 (global-route estimate)
+     - 0
+     - 42,523 after 2 iterations, stopped
+     - -
+     - 024-late-eco-patch

@@ -44,7 +44,13 @@ iteration after the fourth (10,761 after iteration 7, where the block's
 own route had 270), and two thirds of them lie in the transaction table's
 rows, where the copied cones crowd rows that the base already fills.
 A lower placement density routed worse, and placement blockages over the
-crowded rows lengthened the global route (runs/023). So `pfa_eco` has no routed database, GDS or sign-off
+crowded rows lengthened the global route (runs/023). A patch whose
+substitution points are found by simulation (`LATE_SUBSTITUTION=simulation`)
+reads 3,332 entry register pins where the structural patch reads 5,611,
+but copies 14,398 cells, sweeps fewer base cells and routed worse (42,523
+violations after iteration 1 against 30,638); mapping the patch again or
+keeping the RTL's nets in the patched synthesis gave no smaller patch
+(runs/024). So `pfa_eco` has no routed database, GDS or sign-off
 yet, and `make signoff` has not yet run the late revision. Every open item
 stands in `signoff/pending` with its figure, and no release has been made.
 
@@ -139,7 +145,7 @@ Other targets:
 | `make do-STEP VARIANT=V` | one ORFS step on what the variant has built (for example `do-cts`, `do-grt`, `do-5_2_route`, `do-finish`) |
 | `make clock-tree-grt VARIANT=V` | the clock-tree check on the global route, before detailed routing (runs/016) |
 | `make views` | hand-off views of the signed-off base into `build/views/pfa`: database, GDS, LEF abstract, Liberty and SPEF at three corners, an SDC for each mode and corner, the pin order, timing and IR-drop reports (`doc/integration.rst`) |
-| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in four stages, `late-place` (edits, global placement of the new cells), `late-grt` (global route of the block), `late-repair` (repair on that route) and `late-route`; `LATE_FROM_GRT=1`, `LATE_FROM_REPAIR=1` or `LATE_FROM_ROUTE=1` starts from the stage before's database; `LATE_ROUTE_END_ITERATION=N` stops the detailed route after iteration N, keeping its wires, and `LATE_ROUTE_CONTINUE=1` goes on from them (runs/018, runs/020, runs/022, runs/023) |
+| `make late-rtl`, `late-synth`, `late-eco BASE_VARIANT=V` | the late change: patched sources in `build/late/src`, their synthesis, and the ECO on a routed base into `V_late` in four stages, `late-place` (edits, global placement of the new cells), `late-grt` (global route of the block), `late-repair` (repair on that route) and `late-route`; `LATE_FROM_GRT=1`, `LATE_FROM_REPAIR=1` or `LATE_FROM_ROUTE=1` starts from the stage before's database; `LATE_ROUTE_END_ITERATION=N` stops the detailed route after iteration N, keeping its wires, and `LATE_ROUTE_CONTINUE=1` goes on from them, though the router then starts well above where it stopped (runs/024); `LATE_SUBSTITUTION=simulation` finds the base nets that the patch replaces by simulation (`eco/late_match.py`) instead of following both netlists cell by cell (runs/018, runs/020, runs/022, runs/023, runs/024) |
 | `make -C model model findings` | the Murphi models and their failing variants |
 
 ## Test command
