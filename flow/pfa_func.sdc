@@ -28,12 +28,9 @@ if {$::clock_tree_built} {
 # ============================================================================
 # Test mode
 # ============================================================================
-# Sign-off holds scan_en low in this mode. The flow leaves it free, so that
-# repair sees the shift paths as well as the functional ones.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en is low whenever the block runs functionally
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is left free, so that this mode times it against its port budget
+# below into every scan flop's scan enable and every clock gate's test
+# enable, and times the shift paths at the functional clock.
 
 # ============================================================================
 # Drivers, loads and derates

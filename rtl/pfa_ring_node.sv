@@ -68,9 +68,12 @@ module pfa_ring_node
     .sync_out (ack_sync)
   );
 
+  // Core-ready is not reset with the ring: it follows the core through a
+  // ring reset, so an access is served from the node's first cycle out of
+  // reset.
   pfa_sync #(.WIDTH(1)) u_ready_sync (
     .clk      (clk_ring),
-    .rst      (ring_rst),
+    .rst      (1'b0),
     .async_in (reg_ready),
     .sync_out (ready_sync)
   );

@@ -1168,8 +1168,10 @@ module pfa_ttable
 
     use_valid[0] = d_valid[LANE_S] & (d_snp.sectors != 4'd0);
     use_slot[0]  = d_snp.slot;
+    // A FwdData without sectors streams no flit, so only a non-empty one
+    // holds the slot.
     if (snp_fwd_shared) begin
-      use_count[0] = snp_has_dirty ? 2'd2 : 2'd1;
+      use_count[0] = {1'b0, snp_entry.sectors != 4'd0} + {1'b0, snp_has_dirty};
     end else if (snp_fwd_unique) begin
       use_count[0] = 2'd1;
     end else if (snp_go_home || snp_backinv) begin

@@ -141,8 +141,6 @@ proc step_constraints {} {
   need_files $::env(PFA_SDC)
   read_corner
 
-  # The functional SDC holds scan_en low only under sign-off's mode variable
-  set ::env(SIGNOFF_MODE) $::env(PFA_MODE)
   set ::clock_tree_built 1
   source $::env(PFA_SDC)
 

@@ -194,7 +194,9 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Scan ports are used at speed only in capture, from the tester's pads
+# Scan ports are used at speed only in capture, from the tester's pads. The
+# functional mode leaves scan_en free, so this budget times it into every
+# scan flop's scan enable and every clock gate's test enable.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
