@@ -258,7 +258,7 @@ A core reset must follow this sequence (interface specification, sections
      - After ``rst_core_n`` rises, the block sweeps every directory set
        invalid in 256 cycles. Its outputs stay low in reset and through the
        sweep, and a register access from the ring is answered with status 1
-       until the sweep ends.
+       until the sweep ends and for up to 3 ``clk_ring`` cycles after it.
    * - 3
      - After the sweep the block returns 8 credits on ``req_credit`` and 4
        each on ``rsp_credit_snp`` and ``rsp_credit_wb``, one a cycle on each
@@ -279,7 +279,9 @@ for 8 places. The testbench run ``core_reset`` covers it.
 
 ``rst_ring_n`` needs at least 4 ``clk_ring`` cycles. A ring reset alone
 leaves traffic running and the core registers unchanged. A ring flit in the
-node when it starts is lost.
+node when it starts is lost. The node stays in reset for 2 ``clk_ring`` cycles
+after ``rst_ring_n`` rises, and the ring master sends nothing through it until
+then.
 
 5 Scan and test mode
 ====================
@@ -311,7 +313,8 @@ listed in the following table.
 
 In shift mode ``scan_en`` is held high and both clocks run at 10 ns from one
 tester source, so they are timed as related clocks. The functional mode
-holds ``scan_en`` low. No chain ends on a synchronizer's first stage.
+leaves ``scan_en`` free and times it against its budget of section 6. No
+chain ends on a synchronizer's first stage.
 
 6 Port budgets
 ==============
@@ -369,7 +372,10 @@ budgets are listed in the following table. Inputs are driven by a
      - 
 
 In shift mode the scan inputs and outputs have 3,000 ps (30% of the period),
-the ring ports keep 4,000 ps and every other port 600 ps. The clock
+the ring ports keep 4,000 ps and every other port 600 ps. The budget of
+``scan_en`` is checked in the functional mode only, into every scan flop's
+scan enable and every clock gate's test enable, because shift mode holds it
+high. The clock
 uncertainties are 33 ps (setup) and 8 ps (hold) on ``clk_core`` and 300 ps
 and 8 ps on ``clk_ring``. Cells and nets are derated by 5% each way, and the
 SRAMs by 10%. Paths between the two clocks are bounded to one core period,
@@ -524,7 +530,7 @@ in the following table.
      - abstract (``write_abstract_lef -bloat_occupied_layers``)
    * - ``pfa_slow.lib``, ``pfa_typical.lib``, ``pfa_fast.lib``
      - timing models (``write_timing_model``), one session a corner, from the
-       functional SDC without driving cells and with ``scan_en`` free, so
+       functional SDC without driving cells, in which ``scan_en`` is free, so
        that the shift-mode arcs stay in, with the supplies as ``pg_pin``
        groups
    * - ``pfa.v``

@@ -404,7 +404,9 @@ The agent keeps a directory of the lines that a peer holds exclusively, and a
 table of open transactions, one entry for each line that needs ordering. The
 outcome of a request depends on both, as in the following table. *Owner* is the
 peer that the directory names, *open* means that the table has an entry for the
-line, and *free* means that the table has an entry to give.
+line, and *free* means that the table has an entry to give. An entry closed in
+the request's own resolution cycle is not free to it. The first row that
+applies is taken.
 
 .. list-table:: Request outcomes
    :header-rows: 1
@@ -460,7 +462,8 @@ outcome is as in the following table, where M is the requested mask.
      - ``Wb`` of D to home if D is not empty, then ``RdUnique`` to home, directory entry cleared, entry waits for the completion
 
 A response without data (H empty) means that O dropped a clean line, and takes
-the last two rows. In the late change revision a forward can also be completed
+the last two rows, also when M is empty. In the late change revision a forward
+can also be completed
 by O's writeback (section 5.4), and its entry then drains. O's ``SnpRsp`` for
 a draining entry closes it and makes the directory change of the first two
 rows, whatever sectors it holds, but sends no ``FwdData``, because the
@@ -484,7 +487,8 @@ line's owner and closes the entry, in the following order of cases.
    of the victim line, and ``SnpInv`` goes to the victim's owner. Its
    ``SnpRsp`` sends D home as a ``Wb`` when D is not empty, and closes the entry.
 4. Every way's line has an open entry: the entry waits (install-pending) and
-   tries again after an entry of the same set closes.
+   tries again after an entry of the same set closes, in no fixed order with
+   requests and completions that reach the agent meanwhile.
 
 A completion for an entry that waits for none is a protocol error and is
 counted.
@@ -642,12 +646,14 @@ driven low while the core is in reset or sweeping.
 A core reset alone drops every open transaction and the directory. The bridge
 flushes the peers' copies of lines that the directory held, and resets the
 neighbours' credit state (section 5.7). The ring keeps running, and a register
-access that reaches the node while the core is in reset or sweeping is answered
-with status 1. An access cut by a core reset is answered with status 1, or
-completes before the reset.
+access that reaches the node while the core is in reset or sweeping, or up to 3
+``clk_ring`` cycles after the sweep ends, is answered with status 1. An access
+cut by a core reset is answered with status 1, or completes before the reset.
 
 A ring reset alone leaves traffic running and the core registers unchanged. A
-ring flit in the node when the reset starts is lost. A register write cut by the
+ring flit in the node when the reset starts is lost. The node stays in reset for
+2 ``clk_ring`` cycles after ``rst_ring_n`` rises, and the ring master sends
+nothing through it until then. A register write cut by the
 reset is either done or not done, and no response for it leaves the node.
 
 ``scan_en`` high opens every clock gate. In shift mode both clocks run at 100

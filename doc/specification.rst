@@ -372,13 +372,14 @@ side, each holding 64 bits of every 256-bit row. Slot s holds sector k in row
 4s+k. ``pfa_rsp_in`` takes a free slot for every response header with data and
 writes its flits as they arrive. Stage D sets the slot's use count to the
 number of egress messages that carry its data (0, 1 or 2), and a count of 0
-frees it at once. Each egress unit streams a message's sectors from the slot by
+frees it at once. A ``FwdData`` without sectors carries none. Each egress unit streams a message's sectors from the slot by
 row and lowers the count after the last flit.
 
 The buffer has one read port. A forward and a home message that need the same
 row take it in one read, and otherwise the two channels alternate. A row is
-written one cycle after its flit arrives, and no egress reads it earlier than
-three cycles after its header arrives, so a read never overtakes the write.
+written one cycle after its flit arrives, and a header with data enters its
+queue only when at most one of its flits is left to write, so no egress reads a
+slot before its last flit is written.
 
 At most 8 response headers wait in ingress, 4 operations of the S and W lanes
 are in stages R and D, and 16 messages wait in the forward and home queues, so
@@ -503,9 +504,11 @@ follows a core reset is 256 cycles, and the port credits start after it.
 The ring handshake crosses both resets. A core reset drops the core side's
 acknowledge and core-ready, so the ring side answers status 1 and waits for the
 acknowledge to fall before its next request. A ring reset drops the request,
-and the core side then lowers its acknowledge. Because core-ready stays low for
-the whole sweep, the ring side sees it even when the core reset is four core
-cycles long.
+and the core side then lowers its acknowledge. The ring side's core-ready
+synchronizer is left out of the ring reset, so that it follows the core through
+a ring reset and an access is served from the node's first cycle out of reset.
+Because core-ready stays low for the whole sweep, the ring side sees it even
+when the core reset is four core cycles long.
 
 7.3 Scan and clock gating
 -------------------------
@@ -656,8 +659,9 @@ uncertainty.
 A request is in stage I in cycle 1, R in cycle 2 and D in cycle 3. Its
 ``SnpInv``, home request or ``Retry`` goes into the output register at the end
 of cycle 3 when its queue is empty and a credit is held, and is on the port in
-cycle 4, against the 7-cycle limit. A response header on the port in cycle t is
-in stage I in cycle t+1 and resolves in cycle t+3.
+cycle 4, against the 7-cycle limit. A response header on the port in cycle t
+with at most two data flits is in stage I in cycle t+1 and resolves in
+cycle t+3. With three or four flits it resolves in cycle t+4 or t+5.
 
 10.3 Throughput
 ---------------
@@ -726,9 +730,11 @@ written, and the messages listed in the following table are sent.
    ``RdUnique``  ``FwdData``, sectors W, dirty W       nothing
    ============  ====================================  ====================
 
-The ``FwdData`` is written to the forward queue in the cycle after the
-completion, from the draining entry, which does not change in that cycle, and
-from the writeback's slot and sectors, which are registered. A ``RdUnique``
+The ``FwdData`` is written to the forward queue in the completion's own cycle,
+from the entry fields that stage R read for the writeback and from the
+writeback's source, line, slot and sectors. It follows the S lane's message of
+that cycle in the queue and goes ahead of the P lane's, in the order of the
+interface specification, section 5.5. A ``RdUnique``
 requester takes all of W as dirty data, because it becomes the line's only
 holder and home has never seen W. After a ``RdShared`` the writeback goes home
 at once, so that home's copy is current whatever O's ``SnpRsp`` carries. O may
@@ -788,14 +794,13 @@ are the same in the base revision.
      - O's ``Wb`` covers M of an open ``RdShared`` forward
      - ``WbAck`` to O
      - ``FwdData`` from O to R, sectors M, dirty 0, the flits of M from the
-       ``Wb``, a cycle after the completion
+       ``Wb``
      - ``Wb`` from O, sectors W, the flits of W
      - unchanged, entry FORWARD to DRAIN
    * - 2
      - O's ``Wb`` covers M of an open ``RdUnique`` forward
      - ``WbAck`` to O
-     - ``FwdData`` from O to R, sectors and dirty W, the flits of W, a cycle
-       after the completion
+     - ``FwdData`` from O to R, sectors and dirty W, the flits of W
      - nothing
      - unchanged, entry FORWARD to DRAIN
    * - 3
@@ -943,9 +948,10 @@ already passes the writeback's slot, so these modules do not change.
        place as well, so the W row of the reservation table of section 4.2
        reads 1, 1, 1 in the late change revision.
    * - ``pfa_ttable``, stage R
-     - The writeback's entry read adds ``rd_unique`` and ``sectors``, held in
-       ``wb_rd_unique_q`` and ``wb_sectors_q``. ``last_place_q`` supplies them
-       when ``wb_placed_match`` is set.
+     - The writeback's entry read adds ``rd_unique``, ``sectors``, ``txn`` and
+       ``attr``, held in ``wb_rd_unique_q``, ``wb_sectors_q``, ``wb_txn_q`` and
+       ``wb_attr_q``. ``last_place_q`` supplies them when ``wb_placed_match`` is
+       set.
    * - ``pfa_ttable``, W lane
      - ``wb_covers`` is set when the entry's sectors are not empty and lie
        within ``d_wb.sectors``. ``wb_complete`` (found, FORWARD,
@@ -967,8 +973,8 @@ already passes the writeback's slot, so these modules do not change.
        ``entry_forward`` in the way marks.
    * - ``pfa_ttable``, egress
      - ``fwd_wr_msg[1]`` is the completion's ``FwdData``, valid with
-       ``last_wb_drain_q`` and built from the entry that ``last_wb_entry_q``
-       names, ``last_wb_slot_q`` and ``last_wb_sectors_q``. The P lane's
+       ``wb_complete`` and built from the writeback and the W lane's entry
+       fields. The P lane's
        ``Retry`` moves to index 2. ``fwd_give_wb`` gives back the W lane's
        forward place unless it completes. ``use_count[1]`` is 2 on
        ``wb_complete_shared`` and 1 on any other completion or ``Wb`` home.
@@ -979,13 +985,12 @@ already passes the writeback's slot, so these modules do not change.
        writer as the owner of the line's way, and ``a_drain_owner`` requires
        a drained ``SnpRsp`` to find the line's way.
    * - ``pfa_fwd_out``
-     - Three write lanes: the S lane, the completion of the previous cycle
-       and the P lane. The completion is never sent straight from stage D,
-       and a P lane message behind it is queued as well, so that the straight
-       path's select uses only the registered completion valid. The place mux
-       takes a third input and ``write_count`` reaches 3.
+     - Three write lanes, written in this order: the S lane, the W lane's
+       completion and the P lane. The completion is never sent straight from
+       stage D, and a P lane message behind it is queued as well. The place
+       mux takes a third input and ``write_count`` reaches 3.
 
-The change adds the 15 flops listed in the following table, all in
+The change adds the 30 flops listed in the following table, all in
 ``u_ttable``, reset synchronously and clocked by the ungated core clock, like
 their neighbours ``wb_requester_q`` and ``last_wb_close_q``. No entry, queue
 place or clock gate is added.
@@ -997,39 +1002,39 @@ place or clock gate is added.
    =====================  ====  ===========================================
    ``wb_rd_unique_q``     1     stage R to D registers of the W lane
    ``wb_sectors_q``       4     stage R to D registers of the W lane
+   ``wb_txn_q``           8     stage R to D registers of the W lane
+   ``wb_attr_q``          16    stage R to D registers of the W lane
    ``last_wb_drain_q``    1     entry writes kept for the next cycle
-   ``last_wb_slot_q``     5     entry writes kept for the next cycle
-   ``last_wb_sectors_q``  4     entry writes kept for the next cycle
    =====================  ====  ===========================================
 
-A quick synthesis of both revisions (Yosys ``read_slang``, ``synth
--flatten``, flops mapped and logic mapped by ABC to the RVT slow-corner
-libraries, macros and clock gates as black boxes) gave the counts in the
-following table.
+The flow's synthesis of both revisions (``1_2_yosys.v`` of the base in run
+025, ``make late-synth`` on the same sources) gave the counts in the following
+table.
 
 .. table:: Synthesized cells
 
    ================  ==========  ===========  ======
    Count             Base        Late change  Change
    ================  ==========  ===========  ======
-   cells             49,345      51,098       +1,753
-   flops             10,041      10,056       +15
+   cells             64,225      65,772       +1,547
+   flops             10,041      10,071       +30
    clock gates       172         172          0
    ================  ==========  ===========  ======
 
-Synthesized alone in the same way, ``pfa_fwd_out`` grows from 4,226 to 5,107
-cells, most of it the third input of the place mux. ``pfa_lookup``, whose
-change is one constant, went from 17,878 to 17,304 cells, so differences of a
-few hundred cells are within the spread of the logic mapping. The flop counts
-are exact.
+A quick synthesis of single units (Yosys ``read_slang``, ``synth -flatten``,
+logic mapped by ABC to the RVT slow-corner libraries) took ``pfa_fwd_out``
+from 4,226 to 5,107 cells, most of it the third input of the place mux.
+``pfa_lookup``, whose change is one constant, went from 17,878 to 17,304
+cells, so differences of a few hundred cells are within the spread of the
+logic mapping. The flop counts are exact.
 
 The stage D paths that the change touches are the entry state correction,
 where the new term comes from flops, the S lane's state decode, which accepts
-one more code, ``wb_complete`` beside ``wb_retry`` into the entry writes, and
-the W lane's home valid, which takes one more term. The W lane writes no
-directory set, and the forward unit's straight path sees only a registered
-valid. The added depth was not estimated in picoseconds. The routed ECO's
-timing decides.
+one more code, ``wb_complete`` beside ``wb_retry`` into the entry writes, the
+W lane's home valid, which takes one more term, and the forward unit's
+straight path and place indexes, which take ``wb_complete`` as they take the S
+lane's forward valid. The W lane writes no directory set. The added depth was
+not estimated in picoseconds. The routed ECO's timing decides.
 
 11.5 ECO
 --------
@@ -1061,7 +1066,7 @@ existing cells may be moved or resized. New cells and removed cells do not count
 3. Each new flop's clock pin joins the ungated leaf net of its neighbours of
    section 11.4, or of another leaf nearby, and never that of the leaf buffer
    whose long wire fails the clock tree check of run 013. Its scan enable
-   joins ``scan_en``. Each chain takes one or two of the 15 flops, placed
+   joins ``scan_en``. Each chain takes three or four of the 30 flops, placed
    next to that chain's nearest flop, so that the chains stay balanced within
    one flop, and the stitching report is written again for the scan flush of
    section 12.4.
@@ -1136,11 +1141,6 @@ The late change keeps the following known weaknesses.
   target. The agent relies on the adapter dropping such responses, which the
   interface specification, section 5.7, implies by resetting its credit state
   but does not state.
-- A request with no sectors whose forward is completed by a ``SnpRsp`` with
-  data leaves its data buffer slot with a use count that no egress lowers,
-  because its ``FwdData`` has no flits. This holds in both revisions, and the
-  interface specification does not forbid empty masks. The late change adds no
-  such case, since an empty M is never covered.
 - ``ID[15:8]`` reads 1 in both revisions, so software cannot tell from the
   registers which rule set applies. The register ring is left as it is, which
   keeps it out of the ECO.
@@ -1172,6 +1172,11 @@ ring master from the interface specification alone. It checks data values
 against a golden memory, single ownership, that every request ends exactly
 once, credits, message formats and register contents. Its runs are listed in
 the design review table with the findings they cover.
+
+The bench's reset tasks hold a reset low across n rising edges of its clock,
+which for n = 4 is 3.74 periods, a little under the minimum low time of section
+7.2. Random traffic never asks for an empty sector mask, so empty masks are
+sent only by the ``starve`` run's last step.
 
 12.3 Sign-off
 -------------

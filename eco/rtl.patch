@@ -1,6 +1,6 @@
 diff -ru a/rtl/pfa.sv b/rtl/pfa.sv
---- a/rtl/pfa.sv	2026-12-25 22:10:59.714339930 +0000
-+++ b/rtl/pfa.sv	2026-12-25 22:12:20.306788889 +0000
+--- a/rtl/pfa.sv	2026-12-27 16:27:39.217179217 +0000
++++ b/rtl/pfa.sv	2026-12-27 16:27:39.222880949 +0000
 @@ -155,8 +155,8 @@
    // egress queue writes
    logic [1:0]                         snp_wr_valid;
@@ -13,8 +13,8 @@ diff -ru a/rtl/pfa.sv b/rtl/pfa.sv
    home_msg_t [2:0]                    home_wr_msg;
  
 diff -ru a/rtl/pfa_fwd_out.sv b/rtl/pfa_fwd_out.sv
---- a/rtl/pfa_fwd_out.sv	2026-12-25 22:10:59.714518074 +0000
-+++ b/rtl/pfa_fwd_out.sv	2026-12-25 22:12:20.307154374 +0000
+--- a/rtl/pfa_fwd_out.sv	2026-12-27 16:27:39.217689182 +0000
++++ b/rtl/pfa_fwd_out.sv	2026-12-27 16:27:39.221837096 +0000
 @@ -14,9 +14,9 @@
    input  logic [1:0]           fwd_resv_take,
    input  logic [1:0]           fwd_resv_give,
@@ -22,7 +22,7 @@ diff -ru a/rtl/pfa_fwd_out.sv b/rtl/pfa_fwd_out.sv
 -  // Stage D writes, S lane then P lane
 -  input  logic [1:0]           fwd_wr_valid,
 -  input  fwd_msg_t [1:0]       fwd_wr_msg,
-+  // Stage D writes: S lane, last cycle's writeback completion, P lane
++  // Stage D writes: S lane, writeback completion, P lane
 +  input  logic [2:0]           fwd_wr_valid,
 +  input  fwd_msg_t [2:0]       fwd_wr_msg,
  
@@ -116,8 +116,8 @@ diff -ru a/rtl/pfa_fwd_out.sv b/rtl/pfa_fwd_out.sv
        .gated_clk (place_clk)
      );
 diff -ru a/rtl/pfa_lookup.sv b/rtl/pfa_lookup.sv
---- a/rtl/pfa_lookup.sv	2026-12-25 22:10:59.714651724 +0000
-+++ b/rtl/pfa_lookup.sv	2026-12-25 22:12:20.306416700 +0000
+--- a/rtl/pfa_lookup.sv	2026-12-27 16:27:39.217873356 +0000
++++ b/rtl/pfa_lookup.sv	2026-12-27 16:27:39.222105989 +0000
 @@ -234,7 +234,7 @@
  
    // Needs per channel: bit 0 snoop, bit 1 forward, bit 2 home
@@ -128,8 +128,8 @@ diff -ru a/rtl/pfa_lookup.sv b/rtl/pfa_lookup.sv
  
    assign avail[0] = snp_resv_avail;
 diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
---- a/rtl/pfa_ttable.sv	2026-12-25 22:10:59.715087171 +0000
-+++ b/rtl/pfa_ttable.sv	2026-12-25 22:18:08.356612511 +0000
+--- a/rtl/pfa_ttable.sv	2026-12-27 16:27:39.218639410 +0000
++++ b/rtl/pfa_ttable.sv	2026-12-27 16:27:39.222239799 +0000
 @@ -51,8 +51,8 @@
    // Egress queue writes
    output logic [1:0]                             snp_wr_valid,
@@ -159,71 +159,81 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
      assign entry_instwait[index] = (status_q.state == ST_INSTWAIT);
    end
  
-@@ -270,6 +270,8 @@
+@@ -270,6 +270,10 @@
    logic [2:0]               wb_state_r;
    logic [PEER_BITS-1:0]     wb_requester_r;
    logic [PEER_BITS-1:0]     wb_target_r;
 +  logic                     wb_rd_unique_r;
 +  logic [3:0]               wb_sectors_r;
++  logic [TXN_BITS-1:0]      wb_txn_r;
++  logic [ATTR_BITS-1:0]     wb_attr_r;
    logic [2:0]               pipe_state_r;
    logic                     pipe_no_install_r;
  
-@@ -281,6 +283,8 @@
+@@ -281,6 +285,10 @@
      wb_state_r        = '0;
      wb_requester_r    = '0;
      wb_target_r       = '0;
 +    wb_rd_unique_r    = 1'b0;
 +    wb_sectors_r      = '0;
++    wb_txn_r          = '0;
++    wb_attr_r         = '0;
      pipe_state_r      = '0;
      pipe_no_install_r = 1'b0;
      for (int index = 0; index < TABLE_ENTRIES; index++) begin
-@@ -298,6 +302,8 @@
+@@ -298,6 +306,10 @@
        wb_state_r        = wb_state_r | (entries[index].state & {3{wb_read_r[index]}});
        wb_requester_r    = wb_requester_r | (entries[index].requester & {PEER_BITS{wb_read_r[index]}});
        wb_target_r       = wb_target_r | (entries[index].target & {PEER_BITS{wb_read_r[index]}});
 +      wb_rd_unique_r    = wb_rd_unique_r | (entries[index].rd_unique & wb_read_r[index]);
 +      wb_sectors_r      = wb_sectors_r | (entries[index].sectors & {4{wb_read_r[index]}});
++      wb_txn_r          = wb_txn_r | (entries[index].txn & {TXN_BITS{wb_read_r[index]}});
++      wb_attr_r         = wb_attr_r | (entries[index].attr & {ATTR_BITS{wb_read_r[index]}});
        pipe_state_r      = pipe_state_r | (entries[index].state & {3{pipe_select_r[index]}});
        pipe_no_install_r = pipe_no_install_r | (entries[index].no_install & pipe_select_r[index]);
      end
-@@ -316,6 +322,8 @@
+@@ -316,6 +328,10 @@
    logic [2:0]               wb_state_q;
    logic [PEER_BITS-1:0]     wb_requester_q;
    logic [PEER_BITS-1:0]     wb_target_q;
 +  logic                     wb_rd_unique_q;
 +  logic [3:0]               wb_sectors_q;
++  logic [TXN_BITS-1:0]      wb_txn_q;
++  logic [ATTR_BITS-1:0]     wb_attr_q;
    logic [2:0]               pipe_state_q;
    logic                     pipe_no_install_q;
  
-@@ -332,6 +340,8 @@
+@@ -332,6 +348,10 @@
        wb_state_q        <= '0;
        wb_requester_q    <= '0;
        wb_target_q       <= '0;
 +      wb_rd_unique_q    <= 1'b0;
 +      wb_sectors_q      <= '0;
++      wb_txn_q          <= '0;
++      wb_attr_q         <= '0;
        pipe_state_q      <= '0;
        pipe_no_install_q <= 1'b0;
      end else begin
-@@ -346,6 +356,8 @@
+@@ -346,6 +366,10 @@
        wb_state_q        <= wb_state_r;
        wb_requester_q    <= wb_requester_r;
        wb_target_q       <= wb_target_r;
 +      wb_rd_unique_q    <= wb_rd_unique_r;
 +      wb_sectors_q      <= wb_sectors_r;
++      wb_txn_q          <= wb_txn_r;
++      wb_attr_q         <= wb_attr_r;
        pipe_state_q      <= pipe_state_r;
        pipe_no_install_q <= pipe_no_install_r;
      end
-@@ -400,6 +412,9 @@
+@@ -400,6 +424,7 @@
    logic                  last_wb_write_q;
    logic [ENTRY_BITS-1:0] last_wb_entry_q;
    logic                  last_wb_close_q;
 +  logic                  last_wb_drain_q;
-+  logic [SLOT_BITS-1:0]  last_wb_slot_q;
-+  logic [3:0]            last_wb_sectors_q;
    logic                  last_pipe_write_q;
    logic [ENTRY_BITS-1:0] last_pipe_entry_q;
    logic [2:0]            last_pipe_state_q;
-@@ -428,8 +443,8 @@
+@@ -428,8 +453,8 @@
        lane_placed[lane]     = lane_pipe_wrote[lane] & last_write_valid_q;
        if (lane_pipe_wrote[lane]) begin
          lane_state[lane] = last_pipe_state_q;
@@ -234,25 +244,31 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
        end else if (lane_snp_wrote[lane]) begin
          lane_state[lane] = last_snp_state_q;
        end else begin
-@@ -464,6 +479,8 @@
+@@ -464,6 +489,11 @@
    logic [2:0] wb_entry_state;
    logic       wb_target_match;
    logic       wb_requester_match;
 +  logic       wb_entry_rd_unique;
 +  logic [3:0] wb_entry_sectors;
++  logic [PEER_BITS-1:0] wb_entry_requester;
++  logic [TXN_BITS-1:0]  wb_entry_txn;
++  logic [ATTR_BITS-1:0] wb_entry_attr;
  
    assign wb_placed_match    = last_write_valid_q & d_valid[LANE_W] & wb_last_match;
    assign wb_found_direct    = wb_placed_match
-@@ -471,6 +488,8 @@
+@@ -471,6 +501,11 @@
    assign wb_entry_state     = wb_placed_match ? last_pipe_state_q : lane_state[LANE_W];
    assign wb_target_match    = wb_placed_match ? (last_place_q.target == d_wb.src) : (wb_target_q == d_wb.src);
    assign wb_requester_match = wb_placed_match ? (last_place_q.requester == d_wb.src) : (wb_requester_q == d_wb.src);
 +  assign wb_entry_rd_unique = wb_placed_match ? last_place_q.rd_unique : wb_rd_unique_q;
 +  assign wb_entry_sectors   = wb_placed_match ? last_place_q.sectors : wb_sectors_q;
++  assign wb_entry_requester = wb_placed_match ? last_place_q.requester : wb_requester_q;
++  assign wb_entry_txn       = wb_placed_match ? last_place_q.txn : wb_txn_q;
++  assign wb_entry_attr      = wb_placed_match ? last_place_q.attr : wb_attr_q;
  
    // P lane entry of an install
    logic [2:0] pipe_entry_state;
-@@ -482,7 +501,7 @@
+@@ -482,7 +517,7 @@
    always_comb begin
      if (lane_placed[LANE_P] && last_write_alloc_q) begin
        pipe_entry_no_install = 1'b0;
@@ -261,7 +277,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
        pipe_entry_no_install = 1'b1;
      end else begin
        pipe_entry_no_install = pipe_no_install_q;
-@@ -515,7 +534,7 @@
+@@ -515,7 +550,7 @@
  
    assign alloc_any = |entry_free;
  
@@ -270,7 +286,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    // given a new line last cycle joining at the end
    logic [WAYS-1:0] pipe_open_ways_read;
    logic [WAYS-1:0] pipe_open_ways_placed;
-@@ -527,7 +546,7 @@
+@@ -527,7 +562,7 @@
      for (int index = 0; index < TABLE_ENTRIES; index++) begin
        for (int way = 0; way < WAYS; way++) begin
          logic held;
@@ -279,7 +295,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
          if (placed_entry[index]) begin
            pipe_open_ways_placed[way] = pipe_open_ways_placed[way] | held;
          end else begin
-@@ -545,6 +564,9 @@
+@@ -545,6 +580,9 @@
    // ==========================================================================
    logic                    snp_legit;
    logic                    snp_error;
@@ -289,7 +305,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    logic                    snp_backinv;
    logic                    snp_covered;
    logic                    snp_has_dirty;
-@@ -564,16 +586,21 @@
+@@ -564,16 +602,21 @@
    logic [WAYS-1:0]         snp_freed_way;
    logic [DIR_SET_BITS-1:0] snp_set_out;
  
@@ -317,7 +333,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    assign snp_to_waitcpl = snp_go_home & snp_entry.rd_unique;
    assign snp_close      = snp_legit & ~snp_to_waitcpl;
    assign snp_new_state  = snp_to_waitcpl ? ST_WAITCPL : ST_FREE;
-@@ -612,6 +639,10 @@
+@@ -612,6 +655,10 @@
    // set data with the valid and owner changes of the lanes ahead of it.
    logic                           wb_found;
    logic [2:0]                     wb_state;
@@ -328,7 +344,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    logic                           wb_retry;
    logic                           wb_waitcpl;
    logic                           wb_instwait;
-@@ -652,14 +683,22 @@
+@@ -652,14 +699,22 @@
  
    assign wb_hit = (d_same_line[PAIR_SW] & snp_dir_write) ? snp_hit_after : d_hit[LANE_W];
  
@@ -359,7 +375,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
  
    assign wb_dir_write = wb_owner;
    assign wb_dirty     = wb_dir_write | (d_same_bank[PAIR_SW] & snp_dir_write);
-@@ -960,7 +999,7 @@
+@@ -960,7 +1015,7 @@
      logic busy_clear;
  
      assign snp_write   = snp_legit & snp_select_q[index];
@@ -368,7 +384,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
      assign alloc_write = pipe_alloc & alloc_select[index];
      assign pipe_write  = pipe_install & install_write & pipe_select_q[index];
      assign take        = wake_take & wake_pick[index];
-@@ -973,10 +1012,10 @@
+@@ -973,10 +1028,10 @@
          status_next[index].state = snp_new_state;
        end
        if (wb_write) begin
@@ -382,17 +398,15 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
          end
        end
        if (alloc_write) begin
-@@ -1014,6 +1053,9 @@
+@@ -1014,6 +1069,7 @@
        last_wb_write_q     <= 1'b0;
        last_wb_entry_q     <= '0;
        last_wb_close_q     <= 1'b0;
 +      last_wb_drain_q     <= 1'b0;
-+      last_wb_slot_q      <= '0;
-+      last_wb_sectors_q   <= '0;
        last_pipe_write_q   <= 1'b0;
        last_pipe_entry_q   <= '0;
        last_pipe_state_q   <= '0;
-@@ -1032,9 +1074,12 @@
+@@ -1032,9 +1088,10 @@
        last_snp_write_q      <= snp_legit;
        last_snp_entry_q      <= d_snp.entry;
        last_snp_state_q      <= snp_new_state;
@@ -401,46 +415,10 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
        last_wb_entry_q       <= wb_placed_match ? last_pipe_entry_q : wb_index_q;
        last_wb_close_q       <= wb_instwait;
 +      last_wb_drain_q       <= wb_complete;
-+      last_wb_slot_q        <= d_wb.slot;
-+      last_wb_sectors_q     <= d_wb.sectors;
        last_pipe_write_q     <= pipe_alloc | (pipe_install & install_write);
        last_pipe_entry_q     <= d_pipe.install ? d_pipe.entry : alloc_index;
        last_pipe_state_q     <= d_pipe.install ? install_next_state : (pipe_forward ? ST_FORWARD : ST_WAITCPL);
-@@ -1061,11 +1106,41 @@
-     snp_wr_msg[1].line   = d_pipe.install ? victim_line : d_pipe.line;
-   end
- 
-+  // The FwdData of a completion is sent a cycle later from the drained
-+  // entry, which stays unchanged in that cycle. This keeps it off the forward
-+  // unit's straight path.
-+  typedef struct packed {
-+    logic [LINE_BITS-1:0]  line;
-+    logic [PEER_BITS-1:0]  requester;
-+    logic [TXN_BITS-1:0]   txn;
-+    logic                  rd_unique;
-+    logic [3:0]            sectors;
-+    logic [ATTR_BITS-1:0]  attr;
-+    logic [PEER_BITS-1:0]  target;
-+  } drained_view_t;
-+
-+  drained_view_t drained;
-+
-+  always_comb begin
-+    drained = '0;
-+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
-+      if (last_wb_entry_q == ENTRY_BITS'(index)) begin
-+        drained.line      = entries[index].line;
-+        drained.requester = entries[index].requester;
-+        drained.txn       = entries[index].txn;
-+        drained.rd_unique = entries[index].rd_unique;
-+        drained.sectors   = entries[index].sectors;
-+        drained.attr      = entries[index].attr;
-+        drained.target    = entries[index].target;
-+      end
-+    end
-+  end
-+
-   always_comb begin
+@@ -1065,7 +1122,7 @@
      fwd_wr_valid = '0;
      fwd_wr_msg   = '0;
  
@@ -449,7 +427,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
      fwd_wr_msg[0].opcode  = OP_FWDDATA;
      fwd_wr_msg[0].src     = d_snp.src;
      fwd_wr_msg[0].dst     = snp_entry.requester;
-@@ -1076,13 +1151,24 @@
+@@ -1076,13 +1133,24 @@
      fwd_wr_msg[0].line    = d_snp.line;
      fwd_wr_msg[0].slot    = d_snp.slot;
  
@@ -460,16 +438,16 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
 -    fwd_wr_msg[1].sectors = d_pipe.sectors;
 -    fwd_wr_msg[1].attr    = d_pipe.attr;
 -    fwd_wr_msg[1].line    = d_pipe.line;
-+    fwd_wr_valid[1]       = last_wb_drain_q;
++    fwd_wr_valid[1]       = wb_complete;
 +    fwd_wr_msg[1].opcode  = OP_FWDDATA;
-+    fwd_wr_msg[1].src     = drained.target;
-+    fwd_wr_msg[1].dst     = drained.requester;
-+    fwd_wr_msg[1].txn     = drained.txn;
-+    fwd_wr_msg[1].sectors = drained.rd_unique ? last_wb_sectors_q : drained.sectors;
-+    fwd_wr_msg[1].dirty   = drained.rd_unique ? last_wb_sectors_q : 4'd0;
-+    fwd_wr_msg[1].attr    = drained.attr;
-+    fwd_wr_msg[1].line    = drained.line;
-+    fwd_wr_msg[1].slot    = last_wb_slot_q;
++    fwd_wr_msg[1].src     = d_wb.src;
++    fwd_wr_msg[1].dst     = wb_entry_requester;
++    fwd_wr_msg[1].txn     = wb_entry_txn;
++    fwd_wr_msg[1].sectors = wb_entry_rd_unique ? d_wb.sectors : wb_entry_sectors;
++    fwd_wr_msg[1].dirty   = wb_entry_rd_unique ? d_wb.sectors : 4'd0;
++    fwd_wr_msg[1].attr    = wb_entry_attr;
++    fwd_wr_msg[1].line    = d_wb.line;
++    fwd_wr_msg[1].slot    = d_wb.slot;
 +
 +    fwd_wr_valid[2]       = pipe_retry;
 +    fwd_wr_msg[2].opcode  = OP_RETRY;
@@ -481,7 +459,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    end
  
    logic snp_home_wb;
-@@ -1107,7 +1193,7 @@
+@@ -1107,7 +1175,7 @@
      home_wr_msg[0].entry        = snp_entry.rd_unique ? d_snp.entry : '0;
      if (snp_entry.state == ST_BACKINV) begin
        home_wr_msg[0].kind = HOME_WB;
@@ -490,22 +468,21 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
        home_wr_msg[0].kind = HOME_NOTICE;
      end else if (snp_has_dirty) begin
        home_wr_msg[0].kind = HOME_WB_RD;
-@@ -1138,10 +1224,12 @@
+@@ -1138,10 +1206,11 @@
    // ==========================================================================
    // Reservation give-back
    // ==========================================================================
 -  // Reserved at stage I: S one forward and one home place, W one snoop and
 -  // one home place, a request one of each, an install one snoop place.
 +  // Reserved at stage I: S one forward and one home place, W and a request
-+  // one of each, an install one snoop place. A completion keeps its forward
-+  // place for the next cycle's FwdData.
++  // one of each, an install one snoop place.
    logic snp_give_pipe;
    logic fwd_give_snp;
 +  logic fwd_give_wb;
    logic fwd_give_pipe;
    logic home_give_snp;
    logic home_give_wb;
-@@ -1149,13 +1237,14 @@
+@@ -1149,13 +1218,14 @@
  
    assign snp_give_pipe  = (pipe_request & ~pipe_forward) | (pipe_install & ~install_victim);
    assign fwd_give_snp   = d_valid[LANE_S] & ~fwd_wr_valid[0];
@@ -521,12 +498,12 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    assign home_resv_give = {1'b0, home_give_snp} + {1'b0, home_give_wb} + {1'b0, home_give_pipe};
  
    // ==========================================================================
-@@ -1169,16 +1258,20 @@
-     use_valid[0] = d_valid[LANE_S] & (d_snp.sectors != 4'd0);
-     use_slot[0]  = d_snp.slot;
+@@ -1171,16 +1241,20 @@
+     // A FwdData without sectors streams no flit, so only a non-empty one
+     // holds the slot.
      if (snp_fwd_shared) begin
--      use_count[0] = snp_has_dirty ? 2'd2 : 2'd1;
-+      use_count[0] = {1'b0, ~snp_draining} + {1'b0, snp_has_dirty};
+-      use_count[0] = {1'b0, snp_entry.sectors != 4'd0} + {1'b0, snp_has_dirty};
++      use_count[0] = {1'b0, ~snp_draining & (snp_entry.sectors != 4'd0)} + {1'b0, snp_has_dirty};
      end else if (snp_fwd_unique) begin
 -      use_count[0] = 2'd1;
 +      use_count[0] = {1'b0, ~snp_draining};
@@ -545,7 +522,7 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
    end
  
    // ==========================================================================
-@@ -1251,7 +1344,14 @@
+@@ -1253,7 +1327,14 @@
      (pipe_match & (pipe_match - 1'b1)) == '0);
  
    a_use_count_bound: assert property (@(posedge clk) disable iff (rst)
@@ -561,14 +538,17 @@ diff -ru a/rtl/pfa_ttable.sv b/rtl/pfa_ttable.sv
  
    a_read_unique_wb: assert property (@(posedge clk) disable iff (rst)
      (wb_read_r & (wb_read_r - 1'b1)) == '0);
-@@ -1277,7 +1377,9 @@
+@@ -1279,7 +1360,12 @@
      a_wb_read: assert property (@(posedge clk) disable iff (rst)
        wb_match[index] |-> (wb_entry_state == entries[index].state)
                            && (wb_target_match == (entries[index].target == d_wb.src))
 -                          && (wb_requester_match == (entries[index].requester == d_wb.src)));
 +                          && (wb_requester_match == (entries[index].requester == d_wb.src))
 +                          && (wb_entry_rd_unique == entries[index].rd_unique)
-+                          && (wb_entry_sectors == entries[index].sectors));
++                          && (wb_entry_sectors == entries[index].sectors)
++                          && (wb_entry_requester == entries[index].requester)
++                          && (wb_entry_txn == entries[index].txn)
++                          && (wb_entry_attr == entries[index].attr));
  
      a_pipe_read: assert property (@(posedge clk) disable iff (rst)
        (pipe_install && pipe_select_q[index]) |-> (pipe_entry_state == entries[index].state)

@@ -229,7 +229,7 @@
    pfa_ref  model;
    longint  cycle;
    int      errors;
-@@ -2900,6 +2901,623 @@
+@@ -3155,6 +3156,669 @@
      model.stall_limit   = 0;
    endtask
  
@@ -567,6 +567,49 @@
 +    expect_tally(what, prior, '{0, 0, draining && model.late, 0, draining && model.late, 1, 0, 0, 0});
 +  endtask
 +
++  // The owner's covering writeback and a RdUnique from a third peer resolve
++  // in one cycle: the writeback's four flits hold it in stage I until the
++  // request joins it. The completion's FwdData and the request's Retry go to
++  // one line on the forward channel, and must leave in that order.
++  task automatic late_wb_with_request(logic [38:0] line, int owner, int requester, int latecomer);
++    tally_t prior;
++    string  what;
++    longint wb_leave;
++    longint request_leave;
++    what = $sformatf("covering writeback and RdUnique of line %h in one cycle", line);
++    acquire(owner, line, 4'b1111, 0);
++    peer_write_sectors(owner, line, 4'b1111);
++    snoop_held[line] = 1;
++    prior = tally();
++
++    // RdShared, the writeback a cycle later, the RdUnique two after that
++    send_request(requester, OP_RDSHARED, line, 4'b0100);
++    wait_cycles(1);
++    peer_writeback(owner, line);
++    wait_cycles(2);
++    send_request(latecomer, OP_RDUNIQUE, line, 4'b0001);
++    wb_leave      = -1;
++    request_leave = -1;
++    for (int i = 0; i < 20; i++) begin
++      wait_cycles(1);
++      if (rsp_credit_wb)
++        wb_leave = cycle;
++      if (req_credit)
++        request_leave = cycle;
++    end
++    if (wb_leave < 0 || wb_leave != request_leave)
++      fail($sformatf("%s could not be set up: credits of the writeback in cycle %0d, of the request in cycle %0d",
++                     what, wb_leave, request_leave));
++
++    wait_cycles(20);
++    snoop_held.delete(line);
++    drain();
++    if (model.late)
++      expect_tally(what, prior, '{1, 0, 1, 0, 0, 0, 0, 1, 0});
++    else
++      expect_tally(what, prior, '{0, 0, 0, 0, 0, 0, 1, 0, 0});
++  endtask
++
 +  // A core reset while the completion is under way or the entry drains. A
 +  // snoop response for the dropped entry is then a protocol error.
 +  task automatic late_reset(logic [3:0] kind, int offset, int round);
@@ -801,6 +844,9 @@
 +    late_wb_after_snoop(OP_RDSHARED, make_line(6, 226, 11), 4'b0011);
 +    late_wb_after_snoop(OP_RDUNIQUE, make_line(7, 227, 11), 4'b0001);
 +
++    // a covering writeback and a request of the same line in one cycle
++    late_wb_with_request(make_line(2, 230, 11), 2, 3, 4);
++
 +    // writebacks from a peer that is not the forward's target
 +    late_other_writer(make_line(0, 228, 11), 0);
 +    late_other_writer(make_line(1, 229, 11), 1);
@@ -853,7 +899,7 @@
    initial begin
      cycle           = 0;
      ring_cycle      = 0;
-@@ -2956,8 +3574,10 @@
+@@ -3212,8 +3876,10 @@
      rst_ring_n = 1'b0;
      if (!$value$plusargs("test=%s", test))
        test = "workload";
@@ -865,7 +911,7 @@
      seed = 64'h2545_F491_4F6C_DD1D;
      foreach (test[i])
        seed = (seed ^ longint'(test[i])) * 64'd1099511628211;
-@@ -2974,7 +3594,10 @@
+@@ -3230,7 +3896,10 @@
      case (test)
        "workload":   run_workload();
        "burst":      run_burst();
@@ -877,7 +923,7 @@
        "sets":       run_sets();
        "hammer":     run_hammer();
        "starve":     run_starve();
-@@ -2984,6 +3607,7 @@
+@@ -3240,6 +3909,7 @@
        "reset_min":  run_reset_min();
        "registers":  run_registers();
        "installs":   run_installs();

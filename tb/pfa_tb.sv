@@ -675,6 +675,15 @@ module pfa_tb;
       granted[rx]--;
   endfunction
 
+  // a FwdData without sectors answers only a RdShared that asked for none
+  function automatic bit asked_none(msg_t m);
+    int key;
+    key = int'(m.dst) * 256 + int'(m.txn);
+    if (!reads.exists(key))
+      return 0;
+    return reads[key].kind == OP_RDSHARED && reads[key].mask == 0;
+  endfunction
+
   function automatic void check_hdr_format(msg_t m, logic [127:0] raw, int channel);
     string what;
     what = channel == CH_FWD ? "forward" : "home";
@@ -684,7 +693,7 @@ module pfa_tb;
       fail($sformatf("%s header dirty %b outside sectors %b", what, m.dirty, m.sectors));
     case (m.opcode)
       OP_FWDDATA: begin
-        if (channel != CH_FWD || m.entry != 0 || m.sectors == 0)
+        if (channel != CH_FWD || m.entry != 0 || (m.sectors == 0 && !asked_none(m)))
           fail($sformatf("bad FwdData header %s", msg_text(m)));
       end
       OP_RETRY: begin
@@ -1279,7 +1288,8 @@ module pfa_tb;
   ring_slot_t  ring_drv2;
   logic [47:0] ring_rsp_q[$];
   longint      ring_cycle;
-  longint      ring_check_from;
+  longint      ring_live_from;
+  longint      ring_take_edge;
   bit          ring_check_on;
   int          ring_passed;
 
@@ -1305,9 +1315,15 @@ module pfa_tb;
     ring_slot_t next;
     bit         expect_pass;
     expect_pass = ring_drv2.valid && !(ring_drv2.flit[44] == 1'b0 && ring_drv2.flit[42:40] == NODE_ID);
+
+    // The reset synchronizer holds the node up to the second edge after
+    // rst_ring_n rises. A flit that entered the node before the third edge
+    // is not passed on, and every later one is judged.
     if (!rst_ring_n)
-      ring_check_from = ring_cycle + 3;
-    if (ring_check_on && ring_cycle >= ring_check_from) begin
+      ring_live_from = ring_cycle + 3;
+    if (ring_cycle <= ring_live_from)
+      expect_pass = 0;
+    if (ring_check_on && ring_cycle >= ring_live_from) begin
       if (expect_pass) begin
         if (!ring_out_valid || ring_out_flit !== ring_drv2.flit)
           fail($sformatf("ring flit %h not passed on one cycle later (seen %0b %h)", ring_drv2.flit,
@@ -1328,6 +1344,8 @@ module pfa_tb;
     next = '0;
     if (ring_tx_q.size() > 0)
       next = ring_tx_q.pop_front();
+    if (next.valid && !next.flit[44] && next.flit[42:40] == NODE_ID)
+      ring_take_edge = ring_cycle + 1;
     nx_ring_in_valid = next.valid;
     nx_ring_in_flit  = next.valid ? next.flit : 48'd0;
     ring_drv2 = ring_drv1;
@@ -2415,6 +2433,66 @@ module pfa_tb;
     wait_cycles(80);
   endtask
 
+  // Thirty-two RdShared forwards ask for no sector and are answered with all
+  // four, so their FwdData carries no flit while each response has held a
+  // slot. Six RdUnique forwards then keep their data in the buffer while the
+  // forward data channel is starved, and their flits show whether any two of
+  // them share a slot.
+  task automatic empty_mask_forwards();
+    logic [38:0] empty_line[$];
+    logic [38:0] full_line[$];
+    int          owner;
+    longint      forwards;
+    starve[RX_FWDD] = 1;
+    core_reset(4);
+    wait_ready();
+    for (int i = 0; i < 32; i++)
+      empty_line.push_back(make_line(i % 8, 196 + i / 8, 94));
+    for (int k = 0; k < 6; k++)
+      full_line.push_back(make_line(k, 200, 94));
+
+    // owners hold all four sectors, clean
+    foreach (empty_line[i])
+      send_request(i % 8, OP_RDUNIQUE, empty_line[i], 4'b1111);
+    foreach (full_line[k])
+      send_request(k, OP_RDUNIQUE, full_line[k], 4'b1111);
+    drain();
+
+    // forwards without sectors, a few at a time
+    forwards = model.forwards_seen;
+    foreach (empty_line[i]) begin
+      owner = owner_in_bench(empty_line[i]);
+      if (owner < 0) begin
+        fail($sformatf("empty masks: line %h has no owner", empty_line[i]));
+        continue;
+      end
+      send_request((owner + 3) % 8, OP_RDSHARED, empty_line[i], 4'b0000);
+      if (i % 4 == 3)
+        wait_cycles(20);
+    end
+    drain();
+    if (model.forwards_seen - forwards != 32)
+      fail($sformatf("empty masks: %0d of 32 forwards opened", model.forwards_seen - forwards));
+
+    // data held in the buffer for 400 cycles
+    forwards = model.forwards_seen;
+    foreach (full_line[k]) begin
+      owner = owner_in_bench(full_line[k]);
+      if (owner < 0) begin
+        fail($sformatf("empty masks: line %h has no owner", full_line[k]));
+        continue;
+      end
+      peer_write(owner, full_line[k]);
+      send_request((owner + 5) % 8, OP_RDUNIQUE, full_line[k], 4'b0001);
+    end
+    wait_cycles(400);
+    starve[RX_FWDD] = 0;
+    drain();
+    if (model.forwards_seen - forwards != 6)
+      fail($sformatf("empty masks: %0d of 6 forwards with data opened", model.forwards_seen - forwards));
+    $display("starve: 32 forwards without sectors, then 6 with data held for 400 cycles");
+  endtask
+
   task automatic run_starve();
     string names[5];
     names = '{"snoop", "forward header", "forward data", "home header", "home data"};
@@ -2454,6 +2532,7 @@ module pfa_tb;
     end
 
     upper_slot_reuse();
+    empty_mask_forwards();
   endtask
 
   // ==========================================================================
@@ -2633,6 +2712,47 @@ module pfa_tb;
     ring_rsp_q.delete();
   endtask
 
+  // The ring master sends nothing until the node is out of reset, at the
+  // third edge after rst_ring_n rises. From that edge on it sends an ID read,
+  // when asked for, and five flits for other nodes, one a cycle. Each flit
+  // must pass one cycle later, and the read must be answered with status 0.
+  task automatic ring_reset_release(int low, bit with_read, string where);
+    logic [47:0] r;
+    int          passed;
+    passed = ring_passed;
+    ring_reset(low);
+    @(negedge clk_ring);
+    while (ring_cycle + 2 < ring_live_from)
+      @(negedge clk_ring);
+    ring_rsp_q.delete();
+    if (with_read)
+      ring_tx_q.push_back('{valid: 1'b1, flit: ring_flit(1'b0, 8'h00, 32'd0, NODE_ID)});
+    for (int i = 0; i < 5; i++)
+      ring_tx_q.push_back('{valid: 1'b1, flit: ring_flit(i % 2, 8'h10 + 8'(i), 32'hBEEF_0000 + i,
+                                                          3'(NODE_ID + 1 + i))});
+    repeat (60) begin
+      @(negedge clk_ring);
+      if (ring_rsp_q.size() > 0)
+        break;
+    end
+
+    if (ring_passed - passed != 5)
+      fail($sformatf("%s: %0d of 5 flits for other nodes passed after the release", where, ring_passed - passed));
+    if (!with_read)
+      return;
+    if (ring_take_edge != ring_live_from)
+      fail($sformatf("%s: ID read entered the node %0d ring cycles after its first cycle out of reset", where,
+                     ring_take_edge - ring_live_from));
+    if (ring_rsp_q.size() == 0) begin
+      fail($sformatf("%s: ID read in the node's first cycle out of reset was dropped", where));
+      return;
+    end
+    r = ring_rsp_q.pop_front();
+    if (r[39:32] != 8'h00 || r[43] || r[46:45] != 2'd0 || r[31:16] != 16'hA7F0)
+      fail($sformatf("%s: ID read in the node's first cycle out of reset answered with status %0d data %h", where,
+                     r[46:45], r[31:0]));
+  endtask
+
   task automatic run_ring_reset();
     logic [31:0] value;
     logic [31:0] previous;
@@ -2644,15 +2764,7 @@ module pfa_tb;
     for (int round = 0; round < 3; round++) begin
       generate_on = 1;
       wait_cycles(600);
-      ring_reset(4 + 3 * round);
-      // a register access in the first ring cycle after the reset
-      ring_access(1'b0, 8'h00, 32'd0, status, rdata, 60);
-      if (status == -1) begin
-        $display("ring reset %0d: access in the first cycle after the reset was dropped", round);
-        ring_access(1'b0, 8'h00, 32'd0, status, rdata);
-      end
-      if (status != 0 || rdata[31:16] != 16'hA7F0)
-        fail($sformatf("ID read after the ring reset: status %0d data %h", status, rdata));
+      ring_reset_release(4 + 3 * round, 1, $sformatf("ring reset %0d", round));
       wait_cycles(600);
       generate_on = 0;
       drain();
@@ -2676,6 +2788,9 @@ module pfa_tb;
       reg_write(8'h01, 32'd1);
       model.counting = 1;
     end
+
+    // flits for other nodes from the node's first cycle out of reset
+    ring_reset_release(4, 0, "ring reset with flits only");
     random_phase(600);
   endtask
 
@@ -3057,7 +3172,8 @@ module pfa_tb;
     measure_on      = 0;
     workload_next   = 0;
     ring_check_on   = 1;
-    ring_check_from = 8;
+    ring_live_from  = 8;
+    ring_take_edge  = 0;
     ring_drv1       = '0;
     ring_drv2       = '0;
     ring_passed     = 0;
