@@ -102,7 +102,7 @@ include scripts/views.mk
 include eco/layout.mk
 
 # Each own check's bad inputs
-own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases hold-pins-cases
+own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases hold-pins-cases frozen-cases
 
 # ============================================================================
 # Full rebuild and sign-off
@@ -138,7 +138,7 @@ OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
 # late RTL's four-state reset is simulated only as the ECO's netlist.
 # LATE_REVISION=0 stops after the base revision.
 LATE_REVISION ?= 1
-LATE_OWN_CHECKS = clock-tree final-check scan-flush reset-x-netlist
+LATE_OWN_CHECKS = clock-tree final-check scan-flush reset-x-netlist late-frozen
 
 signoff: final
 	status=0; signed=$(VARIANT); \

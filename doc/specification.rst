@@ -1242,4 +1242,7 @@ in section 9.1. Clock tree synthesis and repair may raise it from 52% up to the
 placement density of 60%. Signals are routed on M2 to M7 and reach M1 only
 through the vias down to the cell pins, and supply straps and rails lie only on
 the grid layers of section 9.3. Wires above M7 are judged by the sign-off's
-routing check.
+routing check. The late change's database keeps the signed base's macros,
+each with its master, location, orientation and placement status, and every
+supply shape and via from M1 to M7; the sign-off configuration keeps the
+layers from V7 up.

@@ -176,3 +176,24 @@ late-route: $(if $(LATE_FROM_ROUTE),,late-repair)
 	$(ORFS_LATE) do-6_report
 	$(ORFS_LATE) do-gds
 	test -f $(LATE_RESULTS)/6_final.gds
+
+# ============================================================================
+# Frozen macros and lower supply grid
+# ============================================================================
+# The ECO's database against its signed base: macros and the supply shapes
+# from M1 to M7. The base is the variant before '_late' in VARIANT, so the
+# sign-off's loop over the late checks finds it without being told.
+FROZEN_BASE    ?= $(FLOW_BUILD)/results/asap7/pfa/$(firstword $(subst _late, ,$(VARIANT)))/6_final.odb
+FROZEN_TIMEOUT ?= 1800
+FROZEN_CHECK    = $(OPENROAD) -no_init -exit -threads 1 $(CURDIR)/scripts/check_frozen.tcl
+
+.PHONY: late-frozen frozen-cases
+
+late-frozen:
+	PFA_BASE_ODB=$(FROZEN_BASE) PFA_ODB=$(ODB) PFA_FLOW=$(CURDIR)/flow PFA_REPORT=$(FINAL_OUT)/frozen_check.txt \
+	  timeout $(FROZEN_TIMEOUT) $(FROZEN_CHECK)
+
+# Each case must be rejected by the check
+frozen-cases:
+	BASE_ODB=$(FROZEN_BASE) PFA_FLOW=$(CURDIR)/flow FROZEN_CHECK="$(FROZEN_CHECK)" \
+	  $(CURDIR)/scripts/run_frozen_cases.sh $(CURDIR)/tests/frozen

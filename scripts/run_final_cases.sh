@@ -4,28 +4,8 @@
 # ============================================================================
 # Usage: PFA_ODB=db FINAL_CHECK="openroad ..." CLOCK_CHECK="openroad ..." run_final_cases.sh CASE_DIR
 
-set -u
-cases=$1
-limit=${CASE_TIMEOUT:-3600}
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
-passed=0
-failed=0
-
-if [ ! -f "${PFA_ODB:-}" ]; then
-  echo "ERROR: no database ${PFA_ODB:-}"
-  exit 2
-fi
-
-# A copy of the database, with a case's edit applied when one is given
-copy() {
-  {
-    echo "read_db $PFA_ODB"
-    [ -n "$1" ] && echo "source $1"
-    echo "write_db $2"
-  } > "$work/edit.tcl"
-  timeout "$limit" openroad -no_init -exit -threads 1 "$work/edit.tcl" > "$work/edit.log" 2>&1
-}
+CASE_DB=${PFA_ODB:-}
+source "$(dirname "$0")/cases_common.sh"
 
 run() {
   local kind=$1 corner=$2 log=$3

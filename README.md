@@ -118,6 +118,7 @@ once on bad inputs that it must reject (`make own-cases`).
 | `make reset-x`, `make reset-x-netlist` | no control output unknown after reset in a four-state Icarus simulation |
 | `make clock-tree` | insertion delay and skew of `clk_core` at each corner, SRAM clock lead |
 | `make final-check` | SLVT share, utilization, pin sides, routing and supply layers on the final database |
+| `make late-frozen VARIANT=V` | the late change's database against its signed base: each macro's master, location, orientation and status, and every supply shape and via from M1 to M7 (`FROZEN_BASE` names the base database) |
 
 `make signoff` rebuilds everything from synthesis to GDS with 8 threads and
 runs `signoff run signoff/pfa.toml` on the routed database. It then always
