@@ -229,7 +229,7 @@
    pfa_ref  model;
    longint  cycle;
    int      errors;
-@@ -3155,6 +3156,669 @@
+@@ -3155,6 +3156,744 @@
      model.stall_limit   = 0;
    endtask
  
@@ -808,6 +808,77 @@
 +    expect_tally(what, prior, '{0, 0, 0, 0, 0, 0, 1, 1, 0});
 +  endtask
 +
++  // Covering writebacks complete forwards held in every table entry. The
++  // table takes the lowest free entry, so forwards opened in turn with their
++  // snoops held fill it from entry 0. Odd rounds send each transaction id
++  // inverted and swap the kinds, so that every bit of every entry's txn, and
++  // of the attr made from it, reaches a completion's FwdData as 0 and as 1.
++  task automatic late_every_entry(int round);
++    logic [38:0] line[$];
++    int          owner[$];
++    int          requester[$];
++    logic [3:0]  kind[$];
++    logic [3:0]  written[$];
++    logic [3:0]  mask[$];
++    logic [7:0]  txn;
++    tally_t      prior;
++    int          shared;
++    string       what;
++    what   = $sformatf("covering writebacks into all %0d table entries, round %0d", table_entries, round);
++    shared = 0;
++
++    // lines owned in turn
++    for (int e = 0; e < table_entries; e++) begin
++      line.push_back(make_line(e % 8, 96 + e, 75 + round));
++      owner.push_back(e % 8);
++      requester.push_back((e + 1 + (e + round) % 7) % 8);
++      kind.push_back(e % 2 == round % 2 ? OP_RDSHARED : OP_RDUNIQUE);
++      written.push_back(4'((e + 5 * round) % 15 + 1));
++      mask.push_back(e % 3 == 0 ? written[e] : written[e] & -written[e]);
++      if (kind[e] == OP_RDSHARED)
++        shared++;
++      send_request(owner[e], OP_RDUNIQUE, line[e], 4'b1111);
++    end
++    drain();
++    foreach (line[e])
++      peer_write_sectors(owner[e], line[e], written[e]);
++
++    // forwards in entry order
++    foreach (line[e]) begin
++      txn = 8'(e * 75) ^ (round % 2 == 0 ? 8'h5A : 8'hA5);
++      next_txn[requester[e]] = int'(txn);
++      snoop_held[line[e]] = 1;
++      send_request(requester[e], kind[e], line[e], mask[e]);
++      if (read_of[pkey(requester[e], line[e])] != int'(txn))
++        fail($sformatf("%s: request of line %h took txn %0d, %0d wanted", what, line[e],
++                       read_of[pkey(requester[e], line[e])], txn));
++    end
++    foreach (line[e]) begin
++      wait_snoop_at(owner[e], line[e]);
++      if (snoop_entry(owner[e], line[e]) != e)
++        fail($sformatf("%s: forward of line %h holds entry %0d, %0d expected", what, line[e],
++                       snoop_entry(owner[e], line[e]), e));
++    end
++
++    // covering writebacks, then the snoops
++    prior = tally();
++    foreach (line[e])
++      peer_writeback(owner[e], line[e]);
++    foreach (line[e])
++      wait_wb_answer(owner[e], line[e]);
++    wait_cycles(10);
++    check_open($sformatf("%s, draining", what));
++    foreach (line[e])
++      snoop_held.delete(line[e]);
++    drain();
++    if (model.late)
++      expect_tally(what, prior, '{shared, table_entries - shared, table_entries, 0, 0, 0, 0, shared, 0});
++    else
++      expect_tally(what, prior, '{0, 0, 0, 0, 0, 0, table_entries, 0, 0});
++    foreach (line[e])
++      late_copy_check(what, kind[e], requester[e], line[e], written[e], mask[e]);
++  endtask
++
 +  task automatic run_late();
 +    longint next_before;
 +    longint meets_before[int];
@@ -827,6 +898,10 @@
 +    late_complete(OP_RDUNIQUE, make_line(5, 165, 11), 7, 0, 4'b1111, 4'b1111, 4'b1111, 1, 0);
 +    late_complete(OP_RDUNIQUE, make_line(6, 166, 11), 3, 2, 4'b1100, 4'b1000, 4'b1000, 0, 1);
 +    late_complete(OP_RDUNIQUE, make_line(7, 167, 11), 5, 6, 4'b0011, 4'b0011, 4'b0001, 1, 0);
++
++    // completions in every table entry
++    late_every_entry(0);
++    late_every_entry(1);
 +
 +    // partial writebacks keep WbRetry
 +    late_partial(OP_RDSHARED, make_line(0, 168, 11), 2, 3, 4'b0011, 4'b0010, 4'b0001);
@@ -899,7 +974,7 @@
    initial begin
      cycle           = 0;
      ring_cycle      = 0;
-@@ -3212,8 +3876,10 @@
+@@ -3212,8 +3951,10 @@
      rst_ring_n = 1'b0;
      if (!$value$plusargs("test=%s", test))
        test = "workload";
@@ -911,7 +986,7 @@
      seed = 64'h2545_F491_4F6C_DD1D;
      foreach (test[i])
        seed = (seed ^ longint'(test[i])) * 64'd1099511628211;
-@@ -3230,7 +3896,10 @@
+@@ -3230,7 +3971,10 @@
      case (test)
        "workload":   run_workload();
        "burst":      run_burst();
@@ -923,7 +998,7 @@
        "sets":       run_sets();
        "hammer":     run_hammer();
        "starve":     run_starve();
-@@ -3240,6 +3909,7 @@
+@@ -3240,6 +3984,7 @@
        "reset_min":  run_reset_min();
        "registers":  run_registers();
        "installs":   run_installs();
