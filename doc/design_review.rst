@@ -406,9 +406,9 @@ revision, which runs them inside ``races`` and alone under ``+test=late``.
      - A request with no sectors is covered by every writeback, and its
        data buffer slot count never reaches zero.
      - medium
-     - An empty mask is never covered. The same leak after a ``SnpRsp`` with
-       data stays in both revisions as a listed weakness (section 11.7).
-     - ``late_partial``
+     - An empty mask is never covered, and a ``FwdData`` without sectors
+       holds no slot (specification, section 5).
+     - ``late_partial``; ``starve`` (``empty_mask_forwards``)
    * - E5
      - A ``SnpRsp`` held across a core reset meets a reopened entry with the
        same target.

@@ -24,8 +24,9 @@ build/signoff/pfa``, which ``make signoff`` runs. *The views run* is ``make
 views`` on that database (views ``pfa``, section 10). Sign-off of run 019
 ended SIGNOFF PASS. Run 021, one ``make signoff`` from an empty ``build/``
 at commit ``f65d420``, built the same databases byte for byte and ended
-SIGNOFF PASS with the same figures (runs/021). The items still open are
-listed in section 11.
+SIGNOFF PASS with the same figures (runs/021). Both are of the RTL before
+commit ``66633fb``, whose own layout is not yet signed off. The items still
+open are listed in section 11.
 
 1 Block
 =======
@@ -593,22 +594,24 @@ path, the SRAMs' 61.1 mW, and the total power and IR drop built on it.
 Sign-off of run 019 passed all 28 checks that apply, in both modes at every
 corner (SIGNOFF PASS). Antenna rules are not checked, because the kit has
 none. The items still open are listed in the following table
-(``signoff/pending`` and runs/019, runs/020).
+(``signoff/pending`` and runs/022 to runs/025).
 
-.. list-table:: Open items of run 019
+.. list-table:: Open items
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - State
+   * - base RTL of commit ``66633fb``
+     - not laid out to sign-off (run 025 was stopped in detailed routing,
+       41 violations after iteration 16); the database of run 019 is of the
+       RTL before that
+       commit, and its sign-off held ``scan_en`` low in the functional
+       mode, so the ``scan_en`` budget of section 6 is not yet met on a
+       signed database
    * - late change
-     - ECO database placed and sized, not routed, not signed off, no views
-       (section 9)
-   * - rebuild
-     - ``make signoff`` rebuilt the base from an empty ``build/`` at one
-       commit and ran its rewritten post-route stages at the next on the
-       same routed database (runs/019); one uninterrupted run at the later
-       commit has not been made
+     - ECO not run on the current base; no routed database, sign-off or
+       views (section 9)
 
 The timing views hold one table per arc. In the views of run 017's
 database, at the fast corner the view gives

@@ -372,8 +372,9 @@ side, each holding 64 bits of every 256-bit row. Slot s holds sector k in row
 4s+k. ``pfa_rsp_in`` takes a free slot for every response header with data and
 writes its flits as they arrive. Stage D sets the slot's use count to the
 number of egress messages that carry its data (0, 1 or 2), and a count of 0
-frees it at once. A ``FwdData`` without sectors carries none. Each egress unit streams a message's sectors from the slot by
-row and lowers the count after the last flit.
+frees it at once. A ``FwdData`` without sectors carries none. Each egress unit
+streams a message's sectors from the slot by row and lowers the count after the
+last flit.
 
 The buffer has one read port. A forward and a home message that need the same
 row take it in one read, and otherwise the two channels alternate. A row is
@@ -1039,10 +1040,11 @@ not estimated in picoseconds. The routed ECO's timing decides.
 11.5 ECO
 --------
 
-The ECO turns the signed routed database of the base revision (run 019's
-``south_eco_vt``) into the late change revision. Macros, the power grid and
-the clock tree stay as they are, new cells are allowed, and at most 300
-existing cells may be moved or resized. New cells and removed cells do not count. Its steps are as follows.
+The ECO turns the signed routed database of the base revision
+(``south_eco_vt``, which ``make signoff`` writes) into the late change
+revision. Macros, the power grid and the clock tree stay as they are, new
+cells are allowed, and at most 300 existing cells may be moved or resized.
+New cells and removed cells do not count. Its steps are as follows.
 
 1. The patched RTL is synthesized by the flow's synthesis step with the same
    clock gate, scan flop and naming settings. The changed registers are those

@@ -324,3 +324,13 @@ did not produce the figure.
      - 42,523 after 2 iterations, stopped
      - -
      - 024-late-eco-patch
+   * - 025 south
+     - ``f5b5851``
+     - one ``make signoff LATE_REVISION=0`` of the mended base RTL from an empty ``build/``: synthesis to detailed routing, stopped there
+     - +10.1 (global-route estimate)
+     - 0
+     - +9.6 (global-route estimate)
+     - 0
+     - 41 after iteration 16, stopped
+     - -
+     - 025-mended-base

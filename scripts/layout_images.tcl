@@ -1,8 +1,9 @@
 # ============================================================================
-# layout_images.tcl  PNG pictures of a placed pfa
+# layout_images.tcl  PNG pictures of a placed or routed pfa
 # ============================================================================
 # Run as: QT_QPA_PLATFORM=offscreen openroad -gui -no_init layout_images.tcl
-# Writes PFA_OUT/PFA_NAME_placement.png, _density.png and _rudy.png.
+# Writes PFA_OUT/PFA_NAME_placement.png, _routed.png, _density.png and
+# _rudy.png.
 
 proc show {control visible} {
   if {[catch {gui::set_display_controls $control visible $visible} message]} {
@@ -35,6 +36,14 @@ if {[catch {
   show "Misc/Instances/Pins" true
   show "Misc/Scale bar" true
   save_image -resolution $resolution -area $area ${stem}_placement.png
+
+  # Routing: cells and signal wires on every layer, without the supply grid
+  show "Layers/*" true
+  show "Nets/*" true
+  show "Nets/Power" false
+  show "Nets/Ground" false
+  save_image -resolution $resolution -area $area ${stem}_routed.png
+  show "Layers/*" false
 
   # Cell density
   show "Heat Maps/Placement Density" true

@@ -10,66 +10,62 @@ exclusively, forwards reads to the owner as snoops, sends the rest home, and
 orders every transaction on a line in a table of open entries. It is built
 in ASAP7 at 900 MHz with OpenROAD-flow-scripts: 8 directory banks
 (`fakeram_256x128`), 4 data-buffer SRAMs (`fakeregfile_128x64`) and about
-64,100 synthesized and 67,150 placed cells (32 table entries).
+64,200 synthesized and 67,200 placed cells (32 table entries).
 
 ![Routed pfa, run 019](runs/images/pfa_south_019_routed.png)
 
 ## Status
 
-The base revision is signed off: one `make signoff LATE_REVISION=0` in a
-clean clone at commit `f65d420`, with `build/` an empty folder, rebuilt it
-from synthesis to GDS, ran the routed-database ECO (hold buffers, a buffer
-on the one slow net, a route from the routed wires) and the threshold
-swaps, and `signoff run signoff/pfa.toml` on the result (`south_eco_vt`)
-gives SIGNOFF PASS in both modes at every corner; every own check passed
-and the target exited 0 after 4 h 55 min (runs/021). Its databases are
-equal, byte for byte, to those of run 019, which built the same revision in
-two steps, and whose `--record` gave `runs/signoff.csv`. The RTL is frozen
-at commit `f2b7edd`, and the outline is fixed from its placed cell area
-(die 183.60 um square, 33,709 um2).
+The base RTL is that of commit `66633fb`: a `RdShared` forward whose
+`FwdData` has no sectors holds no data-buffer slot, the ring node's
+core-ready synchronizer follows the core through a ring reset, and the
+functional mode times `scan_en` into every scan enable and clock-gate test
+enable against its port budget. Its bench, coverage and mutants pass
+(runs/025). Its layout is not yet signed off: one `make signoff
+LATE_REVISION=0` from an empty `build/` at commit `f5b5851` (run 025) placed
+it, built the clock tree and routed it globally with setup +10.1 ps and hold
++9.6 ps on the flow's estimate, and was stopped in detailed routing
+(41 violations after iteration 16), before the routed sign-off. The last signed layout,
+`south_eco_vt` of runs 019 and 021 (SIGNOFF PASS in both modes at every
+corner), is of the RTL before that commit, and its sign-off held `scan_en`
+low in the functional mode, so the `scan_en` budget is not yet met on a
+signed layout. The flow has always timed `scan_en` free, and run 025's
+global route met it with the rest. The outline is fixed from the placed cell
+area (die 183.60 um square, 33,709 um2).
 
-The late change (level `pfa_eco`) is specified, reviewed, modelled and
-written as an RTL patch, and its bench, coverage and mutants pass on the
-patched RTL. Its ECO on the signed base (runs/022, runs/023) substitutes
-3,003 base nets and rebuilds 688 end points, places the new cells with the
-global placer around the fixed base, one free site on each side of each,
-routes the whole block globally again, the clock nets keeping their wires,
-and repairs on that route: 17,663 new cells, setup +10.9 ps and hold
-+10.0 ps on the flow's estimate, 39 moved and 132 resized base cells of the
-300 allowed. A fault of the patch that had left 221 nets read and never
-driven since run 020 was found by the four-state reset simulation and
-fixed; the netlist now passes that simulation and the scan flush. Its
-detailed route does not converge: the violations fall by only 7 to 8% an
-iteration after the fourth (10,761 after iteration 7, where the block's
-own route had 270), and two thirds of them lie in the transaction table's
-rows, where the copied cones crowd rows that the base already fills.
-A lower placement density routed worse, and placement blockages over the
-crowded rows lengthened the global route (runs/023). A patch whose
-substitution points are found by simulation (`LATE_SUBSTITUTION=simulation`)
-reads 3,332 entry register pins where the structural patch reads 5,611,
-but copies 14,398 cells, sweeps fewer base cells and routed worse (42,523
-violations after iteration 1 against 30,638); mapping the patch again or
-keeping the RTL's nets in the patched synthesis gave no smaller patch
-(runs/024). So `pfa_eco` has no routed database, GDS or sign-off
-yet, and `make signoff` has not yet run the late revision. Every open item
-stands in `signoff/pending` with its figure, and no release has been made.
+The late change (level `pfa_eco`) is specified, modelled and written as an
+RTL patch of the current base RTL (`eco/rtl.patch`), and its bench,
+coverage and mutants pass on the patched sources (runs/025). Its ECO has
+not been run on the current base. On the base of runs 019 and 021 and an
+earlier patch, the ECO placed, routed globally and repaired the change
+(17,663 new cells, setup +10.9 ps and hold +10.0 ps on the flow's
+estimate, 171 moved and resized base cells of the 300 allowed), but its
+detailed route did not converge: 10,761 violations after iteration 7, two
+thirds of them in the transaction table's rows, where the copied cones
+crowd rows that the base already fills; lower placement densities,
+placement blockages and substitution points found by simulation routed
+worse (runs/022 to runs/024). So `pfa_eco` has no routed database, GDS or
+sign-off, and its freeze check (`make late-frozen`) has run only against
+its bad inputs. Every open item stands in `signoff/pending` with its
+figure, and no release has been made.
 
 Targets against measured results are listed below. Each figure names the run
-record in `runs/` that made it and the commit it was made at; the base's
-sign-off is that of `south_eco_vt`, whose database runs 019 and 021 built
-alike.
+record in `runs/` that made it and the commit it was made at. The base's
+layout figures are those of `south_eco_vt`, whose database runs 019 and 021
+built alike from the RTL before commit `66633fb`; its function figures are
+of the current RTL.
 
 | Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | function only: lock, design, bench, coverage and mutants pass | runs/021, runs/018; f65d420 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the RTL before `66633fb`; the current RTL's layout is not signed off | function only: design, bench, coverage and mutants pass | runs/021, runs/025; f65d420, f5b5851 |
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/021 (as runs/019); f65d420 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,189 placed cells, 55,142 logic cells) | 32 | runs/021 (as runs/019); f65d420 |
 | Die | 33,700 to 33,710 um2, square | 33,709 um2, 183.60 um square | no layout | runs/021 (as runs/019); f65d420 |
 | Utilization of the area that macros and halos leave free | 52% | 55.0% routed (10,157 um2 of cells and taps in 18,462 um2) | no layout | runs/021 (as runs/019); f65d420 |
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 8 chains of 1,256 to 1,258 flops, flushed in simulation of the repaired netlist before routing | runs/021, runs/022; f65d420, fc5050a |
-| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/021, runs/018; f65d420, 7144552 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/021, runs/018; f65d420, 7144552 |
+| Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/025; ca2bc6c, f5b5851 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/025; ca2bc6c, 29567d6 |
 | Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | setup +10.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/023; f65d420, 1f98040 |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/021 (as runs/019); f65d420 |
 | SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/021 (as runs/019); f65d420 |
