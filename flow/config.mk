@@ -188,13 +188,17 @@ export POST_GLOBAL_ROUTE_TCL = $(PFA_FLOW)/post_grt.tcl
 # Rounds of slew repair on the final global route (flow/post_grt.tcl)
 export PFA_GRT_SLEW_ROUNDS ?= 3
 # Detailed routing is deterministic here: with 8 and with 14 threads the first
-# iteration left the same 52,706 violations. Run 013 reached 11 violations at
-# iteration 12 and kept them at 13, each late iteration taking 1 to 3 minutes.
-# South_k held 16 from iteration 13 to 15 and reached zero at iteration 16
-# (runs/017); the router stops earlier at zero.
+# iteration left the same 52,706 violations. In run 025 (the mended base)
+# iteration 10 left 200 violations, all within 20 by 80 um at the core's
+# centre; each later iteration then ran for 8 to 18 minutes on about one
+# thread and left 157, 126, 89, 55, 41 and 41. The flow therefore stops
+# after iterations 0 to 10, and the hold ECO's detailed route, which always
+# runs after it from the routed wires (flow/eco_hold.tcl, up to 24 iterations
+# of its own), repairs what is left: in run 019 it cleared the marker that the
+# flow's own 24 iterations had left.
 # Antennas are not repaired after detailed routing, since each round here
 # reruns detailed routing on the whole block.
-export DETAILED_ROUTE_END_ITERATION = 24
+export DETAILED_ROUTE_END_ITERATION = 11
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
