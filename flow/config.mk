@@ -192,10 +192,11 @@ export PFA_GRT_SLEW_ROUNDS ?= 3
 # iteration 10 left 200 violations, all within 20 by 80 um at the core's
 # centre; each later iteration then ran for 8 to 18 minutes on about one
 # thread and left 157, 126, 89, 55, 41 and 41. The flow therefore stops
-# after iterations 0 to 10, and the hold ECO's detailed route, which always
-# runs after it from the routed wires (flow/eco_hold.tcl, up to 24 iterations
-# of its own), repairs what is left: in run 019 it cleared the marker that the
-# flow's own 24 iterations had left.
+# after iteration 11 (the router runs iterations 0 to END_ITERATION, as run
+# 026's log shows), and the hold ECO's detailed route, which always
+# runs after it from the routed wires (flow/eco_hold.tcl, up to its own
+# iteration 24), repairs what is left: in run 019 it cleared the marker that
+# the flow's own iterations 0 to 24 had left.
 # Antennas are not repaired after detailed routing, since each round here
 # reruns detailed routing on the whole block.
 export DETAILED_ROUTE_END_ITERATION = 11

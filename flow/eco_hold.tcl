@@ -149,31 +149,43 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 }
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 # ECO_HOLD_PINS names the endpoints that sign-off found short of hold:
-# ECO_HOLD_BUFFERS buffers of ECO_HOLD_CELL go in front of each, beside its
-# register, and nothing else is repaired. Sign-off and this session time
-# port paths apart (sign-off's own driver and load at the ports), so the
-# list comes from sign-off's hold report: south_k missed by 8.4 ps at
-# u_snp_out.credit_in_q/D only, from the port snp_credit.
+# ECO_HOLD_BUFFERS buffers of ECO_HOLD_CELL go in front of them, and nothing
+# else is repaired. Sign-off and this session time port paths apart
+# (sign-off's own driver and load at the ports), so the list comes from
+# sign-off's hold figures: south_k missed by 8.4 ps at
+# u_snp_out.credit_in_q/D only, from the port snp_credit. The endpoints on
+# one net share one chain, at their centre, which drives them all: in run
+# 026, 722 endpoints behind input ports sat on far fewer nets (the request
+# header bit that feeds place_q of all 8 request places, for one).
 if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
   set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
   set dbu [$block getDbUnitsPerMicron]
-  set added 0
+  set groups [dict create]
   foreach name $::env(ECO_HOLD_PINS) {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
       utl::error FLW 514 "hold endpoint $name not found"
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  dict for {net_name pins} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
     for {set count 0} {$count < $::env(ECO_HOLD_BUFFERS)} {incr count} {
-      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      insert_buffer -buffer_cell $hold_cell -load_pins $pins -location $location \
         -buffer_name eco_hold_buf_$added -net_name eco_hold_net_$added
       incr added
     }
-    report_checks -path_delay min -to $pin -format end
   }
-  utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] endpoints"
+  utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] endpoints on [dict size $groups] nets"
+  report_checks -path_delay min -group_path_count 5 -format end
 } elseif {![env_var_exists_and_non_empty ECO_HOLD_ONLY] || !$::env(ECO_HOLD_ONLY)} {
   repair_design -verbose {*}$design_args
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose

@@ -2,9 +2,15 @@
 # ============================================================================
 # hold_pins.py  Endpoints short of hold in a sign-off run's reports
 # ============================================================================
-"""Print the data pins of every path in a sign-off run's hold reports whose
-slack is below the margin, one a line, for the hold ECO (ECO_HOLD_PINS).
-Exits 2 when the run has no hold report or a path cannot be read."""
+"""Print every endpoint whose hold slack in a sign-off run is below the
+margin, one a line, for the hold ECO (ECO_HOLD_PINS).
+
+Each mode and corner folder under timing/ holds hold.rpt, the worst paths
+written out, and sta.tsv, whose 'slack min hold' rows give every endpoint's
+worst hold slack. The report lists ten paths only: run 026's routed database
+missed hold at 664 endpoints at the fast corner, all of them behind input
+ports. Both files are read, and each must hold at least one path. Exits 2
+when a folder lacks either file or a path or row cannot be read."""
 
 import argparse
 import pathlib
@@ -16,6 +22,7 @@ SLACK = re.compile(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
 
 
 def endpoints(report):
+    """(slack, data pin) of each path written out in a hold report."""
     pins = []
     last_pin = None
     arrival_pin = None
@@ -39,6 +46,24 @@ def endpoints(report):
     return pins
 
 
+def table_endpoints(table):
+    """(slack, endpoint) of each 'slack min hold' row of a sta.tsv table:
+    slack, min, hold, a flag, the slack in ns, the endpoint, the start."""
+    pins = []
+    for number, line in enumerate(table.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[:3] != ["slack", "min", "hold"]:
+            continue
+        if len(fields) < 6 or "/" not in fields[5]:
+            raise ValueError(f"{table}:{number}: a hold row with no endpoint pin")
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            raise ValueError(f"{table}:{number}: slack '{fields[4]}' is no number") from None
+        pins.append((slack, fields[5]))
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", type=pathlib.Path, help="sign-off output folder")
@@ -51,17 +76,22 @@ def main():
         return 2
     chosen = set()
     for report in reports:
-        try:
-            paths = endpoints(report)
-        except ValueError as error:
-            print(f"ERROR: {error}", file=sys.stderr)
+        table = report.with_name("sta.tsv")
+        if not table.is_file():
+            print(f"ERROR: {table} does not exist beside {report.name}", file=sys.stderr)
             return 2
-        if not paths:
-            print(f"ERROR: {report} holds no path", file=sys.stderr)
-            return 2
-        for slack, pin in paths:
-            if slack < args.margin_ns:
-                chosen.add(pin)
+        for source, read in ((report, endpoints), (table, table_endpoints)):
+            try:
+                paths = read(source)
+            except ValueError as error:
+                print(f"ERROR: {error}", file=sys.stderr)
+                return 2
+            if not paths:
+                print(f"ERROR: {source} holds no hold path", file=sys.stderr)
+                return 2
+            for slack, pin in paths:
+                if slack < args.margin_ns:
+                    chosen.add(pin)
     for pin in sorted(chosen):
         print(pin)
     return 0
