@@ -334,3 +334,23 @@ did not produce the figure.
      - 41 after iteration 16, stopped
      - -
      - 025-mended-base
+   * - 026 south
+     - ``4719de5``
+     - run 025's global route, detailed route to iteration 11, routed sign-off (SIGNOFF FAIL: setup, hold at 664 input-port endpoints, slew, shorts)
+     - -21.8 (sign-off, extracted)
+     - -0.198
+     - -17.9 (sign-off, fast corner)
+     - 0
+     - 157 after iteration 11
+     - -
+     - 026-base-relayout
+   * - 026 south_eco
+     - ``2e1b92a``
+     - hold ECO on all 722 endpoints within 2 ps (696 buffers on 348 nets) and 2 slew splits; its detailed route did not converge and was stopped
+     - -21.8 (flow's extraction, before the ECO)
+     - -
+     - -
+     - 0, incremental
+     - 4,395 after iteration 6, stopped
+     - -
+     - 026-base-relayout

@@ -21,17 +21,25 @@ The base RTL is that of commit `66633fb`: a `RdShared` forward whose
 core-ready synchronizer follows the core through a ring reset, and the
 functional mode times `scan_en` into every scan enable and clock-gate test
 enable against its port budget. Its bench, coverage and mutants pass
-(runs/025). Its layout is not yet signed off: one `make signoff
-LATE_REVISION=0` from an empty `build/` at commit `f5b5851` (run 025) placed
-it, built the clock tree and routed it globally with setup +10.1 ps and hold
-+9.6 ps on the flow's estimate, and was stopped in detailed routing
-(41 violations after iteration 16), before the routed sign-off. The last signed layout,
-`south_eco_vt` of runs 019 and 021 (SIGNOFF PASS in both modes at every
-corner), is of the RTL before that commit, and its sign-off held `scan_en`
-low in the functional mode, so the `scan_en` budget is not yet met on a
-signed layout. The flow has always timed `scan_en` free, and run 025's
-global route met it with the rest. The outline is fixed from the placed cell
-area (die 183.60 um square, 33,709 um2).
+(runs/025). Its layout is not yet signed off. Run 025 built it from an
+empty `build/` to the global route; run 026 routed that (157 violations
+after detailed-route iteration 11), and the routed sign-off missed setup by
+21.8 ps at 20 endpoints, slew at 10 pins and hold by up to 17.9 ps at 664
+endpoints at the fast corner, all behind the `req_hdr` and `rsp_data`
+inputs. The flow times the ports from the register that it chose after the
+clock tree, which on the routed database is clocked 24.3 ps after the mean
+arrival that sign-off counts from, so its hold repair left those paths
+short. The hold ECO buffered all 722 endpoints within its margin (696
+buffers on 348 nets at the west edge), but its detailed route did not
+converge (4,395 violations after six iterations) and was stopped. The next
+layout must repair the ports' hold before detailed routing (runs/026). The
+last signed layout, `south_eco_vt` of runs 019 and 021 (SIGNOFF PASS in
+both modes at every corner), is of the RTL before that commit, and its
+sign-off held `scan_en` low in the functional mode, so the `scan_en` budget
+is not yet met on a signed layout; run 026's routed sign-off timed it with
+setup +18.7 ps (slow corner) and hold +19.1 ps (fast corner) from
+`scan_en`. The outline is fixed from the
+placed cell area (die 183.60 um square, 33,709 um2).
 
 The late change (level `pfa_eco`) is specified, modelled and written as an
 RTL patch of the current base RTL (`eco/rtl.patch`), and its bench,
