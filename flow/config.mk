@@ -18,6 +18,10 @@ export VERILOG_FILES      = $(addprefix $(PFA_ROOT)/,$(PFA_SOURCES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PFA_FLOW)/pfa_func.sdc
 export PFA_SDC_FILE       = $(PFA_FLOW)/pfa_func.sdc
+# The flow's clk_core inputs arrive this much earlier at hold than sign-off
+# takes them (ps; flow/pfa_func.sdc): the register that the flow times the
+# ports from drifted 24.3 ps from sign-off's by the routed database (run 026).
+export PFA_FLOW_PORT_HOLD_PS = 30
 
 # ----------------------------------------------------------------------------
 # Kit macros

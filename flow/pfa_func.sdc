@@ -54,11 +54,22 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ============================================================================
 set core_outside [at_mean_arrival clk_core]
 
+# The flow reads this file once the tree is built and times the ports from
+# the register then nearest the mean arrival; sign-off chooses again on the
+# routed database. In run 026 the flow's register was clocked 24.3 ps after
+# sign-off's at the fast corner, and 664 paths from req_hdr and rsp_data
+# missed hold at sign-off after the flow had met them. The flow's own runs
+# therefore take every clk_core input's earliest arrival
+# PFA_FLOW_PORT_HOLD_PS earlier (flow/config.mk), so that its hold repair
+# leaves that drift in hand; without the variable, as sign-off and the
+# views read this file, the budget is the 0 below.
+set core_min_in [expr {[info exists ::env(PFA_FLOW_PORT_HOLD_PS)] ? -$::env(PFA_FLOW_PORT_HOLD_PS) : 0}]
+
 # request and response ingress, west edge
 set ingress_inputs [get_ports {req_* rsp_*} -filter "direction == input"]
 set ingress_outputs [get_ports {req_* rsp_*} -filter "direction == output"]
 set_input_delay  {*}$core_outside -max 450 $ingress_inputs
-set_input_delay  {*}$core_outside -min 0   $ingress_inputs
+set_input_delay  {*}$core_outside -min $core_min_in $ingress_inputs
 set_output_delay {*}$core_outside -max 450 $ingress_outputs
 set_output_delay {*}$core_outside -min 0   $ingress_outputs
 
@@ -66,7 +77,7 @@ set_output_delay {*}$core_outside -min 0   $ingress_outputs
 set egress_inputs [get_ports {snp_* fwd_*} -filter "direction == input"]
 set egress_outputs [get_ports {snp_* fwd_*} -filter "direction == output"]
 set_input_delay  {*}$core_outside -max 500 $egress_inputs
-set_input_delay  {*}$core_outside -min 0   $egress_inputs
+set_input_delay  {*}$core_outside -min $core_min_in $egress_inputs
 set_output_delay {*}$core_outside -max 500 $egress_outputs
 set_output_delay {*}$core_outside -min 0   $egress_outputs
 
@@ -74,14 +85,14 @@ set_output_delay {*}$core_outside -min 0   $egress_outputs
 set home_inputs [get_ports home_* -filter "direction == input"]
 set home_outputs [get_ports home_* -filter "direction == output"]
 set_input_delay  {*}$core_outside -max 600 $home_inputs
-set_input_delay  {*}$core_outside -min 0   $home_inputs
+set_input_delay  {*}$core_outside -min $core_min_in $home_inputs
 set_output_delay {*}$core_outside -max 600 $home_outputs
 set_output_delay {*}$core_outside -min 0   $home_outputs
 
 # scan, east edge; chain 7 ends in the ring domain
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_outside -max 333 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min $core_min_in [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 333 $scan_core_outputs
 set_output_delay {*}$core_outside -min 0   $scan_core_outputs
 
