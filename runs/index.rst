@@ -354,3 +354,13 @@ did not produce the figure.
      - 4,395 after iteration 6, stopped
      - -
      - 026-base-relayout
+   * - 027 south_p
+     - ``772460b``
+     - run 025's placement, clock tree and global route with the flow's 30 ps port hold margin; not routed
+     - -244.7 (global-route estimate)
+     - -
+     - +9.7 (global-route estimate, with the margin)
+     - 0
+     - -
+     - -
+     - 027-port-hold-margin
