@@ -55,11 +55,25 @@ however, reads -244.7 ps on the flow's scaled global-route estimate, where
 run 025 met it with the same placement. The same database read with the
 placement estimate (``estimate_parasitics -placement``, the kit's slow
 Liberty, the stage's SDC, propagated clocks) meets setup, +22.0 ps, so the
-miss belongs to the global route's wires; the worst path on that estimate
-was not read in this run.
+miss belongs to the global route's wires.
+
+The worst path on the global-route estimate, read afterwards in an ORFS
+session of its own (``load_design 5_1_grt.odb``, the flow's RC scaling,
+``estimate_parasitics -global_routing``; slow corner, setup TNS -474.4
+ps), runs from directory bank 0's ``rd_out[51]`` through the tag compare
+into ``u_lookup.d_hit_r[5]``: 1,603.0 ps of arrival against 1,358.3 ps
+required. It touches no port. Its nets are strung with wire buffers
+(``wire19651`` to ``wire21778``), and single stages take 96.8 ps
+(``wire21717``, ``BUFx16f``) and 139.9 ps (``wire19563``, ``BUFx12f``)
+into 5.8 and 7.0 fF, where the tree's estimate put the same path 22.0 ps
+inside its limit. The global route detours these nets, and the hold
+buffers that the margin adds (1,736 after the tree and the global route)
+are the change from run 025, whose same placement routed them without
+that miss. Whether the buffers crowd the bank 0 channel itself was not
+measured.
 
 Not run
 =======
 
-- The worst setup path on the global-route estimate, and so its cause.
+- A measure of where the new hold buffers lie against the detoured nets.
 - Detailed routing, sign-off and the post-route stages of ``south_p``.

@@ -35,7 +35,8 @@ converge (4,395 violations after six iterations) and was stopped. The next
 layout must repair the ports' hold before detailed routing (runs/026): with
 a 30 ps hold margin at the inputs in the flow's own runs, the same placement
 met hold at the global route, but read setup -244.7 ps on the flow's
-global-route estimate, whose cause is not yet found (runs/027). The
+global-route estimate, on a detoured path from directory bank 0 into the
+tag compare that run 025 routed without that miss (runs/027). The
 last signed layout, `south_eco_vt` of runs 019 and 021 (SIGNOFF PASS in
 both modes at every corner), is of the RTL before that commit, and its
 sign-off held `scan_en` low in the functional mode, so the `scan_en` budget
