@@ -108,11 +108,13 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # Full rebuild and sign-off
 # ============================================================================
 # Outside CI: every stage from synthesis to GDS and the sign-off command on
-# the routed database. Endpoints that it finds within HOLD_ECO_MARGIN_NS of
-# hold get buffers in front of them on the routed database
-# (scripts/hold_pins.py, flow/eco_hold.tcl with ECO_HOLD_PINS), and the ECO's
-# variant is signed off again: run 017's routed database missed hold by
-# 8.4 ps at one port path. The stage runs with or without hold pins: its
+# the routed database. Each net with an endpoint that it finds within
+# HOLD_ECO_MARGIN_NS of hold gets a chain of two buffers in front of all its
+# loads on the routed database, three where an endpoint is below
+# HOLD_ECO_DEEP_NS (scripts/hold_pins.py, flow/eco_hold.tcl with
+# ECO_HOLD_PINS and ECO_HOLD_DEEP_PINS), and the ECO's variant is signed
+# off again: run 017's routed database missed hold by 8.4 ps at one port
+# path, run 026's by up to 17.9 ps at 664. The stage runs with or without hold pins: its
 # detailed route starts from the routed wires and repairs what the flow's
 # left (run 019 ended iteration 24 with one M3 spacing marker), and a net
 # over the slew limit gets a buffer for its farther loads (ECO_SLEW_SPLIT).
@@ -126,8 +128,9 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # (runs/015).
 SIGNOFF_JOBS      ?= 8
 HOLD_ECO_MARGIN_NS ?= 0.002
+HOLD_ECO_DEEP_NS   ?= -0.009
 HOLD_ECO_SETTINGS  = ECO_HOLD_BUFFERS=2 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_ROUTE_END_ITERATION=24 \
-  ECO_HOLD_ONLY=1 ECO_SLEW_SPLIT=1 ECO_SLEW_CELL=BUFx6f_ASAP7_75t_SL
+  ECO_HOLD_ONLY=1 ECO_HOLD_WHOLE_NET=1 ECO_NEW_CELL_PAD=1 ECO_SLEW_SPLIT=1 ECO_SLEW_CELL=BUFx6f_ASAP7_75t_SL
 VT_ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS  = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATE_SLEW=60 ECO_GRT_ITERATIONS=5 ECO_ROUTE_END_ITERATION=20
 OWN_CHECKS    = clock-tree final-check scan-flush reset-x reset-x-netlist
@@ -148,7 +151,9 @@ signoff: final
 	  signoff run signoff/pfa.toml -D variant=$(VARIANT) --out build/signoff/pfa_routed -j $(SIGNOFF_JOBS) \
 	    | tee build/signoff-pfa-routed.log; \
 	  pins=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
-	  env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco || status=1; \
+	  deep=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_DEEP_NS)) || status=1; \
+	  env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" ECO_HOLD_DEEP_PINS="$$deep" $(MAKE) --no-print-directory eco \
+	    || status=1; \
 	  $(MAKE) --no-print-directory eco-vt VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) || status=1; \
 	  signed=$(ECO_VARIANT)_vt; \
 	fi; \
@@ -167,7 +172,8 @@ signoff: final
 	signoff run signoff/pfa_eco.toml -D base=$$signed -D variant=$$late --out build/signoff/pfa_eco_routed \
 	  -j $(SIGNOFF_JOBS) | tee build/signoff-pfa_eco-routed.log; \
 	pins=$$($(HOLD_PINS) build/signoff/pfa_eco_routed --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
-	env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco VARIANT=$$late \
+	deep=$$($(HOLD_PINS) build/signoff/pfa_eco_routed --margin-ns $(HOLD_ECO_DEEP_NS)) || status=1; \
+	env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" ECO_HOLD_DEEP_PINS="$$deep" $(MAKE) --no-print-directory eco VARIANT=$$late \
 	  DESIGN_JSON=$(LATE_JSON) || status=1; \
 	$(MAKE) --no-print-directory eco-vt VARIANT=$${late}_eco ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) \
 	  DESIGN_JSON=$(LATE_JSON) || status=1; \

@@ -168,6 +168,32 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
     }
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
+  # ECO_HOLD_WHOLE_NET=1: the chain drives every load of each listed net,
+  # so that no load keeps the net's driver unloaded and faster. In a timing
+  # session on sign-off's fast-corner extraction of run 026, chains before
+  # the listed loads alone brought those to +0.3 ps, but 34 other loads of
+  # the same nets, 2 ps or more inside hold before, then missed it by up to
+  # 3.9 ps.
+  if {[env_var_exists_and_non_empty ECO_HOLD_WHOLE_NET] && $::env(ECO_HOLD_WHOLE_NET)} {
+    foreach net_name [dict keys $groups] {
+      set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+      dict set groups $net_name [get_pins -of_objects $net -filter "direction == input"]
+    }
+  }
+  # ECO_HOLD_DEEP_PINS: endpoints that sign-off found further short of
+  # hold (below HOLD_ECO_DEEP_NS); their nets get one buffer more. In the
+  # same timing session, two buffers on every listed net left the net of
+  # req_hdr[3], -17.9 ps before, at -1.4 ps.
+  set deep_nets [dict create]
+  if {[env_var_exists_and_non_empty ECO_HOLD_DEEP_PINS]} {
+    foreach name $::env(ECO_HOLD_DEEP_PINS) {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 514 "hold endpoint $name not found"
+      }
+      dict set deep_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
   set added 0
   dict for {net_name pins} $groups {
     set sum_x 0.0
@@ -178,13 +204,18 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
       set sum_y [expr {$sum_y + $y}]
     }
     set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-    for {set count 0} {$count < $::env(ECO_HOLD_BUFFERS)} {incr count} {
+    set chain [expr {$::env(ECO_HOLD_BUFFERS) + ([dict exists $deep_nets $net_name] ? 1 : 0)}]
+    for {set count 0} {$count < $chain} {incr count} {
       insert_buffer -buffer_cell $hold_cell -load_pins $pins -location $location \
         -buffer_name eco_hold_buf_$added -net_name eco_hold_net_$added
       incr added
     }
   }
-  utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] endpoints on [dict size $groups] nets"
+  set loads 0
+  dict for {net_name pins} $groups {
+    incr loads [llength $pins]
+  }
+  utl::info FLW 515 "$added hold buffers ($::env(ECO_HOLD_CELL)) at [llength $::env(ECO_HOLD_PINS)] listed endpoints, $loads loads on [dict size $groups] nets, [dict size $deep_nets] nets with a buffer more"
   report_checks -path_delay min -group_path_count 5 -format end
 } elseif {![env_var_exists_and_non_empty ECO_HOLD_ONLY] || !$::env(ECO_HOLD_ONLY)} {
   repair_design -verbose {*}$design_args
@@ -325,6 +356,22 @@ if {[env_var_exists_and_non_empty ECO_MOUTH_PAD] && $::env(ECO_MOUTH_PAD) > 0} {
   }
   utl::info FLW 511 "[llength $padded] cells at [llength $mouths] channel mouths get $::env(ECO_MOUTH_PAD) sites each side and may move"
 }
+# ECO_NEW_CELL_PAD: new cells keep that many free sites on each side, so
+# that none abuts a cell whose pins the router must still reach; run 026's
+# hold ECO stopped with DRT-1231 on u_ttable.entries[1355]/SI, next to its
+# new buffers.
+if {[env_var_exists_and_non_empty ECO_NEW_CELL_PAD] && $::env(ECO_NEW_CELL_PAD) > 0} {
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $locations [$inst getName]]} {
+      lappend new_cells [sta::find_instance [$inst getName]]
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances $new_cells -left $::env(ECO_NEW_CELL_PAD) -right $::env(ECO_NEW_CELL_PAD)
+  }
+  utl::info FLW 520 "[llength $new_cells] new cells keep $::env(ECO_NEW_CELL_PAD) free sites on each side"
+}
 detailed_placement
 check_placement -verbose
 foreach iname $locked {
@@ -424,80 +471,9 @@ if {$reroute_all} {
   global_route -end_incremental {*}$incremental_args
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-# The flow's routing stops early (DETAILED_ROUTE_END_ITERATION); the ECO
-# routes to the router's own limit unless ECO_ROUTE_END_ITERATION says less.
-if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-  lappend route_args -db_process_node $::env(dbProcessNode)
-}
-# Should a pin still have no access, its net loses its wires and routing
-# starts again, at most five times.
-proc eco_route {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set ::eco_route_log ""
-    if {![catch {tee -variable ::eco_route_log [concat detailed_route $route_args]} message]} {
-      return
-    }
-    if {![regexp {Pin (\S+) does not have access point} $::eco_route_log -> pin]} {
-      error "detailed routing failed: $message"
-    }
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed routing failed on $pin, whose cell is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] eq "NULL"} {
-      error "detailed routing failed on $pin, whose net has no wires left"
-    }
-    utl::warn FLW 506 "no access to $pin: net [$net getName] loses its wires, routing again"
-    odb::dbWire_destroy [$net getWire]
-  }
-  error "detailed routing failed five times on pins without access"
-}
-eco_route $route_args
-# Detailed routing skips a net without a global route and reports no
-# violation for it (run 014: four gated clock nets of the split left open).
-# Every signal net with two or more connections must have wires.
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
-}
-set unrouted [unrouted_nets $block]
-if {[llength $unrouted] > 0} {
-  utl::error FLW 512 "[llength $unrouted] nets have no wires after detailed routing: [lrange $unrouted 0 9]"
-}
-# The routed database is kept before the steps that can still fail
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-if {[check_antennas]} {
-  repair_antennas
-  eco_route $route_args
-  set unrouted [unrouted_nets $block]
-  if {[llength $unrouted] > 0} {
-    utl::error FLW 513 "[llength $unrouted] nets have no wires after the antenna repair: [lrange $unrouted 0 9]"
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The final report step extracts the new wires and times the result
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The global route is kept, so that a new session can route from it
+# (flow/eco_route.tcl, which routes, repairs antennas and fills)
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_grt.sdc
+set ::eco_grt_loaded 1
+source $::env(PFA_FLOW)/eco_route.tcl

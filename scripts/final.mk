@@ -72,11 +72,22 @@ hold-pins-cases:
 eco-vt:
 	$(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_vt
 
+# A session whose router stops on a pin without access lists that pin's net
+# in 6_0_eco_rip.txt (flow/eco_route.tcl); a new session then routes again
+# from the ECO's global route, at most five times, while each failed session
+# has listed one more net.
+ECO_RIP = $(ECO_RESULTS)/6_0_eco_rip.txt
+
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_RIP)
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do cp $(RESULTS)/$$file $(ECO_RESULTS)/$$file; done
-	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_eco run || \
+	for attempt in 1 2 3 4 5; do \
+	  test -s $(ECO_RIP) || exit 1; listed=$$(wc -l < $(ECO_RIP)); \
+	  $(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt run && break; \
+	  [ $$(wc -l < $(ECO_RIP)) -gt $$listed ] && [ $$attempt -lt 5 ] || exit 1; \
+	done
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds
