@@ -9,6 +9,7 @@
 # session that stopped at LATE_ROUTE_END_ITERATION with violations left
 # (6_0_late_routed.odb), so that a long route can run in parts.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PFA_FLOW)/route_finish.tcl
 if {[env_var_exists_and_non_empty LATE_ROUTE_CONTINUE] && $::env(LATE_ROUTE_CONTINUE)} {
   file copy -force $::env(RESULTS_DIR)/6_0_late_routed.odb $::env(RESULTS_DIR)/6_0_late_routed_start.odb
   file copy -force $::env(RESULTS_DIR)/6_0_late_rep.sdc $::env(RESULTS_DIR)/6_0_late_routed_start.sdc
@@ -73,19 +74,6 @@ proc late_route {route_args} {
   error "detailed routing failed five times on pins without access"
 }
 
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
-}
-
 late_route $route_args
 set unrouted [unrouted_nets $block]
 if {[llength $unrouted] > 0} {
@@ -100,21 +88,4 @@ close $handle
 if {$violations > 0} {
   utl::error FLW 558 "$violations routing violations left; 6_0_late_routed.odb keeps the wires for LATE_ROUTE_CONTINUE=1"
 }
-if {[check_antennas]} {
-  repair_antennas
-  late_route $route_args
-  set unrouted [unrouted_nets $block]
-  if {[llength $unrouted] > 0} {
-    utl::error FLW 729 "[llength $unrouted] nets have no wires after the antenna repair: [lrange $unrouted 0 9]"
-  }
-}
-
-# ============================================================================
-# Fill and results
-# ============================================================================
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_route [list late_route $route_args]

@@ -14,6 +14,7 @@
 # the wires of every net listed there and routes from the start. The nets
 # keep their global-route guides, which the database holds.
 
+source $::env(PFA_FLOW)/route_finish.tcl
 if {![info exists ::eco_grt_loaded]} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
@@ -74,22 +75,6 @@ proc eco_route {route_args rip_file} {
   utl::error FLW 536 "no access to $pin: net [$net getName] is listed in $rip_file for a new session"
 }
 
-# Detailed routing skips a net without a global route and reports no
-# violation for it (run 014: four gated clock nets of the split left open).
-# Every signal net with two or more connections must have wires.
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
-}
-
 eco_route $route_args $rip_file
 set unrouted [unrouted_nets $block]
 if {[llength $unrouted] > 0} {
@@ -97,19 +82,4 @@ if {[llength $unrouted] > 0} {
 }
 # The routed database is kept before the steps that can still fail
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-if {[check_antennas]} {
-  repair_antennas
-  eco_route $route_args $rip_file
-  set unrouted [unrouted_nets $block]
-  if {[llength $unrouted] > 0} {
-    utl::error FLW 541 "[llength $unrouted] nets have no wires after the antenna repair: [lrange $unrouted 0 9]"
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The final report step extracts the new wires and times the result
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_route [list eco_route $route_args $rip_file]
