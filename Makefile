@@ -154,7 +154,7 @@ signoff: final
 	  deep=$$($(HOLD_PINS) build/signoff/pfa_routed --margin-ns $(HOLD_ECO_DEEP_NS)) || status=1; \
 	  env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" ECO_HOLD_DEEP_PINS="$$deep" $(MAKE) --no-print-directory eco \
 	    || status=1; \
-	  $(MAKE) --no-print-directory eco-vt VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) || status=1; \
+	  $(MAKE) --no-print-directory eco-vt VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) ECO_VT_LAUNCH=1 || status=1; \
 	  signed=$(ECO_VARIANT)_vt; \
 	fi; \
 	signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
@@ -175,7 +175,7 @@ signoff: final
 	deep=$$($(HOLD_PINS) build/signoff/pfa_eco_routed --margin-ns $(HOLD_ECO_DEEP_NS)) || status=1; \
 	env $(HOLD_ECO_SETTINGS) ECO_HOLD_PINS="$$pins" ECO_HOLD_DEEP_PINS="$$deep" $(MAKE) --no-print-directory eco VARIANT=$$late \
 	  DESIGN_JSON=$(LATE_JSON) || status=1; \
-	$(MAKE) --no-print-directory eco-vt VARIANT=$${late}_eco ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) \
+	$(MAKE) --no-print-directory eco-vt VARIANT=$${late}_eco ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) ECO_VT_LAUNCH=1 \
 	  DESIGN_JSON=$(LATE_JSON) || status=1; \
 	late=$${late}_eco_vt; \
 	signoff run signoff/pfa_eco.toml -D base=$$signed -D variant=$$late --out build/signoff/pfa_eco -j $(SIGNOFF_JOBS) \

@@ -49,6 +49,11 @@ proc pfa_faster_master {master} {
   return [expr {$faster eq "NULL" ? "" : $faster}]
 }
 
+# ECO_VT_LAUNCH=1: the register that launches such a path goes to SLVT as
+# well, where its flavour has one. In run 028 every cell between
+# u_lookup.d_pipe[0] and the u_snp_out places was SLVT after the first round
+# and setup stood at -10.7 ps; the register, in LVT, was not swapped.
+set launch [expr {[env_var_exists_and_non_empty ECO_VT_LAUNCH] && $::env(ECO_VT_LAUNCH)}]
 set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set paths [expr {[env_var_exists_and_non_empty ECO_VT_PATHS] ? $::env(ECO_VT_PATHS) : 50}]
 for {set round 1} {$round <= 20} {incr round} {
@@ -63,7 +68,15 @@ for {set round 1} {$round <= 20} {incr round} {
     foreach pin [lrange [[$path_end path] pins] 1 end] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        break
+      }
+      if {[$master isSequential]} {
+        set faster [expr {$launch ? [pfa_faster_master $master] : ""}]
+        if {$faster ne "" && [get_property $pin direction] eq "output"} {
+          $inst swapMaster $faster
+          incr changed
+        }
         break
       }
       set faster [pfa_faster_master $master]
