@@ -18,10 +18,13 @@ export VERILOG_FILES      = $(addprefix $(PFA_ROOT)/,$(PFA_SOURCES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PFA_FLOW)/pfa_func.sdc
 export PFA_SDC_FILE       = $(PFA_FLOW)/pfa_func.sdc
-# The flow's clk_core inputs arrive this much earlier at hold than sign-off
-# takes them (ps; flow/pfa_func.sdc): the register that the flow times the
-# ports from drifted 24.3 ps from sign-off's by the routed database (run 026).
-export PFA_FLOW_PORT_HOLD_PS = 30
+# The flow's clk_core inputs can be taken this much earlier at hold than
+# sign-off takes them (ps; flow/pfa_func.sdc), against the drift between the
+# register that the flow times the ports from and sign-off's (24.3 ps on run
+# 026's routed database). At 30, run 027's global route read setup -244.7 ps
+# where run 025's met it; the ports' hold is repaired on the routed database
+# instead, from sign-off's own figures (run 028).
+export PFA_FLOW_PORT_HOLD_PS = 0
 
 # ----------------------------------------------------------------------------
 # Kit macros

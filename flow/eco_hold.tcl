@@ -440,6 +440,34 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 505 "$neighbours more nets of neighbouring cells lose their wires"
+
+# ECO_RIP_BOX_UM (x0 y0 x1 y1): every net of a cell that lies in the box
+# loses its wires, so that the router starts afresh around a marker that
+# its earlier iterations left. Run 028's ECO route ended iteration 24 with
+# one M2 short at (83.5, 94.1) um, where run 026's flow route had left 157
+# violations; a second route from those wires stood at one violation from
+# iteration 5 to 11 and was stopped.
+if {[env_var_exists_and_non_empty ECO_RIP_BOX_UM]} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap v $::env(ECO_RIP_BOX_UM) {expr {round($v * $dbu)}}] x0 y0 x1 y1
+  set boxed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr boxed
+    }
+  }
+  utl::info FLW 542 "$boxed nets of cells in the box $::env(ECO_RIP_BOX_UM) um lose their wires"
+}
 if {$reroute_all} {
   set all 0
   foreach net [$block getNets] {

@@ -59,10 +59,10 @@ set core_outside [at_mean_arrival clk_core]
 # routed database. In run 026 the flow's register was clocked 24.3 ps after
 # sign-off's at the fast corner, and 664 paths from req_hdr and rsp_data
 # missed hold at sign-off after the flow had met them. The flow's own runs
-# therefore take every clk_core input's earliest arrival
-# PFA_FLOW_PORT_HOLD_PS earlier (flow/config.mk), so that its hold repair
-# leaves that drift in hand; without the variable, as sign-off and the
-# views read this file, the budget is the 0 below.
+# can take every clk_core input's earliest arrival PFA_FLOW_PORT_HOLD_PS
+# earlier (flow/config.mk), so that its hold repair leaves that drift in
+# hand; without the variable, as sign-off and the views read this file, the
+# budget is the 0 below.
 set core_min_in [expr {[info exists ::env(PFA_FLOW_PORT_HOLD_PS)] ? -$::env(PFA_FLOW_PORT_HOLD_PS) : 0}]
 
 # request and response ingress, west edge
