@@ -594,7 +594,7 @@ path, the SRAMs' 61.1 mW, and the total power and IR drop built on it.
 Sign-off of run 019 passed all 28 checks that apply, in both modes at every
 corner (SIGNOFF PASS). Antenna rules are not checked, because the kit has
 none. The items still open are listed in the following table
-(``signoff/pending`` and runs/022 to runs/026).
+(``signoff/pending`` and runs/022 to runs/028).
 
 .. list-table:: Open items
    :header-rows: 1
@@ -603,14 +603,13 @@ none. The items still open are listed in the following table
    * - Item
      - State
    * - base RTL of commit ``66633fb``
-     - not signed off: run 026's routed database missed hold by up to
-       17.9 ps at 664 endpoints behind the ``req_hdr`` and ``rsp_data``
-       inputs (fast corner), setup by 21.8 ps and slew at 10 pins, and the
-       route of its hold ECO did not converge; the database of run 019 is
-       of the RTL before that commit, and its sign-off held ``scan_en`` low
-       in the functional mode, so the ``scan_en`` budget of section 6 is
-       not yet met on a signed database (run 026's routed sign-off read
-       setup +18.7 ps and hold +19.1 ps on it)
+     - not signed off: run 028's hold ECO and threshold swaps on run 026's
+       routed database meet setup (+16.9 ps), hold (+0.5 ps), the
+       ``scan_en`` budget of section 6 (setup +17.4 ps, hold +19.4 ps) and
+       the electrical limits at sign-off, but LVS fails on one M2 short
+       that the ECO's detailed route left; the database of run 019 is of
+       the RTL before that commit, and its sign-off held ``scan_en`` low in
+       the functional mode
    * - late change
      - ECO not run on the current base; no routed database, sign-off or
        views (section 9)

@@ -364,3 +364,23 @@ did not produce the figure.
      - -
      - -
      - 027-port-hold-margin
+   * - 028 south_eco
+     - ``86d9838``
+     - hold ECO on run 026's routed database: 807 buffers before every load of the 348 nets with an endpoint within 2 ps of hold, 2 slew splits; detailed route in a new session after ``DRT-1231``
+     - -21.2 (flow's extraction)
+     - -
+     - +4.7 (flow's extraction)
+     - 0, incremental
+     - 1 after iteration 24 (M2 short)
+     - -
+     - 028-hold-eco-routed
+   * - 028 south_eco_vt
+     - ``b60e8c2``
+     - threshold swaps (41, launching registers too); sign-off: timing, electrical, equivalence pass, LVS fails on 1 short
+     - +16.9 (sign-off, slow)
+     - 0
+     - +0.5 (sign-off, fast)
+     - -
+     - 1 short
+     - -
+     - 028-hold-eco-routed

@@ -22,28 +22,23 @@ core-ready synchronizer follows the core through a ring reset, and the
 functional mode times `scan_en` into every scan enable and clock-gate test
 enable against its port budget. Its bench, coverage and mutants pass
 (runs/025). Its layout is not yet signed off. Run 025 built it from an
-empty `build/` to the global route; run 026 routed that (157 violations
-after detailed-route iteration 11), and the routed sign-off missed setup by
-21.8 ps at 20 endpoints, slew at 10 pins and hold by up to 17.9 ps at 664
-endpoints at the fast corner, all behind the `req_hdr` and `rsp_data`
-inputs. The flow times the ports from the register that it chose after the
-clock tree, which on the routed database is clocked 24.3 ps after the mean
-arrival that sign-off counts from, so its hold repair left those paths
-short. The hold ECO buffered all 722 endpoints within its margin (696
-buffers on 348 nets at the west edge), but its detailed route did not
-converge (4,395 violations after six iterations) and was stopped. The next
-layout must repair the ports' hold before detailed routing (runs/026): with
-a 30 ps hold margin at the inputs in the flow's own runs, the same placement
-met hold at the global route, but read setup -244.7 ps on the flow's
-global-route estimate, on a detoured path from directory bank 0 into the
-tag compare that run 025 routed without that miss (runs/027). The
-last signed layout, `south_eco_vt` of runs 019 and 021 (SIGNOFF PASS in
-both modes at every corner), is of the RTL before that commit, and its
-sign-off held `scan_en` low in the functional mode, so the `scan_en` budget
-is not yet met on a signed layout; run 026's routed sign-off timed it with
-setup +18.7 ps (slow corner) and hold +19.1 ps (fast corner) from
-`scan_en`. The outline is fixed from the
-placed cell area (die 183.60 um square, 33,709 um2).
+empty `build/` to the global route, and run 026 routed that. Its routed
+sign-off missed hold by up to 17.9 ps at 664 endpoints behind `req_hdr`
+and `rsp_data` (fast corner), since the flow times the ports from a
+register that the routed database clocks 24.3 ps after the one sign-off
+counts from. Run 028 repaired the routed database: a hold ECO of 807
+buffers on the 348 nets of those endpoints, each chain before every load of
+its net, and threshold swaps for setup (`south_eco_vt`). Its sign-off
+(runs/028) passes setup (+16.9 ps, slow corner), hold
+(+0.5 ps, fast corner), the `scan_en` budget in the functional mode (setup
++17.4 ps, hold +19.4 ps) and every electrical limit, but LVS fails on one
+M2 short that the ECO's detailed route left (`net13647` to `net14586`),
+so there is no SIGNOFF PASS of the current RTL. A port hold margin in the
+flow instead (run 027) cost 254.8 ps of setup at the global route and is
+not used. The last signed layout, `south_eco_vt` of runs 019 and 021
+(SIGNOFF PASS in both modes at every corner), is of the RTL before that
+commit, and its sign-off held `scan_en` low in the functional mode. The outline is fixed from
+the placed cell area (die 183.60 um square, 33,709 um2).
 
 The late change (level `pfa_eco`) is specified, modelled and written as an
 RTL patch of the current base RTL (`eco/rtl.patch`), and its bench,
@@ -69,7 +64,7 @@ of the current RTL.
 
 | Target | Limit | Base revision (`pfa`) | Late change (`pfa_eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the RTL before `66633fb`; the current RTL's layout is not signed off | function only: design, bench, coverage and mutants pass | runs/021, runs/025; f65d420, f5b5851 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the RTL before `66633fb`; the current RTL's layout (run 028) fails LVS on one short, its timing and electrical groups pass | function only: design, bench, coverage and mutants pass | runs/021, runs/025, runs/028; f65d420, f5b5851, b60e8c2 |
 | Forward bound (`forward_bound_pct`) | at least 95% | 96.0% (256 forwards a kilocycle, 32 entries, 120-cycle peer) | not measured | runs/021 (as runs/019); f65d420 |
 | Request to snoop or home message | at most 7 cycles | 4 cycles | within 7 (the `burst` run passes) | burst run; a07fb06, runs/018 |
 | Table entries | 32 to 48, nearest 49,000 placed cells | 32 (67,189 placed cells, 55,142 logic cells) | 32 | runs/021 (as runs/019); f65d420 |
@@ -78,7 +73,7 @@ of the current RTL.
 | Scan chains | 8, balanced within one flop | 8 chains of 1,255 and 1,256 flops, flushed in simulation of the routed netlist | 8 chains of 1,256 to 1,258 flops, flushed in simulation of the repaired netlist before routing | runs/021, runs/022; f65d420, fc5050a |
 | Coverage, lines and branches | at least 90% | 99.7% of lines, 99.1% of branches | 99.5% of lines, 98.9% of branches | runs/025; ca2bc6c, f5b5851 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (one survivor listed) | runs/025; ca2bc6c, 29567d6 |
-| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast) | setup +10.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/023; f65d420, 1f98040 |
+| Setup and hold at every corner, both modes | no negative slack | setup +6.5 ps (slow), hold +4.2 ps (fast); current RTL (run 028, not signed): setup +16.9 ps, hold +0.5 ps | setup +10.9 ps, hold +10.0 ps on the flow's global-route estimate after repair; not routed | runs/021, runs/028, runs/023; f65d420, b60e8c2, 1f98040 |
 | Clock insertion and skew, slow corner | 350 ps, 80 ps | 314.9 ps, 49.5 ps between registers, extracted (fast corner 218.2 ps, 38.1 ps) | no layout | runs/021 (as runs/019); f65d420 |
 | SRAM clock lead | 0 to 80 ps ahead of the register mean | 50.3 to 68.4 ps (slow), 32.9 to 52.2 ps (fast) | no layout | runs/021 (as runs/019); f65d420 |
 | Clock slew | 60 ps | 34.0 ps | no layout | runs/021 (as runs/019); f65d420 |
