@@ -153,17 +153,36 @@ All 664 hold misses and the 20 setup misses of run 026 are mended, and no
 slew pin is over its limit. The one short is the M2 short that the ECO's
 route left.
 
-The sign-off's other groups (routing, DRC, IR drop, power, the gate-level
-simulation and the record) had not ended when this record was written.
+Groups that ended later in the same run:
+
+::
+
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  routing      4 of 6 items passed
+         error rules: openroad exited with -9 (tile13)
+         fail shorts: 1 shorts: net13647 to net14586 on M2 at 83.529 94.113 um
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+
+The rules item's tile session was ended by the kernel for memory (exit
+-9) while a detailed route of 32 GB ran beside the sign-off; the sign-off's
+processes had been given the highest out-of-memory score so that they, and
+not the route, would be ended. That item has not been run again, so the
+routing rules of this database are unjudged. The DRC, mutants, gate-level
+simulation and record groups had not ended when this record was written.
 
 Not yet done
 ============
 
 - A route without the short. A second ECO route from ``south_eco``'s
   wires, with no edit, stood at 23 violations after iterations 0 to 2 and
-  at one from iteration 5 to 11, and was stopped. A third takes the wires
+  at one from iteration 5 to 11, and was stopped. A third took the wires
   of the 127 nets of every cell within (82.0, 92.6) to (85.1, 95.6) um
-  (``ECO_RIP_BOX_UM``, ``fcbc180``) and routes them again.
+  (``ECO_RIP_BOX_UM``, ``fcbc180``); its iteration 0 stood at 3,598
+  violations at 80% and it was stopped, so the short needs a smaller or
+  better placed cut, or cells moved out of that window.
 - The own checks on ``south_eco_vt``, ``make views`` and the late change
   revision.
 - ``flow/eco_route.tcl`` restarts in a new session after ``DRT-1231``;
