@@ -447,6 +447,20 @@ utl::info FLW 505 "$neighbours more nets of neighbouring cells lose their wires"
 # one M2 short at (83.5, 94.1) um, where run 026's flow route had left 157
 # violations; a second route from those wires stood at one violation from
 # iteration 5 to 11 and was stopped.
+# ECO_RIP_NETS: the named nets lose their wires, for a short between them
+# that the router kept.
+if {[env_var_exists_and_non_empty ECO_RIP_NETS]} {
+  foreach name $::env(ECO_RIP_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 543 "net $name of ECO_RIP_NETS is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 544 "[llength $::env(ECO_RIP_NETS)] nets of ECO_RIP_NETS lose their wires"
+}
 if {[env_var_exists_and_non_empty ECO_RIP_BOX_UM]} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap v $::env(ECO_RIP_BOX_UM) {expr {round($v * $dbu)}}] x0 y0 x1 y1
