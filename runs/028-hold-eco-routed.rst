@@ -170,8 +170,26 @@ The rules item's tile session was ended by the kernel for memory (exit
 -9) while a detailed route of 32 GB ran beside the sign-off; the sign-off's
 processes had been given the highest out-of-memory score so that they, and
 not the route, would be ended. That item has not been run again, so the
-routing rules of this database are unjudged. The DRC, mutants, gate-level
-simulation and record groups had not ended when this record was written.
+routing rules of this database are unjudged. The run ended with:
+
+::
+
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed (73 of the die's 361 windows)
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       17 of 20 items passed
+         fail excepted_endpoints: 438, recorded as 230 (within 0.02)
+         fail exceptions: 17, recorded as 18 (within 0.02)
+         fail timed_endpoints: 57733, recorded as 46616 (within 932)
+   SIGNOFF FAIL pfa (not signed off): 25 passed; failed: routing, lvs, record
+
+The record group compares with ``runs/signoff.csv``, which holds run 019's
+figures. The functional mode now also times ``scan_en`` into every scan
+enable and clock-gate test enable; the eight chains hold 10,041 scan flops
+against 11,117 more timed endpoints, which was not traced endpoint by
+endpoint. The file is written again (``--record``) only from
+a run that passes.
 
 Not yet done
 ============
