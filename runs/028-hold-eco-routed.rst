@@ -199,8 +199,10 @@ Not yet done
   at one from iteration 5 to 11, and was stopped. A third took the wires
   of the 127 nets of every cell within (82.0, 92.6) to (85.1, 95.6) um
   (``ECO_RIP_BOX_UM``, ``fcbc180``); its iteration 0 stood at 3,598
-  violations at 80% and it was stopped, so the short needs a smaller or
-  better placed cut, or cells moved out of that window.
+  violations at 80% and it was stopped. A fourth, on ``south_eco_vt``
+  with only the two shorted nets unrouted (``ECO_RIP_NETS``, ``45e39f3``,
+  variant ``south_eco_vt_r``, 7 threads), ended iteration 0 at 82
+  violations and had not finished when this record was written.
 - The own checks on ``south_eco_vt``, ``make views`` and the late change
   revision.
 - ``flow/eco_route.tcl`` restarts in a new session after ``DRT-1231``;
