@@ -60,7 +60,7 @@ ECO_SCRIPT ?= eco_hold
 # input must be rejected.
 HOLD_PINS = python3 $(CURDIR)/scripts/hold_pins.py
 
-.PHONY: eco eco-vt hold-pins-cases
+.PHONY: eco eco-vt eco-wire hold-pins-cases
 hold-pins-cases:
 	@status=0; \
 	for case in $(CURDIR)/tests/hold_pins/*/; do \
@@ -71,6 +71,29 @@ hold-pins-cases:
 
 eco-vt:
 	$(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_vt
+
+# make eco-wire applies the wire edits of flow/wire_edits/VARIANT.txt
+# (flow/eco_wire.tcl) into the variant VARIANT_w.
+WIRE_EDITS ?= $(CURDIR)/flow/wire_edits/$(VARIANT).txt
+eco-wire:
+	test -f $(WIRE_EDITS)
+	ECO_WIRE_EDITS=$(WIRE_EDITS) $(MAKE) --no-print-directory eco ECO_SCRIPT=eco_wire ECO_VARIANT=$(VARIANT)_w
+
+# Each bad edit file of tests/wire_edits must be rejected with the error its
+# first line names. It needs VARIANT's routed database, so it runs outside
+# CI; the cases are written against south_eco_vt.
+.PHONY: eco-wire-cases
+eco-wire-cases:
+	@status=0; \
+	for case in $(CURDIR)/tests/wire_edits/*.txt; do \
+	  name=$$(basename $$case .txt); code=$$(sed -n '1s/^# expect //p' $$case); \
+	  log=$(FLOW_BUILD)/wire_case_$$name.log; \
+	  ECO_WIRE_EDITS=$$case $(MAKE) --no-print-directory eco ECO_SCRIPT=eco_wire ECO_VARIANT=wire_case_$$name \
+	    > $$log 2>&1 && { echo "FAIL $$case accepted"; status=1; continue; }; \
+	  if [ -n "$$code" ] && grep -q "ERROR $$code" $$log; then echo "ok   $$case rejected ($$code)"; \
+	  else echo "FAIL $$case: no $$code in $$log"; status=1; fi; \
+	done; \
+	exit $$status
 
 # A session whose router stops on a pin without access lists that pin's net
 # in 6_0_eco_rip.txt (flow/eco_route.tcl); a new session then routes again
