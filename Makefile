@@ -120,7 +120,14 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # over the slew limit gets a buffer for its farther loads (ECO_SLEW_SPLIT).
 # Then setup misses on the extraction are mended by threshold swaps alone,
 # to VT_ECO_SETUP_MARGIN ps (make eco-vt), which move no cell and no wire:
-# run 019 routed with -39.1 ps of setup, and 134 swaps gave +2.8 ps. Then the project's own checks run: the floorplan
+# run 019 routed with -39.1 ps of setup, and 134 swaps gave +2.8 ps. Where
+# flow/rip_nets names the swapped variant, the nets it lists are routed
+# again from that variant's wires (make eco-rip): run 028's ECO route left
+# one M2 short that two more routes kept, and run 029 routed one of its two
+# nets afresh to no violation. Where flow/wire_edits names the variant
+# reached, its wire edits follow (make eco-wire); they stop with an error on
+# wires that differ from those they were written for. Then the project's own
+# checks run: the floorplan
 # check on the placed database, the others on the signed database. Each step
 # runs even where an earlier one misses, and the target fails unless the
 # verdict is SIGNOFF PASS and every own check passes. The repairing timing
@@ -156,6 +163,12 @@ signoff: final
 	    || status=1; \
 	  $(MAKE) --no-print-directory eco-vt VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) ECO_VT_LAUNCH=1 || status=1; \
 	  signed=$(ECO_VARIANT)_vt; \
+	  if [ -f flow/rip_nets/$$signed.txt ]; then \
+	    env $(HOLD_ECO_SETTINGS) $(MAKE) --no-print-directory eco-rip VARIANT=$$signed || status=1; signed=$${signed}_n; \
+	  fi; \
+	  if [ -f flow/wire_edits/$$signed.txt ]; then \
+	    $(MAKE) --no-print-directory eco-wire VARIANT=$$signed || status=1; signed=$${signed}_w; \
+	  fi; \
 	fi; \
 	signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa -j $(SIGNOFF_JOBS) \
 	  | tee build/signoff-pfa.log; \

@@ -17,10 +17,12 @@
 # with an error. The net's routing is written out again afterwards and must
 # equal the edited list.
 #
-# Use: a short that the detailed router kept through its last iterations,
-# where one of the two nets has a free route that the router did not take
-# (run 028: net14586 jogged on M2 into net13647's jog while its own M4
-# track between the two M3 columns was free).
+# The script checks the edits against the net's own routing only, not
+# against other nets or the supply grid: sign-off judges the result. Every
+# shape in the window must be read first, the supply's via stacks too. In
+# run 029, an edit that ran net14586 straight along its M4 track to remove
+# an M2 short met the M4 landing of a VSS via stack there, which the search
+# of the window had left out, and sign-off's LVS found a VSS short instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc

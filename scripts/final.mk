@@ -79,6 +79,17 @@ eco-wire:
 	test -f $(WIRE_EDITS)
 	ECO_WIRE_EDITS=$(WIRE_EDITS) $(MAKE) --no-print-directory eco ECO_SCRIPT=eco_wire ECO_VARIANT=$(VARIANT)_w
 
+# make eco-rip routes the nets listed in flow/rip_nets/VARIANT.txt again,
+# from VARIANT's wires with only theirs taken away (flow/eco_hold.tcl with
+# ECO_RIP_NETS), into the variant VARIANT_n. The hold ECO's other settings
+# come from the caller, as for make eco.
+RIP_NETS ?= $(CURDIR)/flow/rip_nets/$(VARIANT).txt
+.PHONY: eco-rip
+eco-rip:
+	test -f $(RIP_NETS)
+	nets="$$(sed 's/#.*//' $(RIP_NETS) | xargs)"; test -n "$$nets" && \
+	  ECO_RIP_NETS="$$nets" $(MAKE) --no-print-directory eco ECO_VARIANT=$(VARIANT)_n
+
 # Each bad edit file of tests/wire_edits must be rejected with the error its
 # first line names. It needs VARIANT's routed database, so it runs outside
 # CI; the cases are written against south_eco_vt.
