@@ -126,8 +126,11 @@ own-cases: check-cases final-cases scan-flush-cases reset-x-cases views-cases ho
 # one M2 short that two more routes kept, and run 029 routed one of its two
 # nets afresh to no violation. Where flow/wire_edits names the variant
 # reached, its wire edits follow (make eco-wire); they stop with an error on
-# wires that differ from those they were written for. Then the project's own
-# checks run: the floorplan
+# wires that differ from those they were written for. A variant whose wires
+# either step changed is signed off once more, and the cells on the hold
+# paths of endpoints within HOLD_ECO_MARGIN_NS go one threshold flavour
+# slower (make eco-vt-hold): run 029's route of one net left hold at -0.1 ps
+# behind req_hdr[26]. Then the project's own checks run: the floorplan
 # check on the placed database, the others on the signed database. Each step
 # runs even where an earlier one misses, and the target fails unless the
 # verdict is SIGNOFF PASS and every own check passes. The repairing timing
@@ -168,6 +171,15 @@ signoff: final
 	  fi; \
 	  if [ -f flow/wire_edits/$$signed.txt ]; then \
 	    $(MAKE) --no-print-directory eco-wire VARIANT=$$signed || status=1; signed=$${signed}_w; \
+	  fi; \
+	  if [ $$signed != $(ECO_VARIANT)_vt ]; then \
+	    signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa_rerouted -j $(SIGNOFF_JOBS) \
+	      | tee build/signoff-pfa-rerouted.log; \
+	    pins=$$($(HOLD_PINS) build/signoff/pfa_rerouted --margin-ns $(HOLD_ECO_MARGIN_NS)) || status=1; \
+	    if [ -n "$$pins" ]; then \
+	      ECO_VT_HOLD_PINS="$$pins" $(MAKE) --no-print-directory eco-vt-hold VARIANT=$$signed || status=1; \
+	      signed=$${signed}_h; \
+	    fi; \
 	  fi; \
 	fi; \
 	signoff run signoff/pfa.toml -D variant=$$signed --out build/signoff/pfa -j $(SIGNOFF_JOBS) \

@@ -53,10 +53,12 @@ proc pfa_faster_master {master} {
 # well, where its flavour has one. In run 028 every cell between
 # u_lookup.d_pipe[0] and the u_snp_out places was SLVT after the first round
 # and setup stood at -10.7 ps; the register, in LVT, was not swapped.
+# ECO_VT_HOLD_ONLY=1: no setup or slew round, only the hold swaps below
+set hold_only [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_ONLY] && $::env(ECO_VT_HOLD_ONLY)}]
 set launch [expr {[env_var_exists_and_non_empty ECO_VT_LAUNCH] && $::env(ECO_VT_LAUNCH)}]
 set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set paths [expr {[env_var_exists_and_non_empty ECO_VT_PATHS] ? $::env(ECO_VT_PATHS) : 50}]
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= ($hold_only ? 0 : 20)} {incr round} {
   set worst [sta::worst_slack_cmd max]
   if {$worst >= $margin * 1e-12} {
     break
@@ -96,7 +98,7 @@ for {set round 1} {$round <= 20} {incr round} {
 # Run 019's routed database had 19 pins over 320 ps at the slow corner, all
 # on one net of 35 loads behind a BUFx6f in LVT.
 source $::env(PFA_FLOW)/slew_pins.tcl
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= ($hold_only ? 0 : 3)} {incr round} {
   set drivers [dict create]
   foreach pin [pfa_slew_violators] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -154,6 +156,63 @@ if {[env_var_exists_and_non_empty ECO_SRAM_LEAD_PS]} {
     }
   }
   read_sdc $::env(RESULTS_DIR)/6_final.sdc
+}
+
+# ECO_VT_HOLD_PINS: endpoints that sign-off finds within its hold margin
+# (scripts/hold_pins.py). Each cell on the worst hold path to each of them,
+# from the endpoint back to the launching register or port, goes one
+# flavour slower (SLVT to LVT, LVT to RVT) where the setup slack through
+# its output stays above ECO_VT_HOLD_SETUP_GUARD ps (default 50). No cell
+# moves and no wire changes. Run 029's ECO route of one net left hold at
+# -0.1 ps at sign-off's fast corner, behind req_hdr[26], whose path held one
+# LVT buffer (input423); as RVT, a timing session on sign-off's own inputs
+# read +2.4 ps there, and setup through it went from 375.7 to 366.6 ps at
+# the slow corner.
+proc pfa_slower_master {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+    set slower [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+    return [expr {$slower eq "NULL" ? "" : $slower}]
+  }
+  return ""
+}
+if {[env_var_exists_and_non_empty ECO_VT_HOLD_PINS]} {
+  set guard [expr {([env_var_exists_and_non_empty ECO_VT_HOLD_SETUP_GUARD] ? $::env(ECO_VT_HOLD_SETUP_GUARD) : 50) * 1e-12}]
+  set slowed [dict create]
+  foreach name $::env(ECO_VT_HOLD_PINS) {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      utl::error FLW 532 "ECO_VT_HOLD_PINS: no pin $name"
+    }
+    set path_ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      utl::error FLW 533 "ECO_VT_HOLD_PINS: no hold path to $name"
+    }
+    foreach pin [lrange [[[lindex $path_ends 0] path] pins] 1 end] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        break
+      }
+      if {[get_property $pin direction] ne "output" || [dict exists $slowed [$inst getName]]} {
+        continue
+      }
+      set slower [pfa_slower_master $master]
+      # The property is in the user's time unit; the guard in seconds
+      set setup [get_property $pin slack_max]
+      if {$slower eq "" || ![string is double -strict $setup] || [sta::time_ui_sta $setup] < $guard} {
+        continue
+      }
+      $inst swapMaster $slower
+      dict set slowed [$inst getName] 1
+      utl::info FLW 534 [format "hold path to %s: %s from %s to %s, setup slack through it %s" $name \
+        [$inst getName] [$master getName] [$slower getName] [sta::format_time [sta::time_ui_sta $setup] 1]]
+    }
+  }
+  utl::info FLW 535 "[dict size $slowed] cells one flavour slower on the hold paths of [llength $::env(ECO_VT_HOLD_PINS)] endpoints"
 }
 
 # Only the flavour may change: same cells, size, place and pins

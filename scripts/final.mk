@@ -60,7 +60,7 @@ ECO_SCRIPT ?= eco_hold
 # input must be rejected.
 HOLD_PINS = python3 $(CURDIR)/scripts/hold_pins.py
 
-.PHONY: eco eco-vt eco-wire hold-pins-cases
+.PHONY: eco eco-vt eco-vt-hold eco-wire hold-pins-cases
 hold-pins-cases:
 	@status=0; \
 	for case in $(CURDIR)/tests/hold_pins/*/; do \
@@ -71,6 +71,13 @@ hold-pins-cases:
 
 eco-vt:
 	$(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_vt
+
+# make eco-vt-hold slows the cells on the hold paths of ECO_VT_HOLD_PINS by
+# one flavour (flow/eco_vt.tcl, no setup round) into the variant VARIANT_h.
+# The pins come in the environment only: their names hold '$'.
+eco-vt-hold:
+	test -n "$$ECO_VT_HOLD_PINS"
+	ECO_VT_HOLD_ONLY=1 $(MAKE) --no-print-directory eco ECO_SCRIPT=eco_vt ECO_VARIANT=$(VARIANT)_h
 
 # make eco-wire applies the wire edits of flow/wire_edits/VARIANT.txt
 # (flow/eco_wire.tcl) into the variant VARIANT_w.
