@@ -384,3 +384,33 @@ did not produce the figure.
      - 1 short
      - -
      - 028-hold-eco-routed
+   * - 029 south_eco_vt_w
+     - ``5fe7719``
+     - wire edit of ``net14586`` on ``south_eco_vt`` (withdrawn): LVS finds ``VSS`` to ``net14586`` on M4
+     - +16.9 (sign-off, slow)
+     - 0
+     - +0.5 (sign-off, fast)
+     - -
+     - 1 short (``VSS``)
+     - -
+     - 029-short-repair-signoff
+   * - 029 south_eco_vt_n
+     - ``a02a080``
+     - ``net13647`` of ``south_eco_vt`` routed again (``make eco-rip``): 0 violations at iteration 5; sign-off fails hold by 0.1 ps
+     - +17.0 (sign-off, slow)
+     - 0
+     - -0.1 (sign-off, fast)
+     - 0, incremental
+     - 0
+     - -
+     - 029-short-repair-signoff
+   * - 029 south_eco_vt_n_h
+     - ``6501d84``
+     - two input buffers LVT to RVT on the hold paths (``make eco-vt-hold``); SIGNOFF PASS, 27 checks
+     - +17.0 (sign-off, slow)
+     - 0
+     - +2.1 (sign-off, fast)
+     - -
+     - 0
+     - 10,077.7
+     - 029-short-repair-signoff
