@@ -357,6 +357,21 @@ measured it.
      - ``make signoff`` on run 019's routed database: the ECO's route
        reached 0 violations at its iteration 10, the split net passed, and
        149 swaps took setup from -41.1 to +6.5 ps; sign-off passed (run 019)
+   * - C9
+     - The hold ECO's detailed route on the routed base keeps one M2 short
+       where two nets jog on one track between a ``VDD`` and a ``VSS`` via
+       stack, with every other M2 track there taken; two more routes from
+       those wires keep it from iteration 5 on (run 028).
+     - high
+     - ``make eco-rip`` routes the listed nets again from the other wires
+       (``flow/rip_nets``); the variant is signed off once more and the
+       cells on the hold paths within 2 ps go one threshold flavour slower
+       where setup allows (``make eco-vt-hold``). A hand edit of the wires
+       (``make eco-wire``) checks only the net's own routing.
+     - run 029: ``net13647`` routed again, 0 violations at iteration 5;
+       hold at -0.1 ps, then +2.1 ps after two swaps; SIGNOFF PASS. The
+       hand edit tried first ran into a ``VSS`` via stack's M4 landing and
+       failed LVS
 
 4 Late change review
 ====================

@@ -15,24 +15,23 @@ Its ports and protocol are defined in the interface specification. This
 note gives what the chip needs to place, clock, reset, test, power and time
 the block.
 
-Every figure names the run that made it. *Run 019* is the routed base
-revision that ``make signoff`` built (variant ``south_eco_vt``, runs/019):
-the routed ``south`` with a routed-database ECO of two hold buffers and one
-buffer on a slow net, then 149 threshold swaps. *Sign-off of run 019* is
-``signoff run signoff/pfa.toml -D variant=south_eco_vt --out
-build/signoff/pfa``, which ``make signoff`` runs. *The views run* is ``make
-views`` on that database (views ``pfa``, section 10). Sign-off of run 019
-ended SIGNOFF PASS. Run 021, one ``make signoff`` from an empty ``build/``
-at commit ``f65d420``, built the same databases byte for byte and ended
-SIGNOFF PASS with the same figures (runs/021). Both are of the RTL before
-commit ``66633fb``, whose own layout is not yet signed off. The items still
-open are listed in section 11.
+Every figure names the run that made it. *Run 029* is the routed base
+revision of the current RTL (variant ``south_eco_vt_n_h``, runs/029): the
+routed ``south`` of runs 025 and 026, a routed-database ECO of 807 hold
+buffers and threshold swaps (run 028), one net routed again to remove an
+M2 short and two input buffers made RVT for hold (run 029). *Sign-off of
+run 029* is ``signoff run signoff/pfa.toml -D variant=south_eco_vt_n_h
+--out build/signoff/pfa``, which ended SIGNOFF PASS. *The views run* is
+``make views`` on that database (views ``pfa``, section 10). ``make
+signoff`` runs each of these steps, but it has not been run from an empty
+``build/`` at the current commit. The items still open are listed in
+section 11.
 
 1 Block
 =======
 
 The block's physical figures are listed in the following table (sign-off of
-run 019 unless stated).
+run 029 unless stated).
 
 .. list-table:: Block
    :header-rows: 1
@@ -47,9 +46,9 @@ run 019 unless stated).
      - 8 x ``fakeram_256x128`` in one row on the south edge, 4 x
        ``fakeregfile_128x64`` in the logic band above it; 12,359 um2
    * - standard cells
-     - 67,189 placed, 10,002 um2; 10,041 registers
+     - 68,127 placed, 10,078 um2; 10,041 registers
    * - signal routing
-     - M2 to M7, 910,675 um of wire
+     - M2 to M7, 914,780 um of wire
    * - supply grid
      - M1 and M2 rails, M5 to M7 straps, an M8 and M9 mesh at 10.8 um
    * - supply pins
@@ -149,12 +148,12 @@ enters 0.3 um to its west. The block's tree is built and routed, and the top
 balances its own tree against the block's insertion delay.
 
 The measured insertion delay of ``clk_core`` is listed in the following
-table. The register figures are from the clock-tree report of run 019
-(``make clock-tree VARIANT=south_eco_vt``, extracted, nominal delays). The mean
+table. The register figures are from the clock-tree report of run 029
+(``make clock-tree VARIANT=south_eco_vt_n_h``, extracted, nominal delays). The mean
 arrival is the sign-off figure against which every port budget is taken
 (section 6), with the 5% derates of the sign-off constraints.
 
-.. list-table:: clk_core insertion delay and skew, run 019
+.. list-table:: clk_core insertion delay and skew, run 029
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -163,48 +162,48 @@ arrival is the sign-off figure against which every port budget is taken
      - Typical
      - Fast
    * - earliest register (clock-tree report)
-     - 265.4 ps
+     - 265.3 ps
      - not measured
-     - 180.1 ps
+     - 178.5 ps
    * - mean register (clock-tree report)
-     - 291.7 ps
+     - 297.7 ps
      - not measured
-     - 198.9 ps
+     - 204.5 ps
    * - latest register, the insertion delay (clock-tree report)
-     - 314.9 ps
+     - 334.0 ps
      - not measured
-     - 218.2 ps
+     - 238.4 ps
    * - skew between registers (clock-tree report)
-     - 49.5 ps
+     - 68.7 ps
      - not measured
-     - 38.1 ps
-   * - mean arrival, both modes (sign-off of run 019)
-     - 285.9 ps
-     - 226.8 ps
-     - 195.4 ps
+     - 59.8 ps
+   * - mean arrival, both modes (sign-off of run 029)
+     - 291.8 ps
+     - 232.4 ps
+     - 200.9 ps
    * - SRAM clock pins ahead of the register mean (clock-tree report)
-     - 50.3 to 68.4 ps
+     - 61.7 to 79.0 ps
      - not measured
-     - 32.9 to 52.2 ps
+     - 43.2 to 54.6 ps
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew
-at every corner, and run 019 meets both at both corners. The clock-tree
+at every corner, and run 029 meets both at both corners. The clock-tree
 report also requires every SRAM clock pin to lie 0 to 80 ps ahead of the
 register mean, and every pin does at both corners; data-buffer pair 1 has an
-LVT driver for that (specification, section 7.1). Sign-off of run 019 reads
-47.8 ps of skew and a worst clock slew of 34.0 ps, against 60 ps.
+LVT driver for that (specification, section 7.1). Sign-off of run 029 reads
+65.5 ps of skew and a worst clock slew of 35.8 ps, against 60 ps.
 
-The mean ``clk_ring`` arrival is 60.1 ps (slow), 45.5 ps (typical) and
-37.7 ps (fast) in the sign-off of run 019.
+The mean ``clk_ring`` arrival is 59.6 ps (slow), 44.9 ps (typical) and
+37.0 ps (fast) in the sign-off of run 029.
 
 The timing views carry the insertion delay at the clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so that the top
 can balance its leaves to them. Their values from the views run are listed in
 the following table (rise, fall). The late values include the 5% derate of
-section 6. At the slow corner the latest arc is 327.1 ps, where the
-clock-tree report reads 314.9 ps nominal for the latest register. That is
-3.5 ps less than the derate alone would give, and the difference has not
-been traced.
+section 6. At the slow corner the latest rising arc is 323.2 ps, where the
+clock-tree report reads 334.0 ps nominal for the latest register and 297.7
+ps for the register mean; how the timing model derives the arc from the
+tree has not been traced.
 
 .. list-table:: Clock tree arcs of the timing views, views run
    :header-rows: 1
@@ -216,20 +215,20 @@ been traced.
      - ``clk_ring`` min
      - ``clk_ring`` max
    * - slow
-     - 208.9, 217.7 ps
-     - 304.0, 327.1 ps
-     - 45.9, 50.4 ps
-     - 52.8, 57.3 ps
+     - 203.7, 217.0 ps
+     - 323.2, 350.6 ps
+     - 45.8, 50.3 ps
+     - 52.1, 56.5 ps
    * - typical
-     - 163.8, 169.4 ps
-     - 244.6, 260.4 ps
-     - 36.0, 37.6 ps
-     - 41.9, 43.6 ps
+     - 163.9, 172.4 ps
+     - 264.5, 284.4 ps
+     - 35.9, 37.5 ps
+     - 40.8, 42.5 ps
    * - fast
-     - 139.2, 143.5 ps
-     - 213.3, 225.2 ps
-     - 30.7, 31.0 ps
-     - 36.2, 36.7 ps
+     - 142.2, 147.8 ps
+     - 233.6, 249.4 ps
+     - 30.6, 30.9 ps
+     - 34.8, 35.2 ps
 
 4 Resets
 ========
@@ -288,7 +287,7 @@ then.
 ====================
 
 Every flop is a scan flop, stitched by location into 8 chains of 1,255 and
-1,256 flops (scan flush of the routed netlist, run 019). The scan ports are
+1,256 flops (scan flush of the routed netlist, run 029). The scan ports are
 listed in the following table.
 
 .. list-table:: Scan ports
@@ -386,17 +385,19 @@ The stand-alone SDCs of the views hold the same budgets as plain numbers
 against the clock pin: the arrival at the register that sign-off takes as
 the mean is added to every input delay and taken from every output delay.
 In the views run at the slow corner, for example, the ``req_*`` inputs have
-756.6 ps (450 ps plus the 306.6 ps late arrival) and their hold side
-265.3 ps (the early arrival).
+763.1 ps (450 ps plus the 313.1 ps late arrival) and their hold side
+270.4 ps (the early arrival).
 
 7 Timing at sign-off
 ====================
 
-The worst slacks of sign-off of run 019 are listed in the following table.
-The views run reproduced every one of them from the stand-alone SDCs of
-section 10 with the kit's Liberty and the views' netlist and SPEF.
+The worst slacks of sign-off of run 029 are listed in the following table.
+The views run reproduced every one of them, and the worst slacks at the
+inputs and the outputs, within 0.01 ps from the stand-alone SDCs of section
+10 with the kit's Liberty and the views' netlist and SPEF (``make
+views-check``).
 
-.. list-table:: Worst slack, sign-off of run 019
+.. list-table:: Worst slack, sign-off of run 029
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -406,47 +407,53 @@ section 10 with the kit's Liberty and the views' netlist and SPEF.
      - Fast
      - Limit
    * - functional, setup
-     - +6.5 ps
-     - +214.9 ps
-     - +295.6 ps
+     - +17.0 ps
+     - +113.2 ps
+     - +162.3 ps
      - 0
    * - functional, hold
-     - +28.1 ps
-     - +14.7 ps
-     - +4.2 ps
+     - +20.6 ps
+     - +13.4 ps
+     - +2.1 ps
      - 0
    * - shift, setup
-     - +757.3 ps
-     - +835.4 ps
-     - +876.3 ps
+     - +751.6 ps
+     - +830.5 ps
+     - +870.8 ps
      - 0
    * - shift, hold
-     - +28.1 ps
-     - +14.7 ps
-     - +4.2 ps
+     - +20.6 ps
+     - +13.4 ps
+     - +2.1 ps
      - 0
+
+In the functional mode ``scan_en`` meets its budget of section 6 into
+every scan enable and clock-gate test enable with +17.2 ps of setup (slow)
+and +18.7 ps of hold (fast). The worst functional setup path runs from
+``u_rsp_in.cpl_read_ptr_q[1]`` to ``u_lookup.install_q[18]``, the worst
+hold path from ``req_hdr[10]`` into the request ingress.
 
 8 Power and IR drop
 ===================
 
-The block's power and static IR drop in sign-off of run 019 are listed in
+The block's power and static IR drop in sign-off of run 029 are listed in
 the following table. Power is taken at the typical corner with the activity
 of the testbench workload run. The drop is static, with ideal supplies on
 the M9 pin straps (16 shapes of ``VDD``, 17 of ``VSS``), so it is the
 block's own share and comes on top of the chip grid's drop at those straps.
 
-.. list-table:: Power and static IR drop, sign-off of run 019
+.. list-table:: Power and static IR drop, sign-off of run 029
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - total power
-     - 75.7 mW
+     - 75.8 mW
    * - SRAMs (Liberty power plus 2.0 mW a bank and 1.2 mW a buffer SRAM)
      - 61.1 mW
    * - clock network
-     - 6.6 mW
+     - 6.8 mW
    * - registers
      - 3.4 mW
    * - combinational cells
@@ -454,9 +461,9 @@ block's own share and comes on top of the chip grid's drop at those straps.
    * - of the total, leakage of all cells
      - 1.8 mW
    * - static IR drop, ``VDD``
-     - 6.5 mV, 0.93% of 0.70 V
+     - 6.0 mV, 0.86% of 0.70 V
    * - static IR drop, ``VSS``
-     - 7.4 mV, 1.05% of 0.70 V
+     - 6.9 mV, 0.99% of 0.70 V
    * - limit, each rail
      - 2%
 
@@ -481,15 +488,17 @@ its pins. The revisions are listed in the following table.
      - Views
    * - base
      - ``pfa``
-     - ``south_eco_vt``
-     - ``make signoff``: the flow to 6_final (``south``), the routed-database
-       ECO (``south_eco``) and threshold swaps (run 019)
+     - ``south_eco_vt_n_h``
+     - the flow to 6_final (``south``, runs 025 and 026), the
+       routed-database hold ECO (``south_eco``) and threshold swaps
+       (``south_eco_vt``, run 028), one net routed again
+       (``south_eco_vt_n``) and two hold swaps (run 029); ``make signoff``
+       runs each step
      - ``make views``, into ``build/views/pfa``
    * - late change
      - ``pfa_eco``
-     - ``south_eco_vt_late_eco_vt`` from ``make signoff``; runs 022 and
-       023 built ``south_eco_vt_late`` and its variants up to their global
-       route
+     - ``south_eco_vt_n_h_late_eco_vt`` from ``make signoff``; run 029
+       built ``south_eco_vt_n_late`` up to its repaired global route
      - ``make late-eco BASE_VARIANT=V``, on a routed base
      - none yet (``make views VARIANT=V_late VIEWS=pfa_eco``, into
        ``build/views/pfa_eco``, once it is routed and signed off)
@@ -503,13 +512,15 @@ views`` stops before writing anything when that record is missing or was
 made on another database.
 
 The late change is specified, and the whole testbench passes on the patched
-RTL (runs/018). Its ECO database is placed, routed globally and repaired,
-but not routed in detail, since its detailed route does not converge (runs
-022 to 024): with the new cells padded by one site, 17,663 cells are added
-and 11,058 removed, 39 base cells moved and 132 resized, and setup stands
-at +10.9 ps and hold at +10.0 ps on the flow's global-route estimate. It
-has no sign-off record, so it has no views yet, and that its pins match the
-base's has not been checked. Until then the chip can use the base revision only.
+RTL (runs/025). Its ECO database on the current base is placed, routed
+globally and repaired, but not routed in detail; its detailed route did not
+converge on the earlier base (runs 022 to 024). On the current base (run
+029, on ``south_eco_vt_n``), 14,253 cells are added and 9,780 removed, 41
+base cells moved and 151 resized, and setup stands at +0.8 ps and hold at
++9.9 ps on the flow's global-route estimate; its macros and supply grid
+from M1 to M7 are as in the base (``make late-frozen``). It has no sign-off
+record, so it has no views yet, and that its pins match the base's has not
+been checked. Until then the chip can use the base revision only.
 
 10 Views
 ========
@@ -575,12 +586,10 @@ The views run times its sessions with run-time copies of the kit's
 sequential libraries without that condition, as sign-off does. A chip team
 that times the block stand-alone in shift mode needs the same copies.
 
-The views run on run 017 took 650 s with 3 threads and one session at a
-time, on a machine shared with other runs; the run on run 019's database
-was not timed. Each of the nine timing sessions
-took about 40 to 60 s, the read-back and the six SDC checks about 190 s.
-The views take 854 MB, most of it the database, the GDS and the three SPEF
-copies of 176 MB each.
+The views run on run 029's database took 27 min 42 s with 3 threads and
+one session at a time, beside the late change's ECO and other runs. The
+views take 837 MB with their work folder, most of it the database, the GDS
+and the three SPEF copies of 176 MB each.
 
 11 Estimates and open items
 ===========================
@@ -591,10 +600,11 @@ against 5% for the rest), the arcs of the timing views that pass through an
 SRAM, the slow and fast slacks of section 7 wherever an SRAM lies on the
 path, the SRAMs' 61.1 mW, and the total power and IR drop built on it.
 
-Sign-off of run 019 passed all 28 checks that apply, in both modes at every
-corner (SIGNOFF PASS). Antenna rules are not checked, because the kit has
-none. The items still open are listed in the following table
-(``signoff/pending`` and runs/022 to runs/028).
+Sign-off of run 029 passed all 27 checks that apply in the clone it ran in,
+in both modes at every corner (SIGNOFF PASS), and its ``lock`` check, which
+needs the repository's own root, passed there on its own. Antenna rules are
+not checked, because the kit has none. The items still open are listed in
+the following table (``signoff/pending`` and runs/022 to runs/029).
 
 .. list-table:: Open items
    :header-rows: 1
@@ -602,17 +612,12 @@ none. The items still open are listed in the following table
 
    * - Item
      - State
-   * - base RTL of commit ``66633fb``
-     - not signed off: run 028's hold ECO and threshold swaps on run 026's
-       routed database meet setup (+16.9 ps), hold (+0.5 ps), the
-       ``scan_en`` budget of section 6 (setup +17.4 ps, hold +19.4 ps) and
-       the electrical limits at sign-off, but LVS fails on one M2 short
-       that the ECO's detailed route left; the database of run 019 is of
-       the RTL before that commit, and its sign-off held ``scan_en`` low in
-       the functional mode
    * - late change
-     - ECO not run on the current base; no routed database, sign-off or
-       views (section 9)
+     - ECO placed, routed globally and repaired on the current base, not
+       routed in detail; no routed database, sign-off or views (section 9)
+   * - ``make signoff`` from an empty ``build/``
+     - not run at the current commit; the base database was built in the
+       steps of runs 025, 026, 028 and 029
 
 The timing views hold one table per arc. In the views of run 017's
 database, at the fast corner the view gives
@@ -622,5 +627,5 @@ database, at the fast corner the view gives
 (views run, then ``sta`` on its fast-corner netlist, SPEF and functional
 SDC). A top that reads hold against the view without derating the block's
 arcs therefore sees that output about 16 ps later than the block's own
-early timing; this comparison was not made again on run 019's views. The
+early timing; this comparison was not made again on later views. The
 timing views were not compared with flat timing of the block in a top.

@@ -1096,9 +1096,9 @@ New cells and removed cells do not count. Its steps are as follows.
    simulation, IR drop, power, the clock tree check, SLVT share,
    utilization, pin sides and routing layers.
 
-Run 019's base passes its own clock tree check, with a slow corner insertion
-delay of 314.9 ps and a register skew of 49.5 ps against 350 ps and 80 ps
-(runs/019). The clock pins of step 3 add load only to leaves with margin,
+Run 029's base passes its own clock tree check, with a slow corner insertion
+delay of 334.0 ps and a register skew of 68.7 ps against 350 ps and 80 ps
+(runs/029). The clock pins of step 3 add load only to leaves with margin,
 which step 6 measures.
 
 11.6 Spare gates

@@ -208,6 +208,44 @@ and ``make check`` on the placed ``south``:
 - ``make reset-x`` and ``make reset-x-netlist``: passed.
 - ``make check``: passed.
 
+``make views`` with ``build/signoff/pfa.variant`` naming
+``south_eco_vt_n_h`` and sign-off's record in ``build/signoff/pfa``: 27 min
+42 s on 3 threads; its read-back and the six SDC comparisons passed (36
+items within 0.01 ps). The latest rising ``clk_core`` arc of the slow view
+is 323.2 ps, the stand-alone slow SDC gives the ``req_*`` inputs 763.1 ps
+(450 ps plus a late arrival of 313.1 ps).
+
+The late change on this base
+============================
+
+``make late-repair BASE_VARIANT=south_eco_vt_n BASE_PLACE=south
+LATE_CORES=4`` at ``a02a080``, from 02:25, beside the sign-offs and the
+views: the late change's ECO on ``south_eco_vt_n``, which differs from
+the signed ``south_eco_vt_n_h`` only in the flavour of the two input
+buffers above. 1 h 29 min for synthesis of the patched RTL, the netlist
+comparison, placement, global route and repair:
+
+- placement: 14,253 new cells (30 new flops, 12,068 cone cells) and 9,780
+  removed; setup +0.6 ps and hold -39.8 ps on the placement estimate after
+  repair.
+- global route: no overflow, 1,130,791 um; setup -403.2 ps (-106.9 ns
+  total) and hold +0.5 ps, 238 slew pins over the limit; after design
+  repair setup -264.5 ps.
+- repair on the global route: setup +0.8 ps, hold +9.9 ps, no slew or
+  capacitance violation; 41 base cells moved and 151 resized, 192 of the
+  300 allowed.
+
+``make late-frozen VARIANT=south_eco_vt_n_late`` with that repaired
+database (``6_0_late_rep.odb``) against ``south_eco_vt_n``: FROZEN CHECK
+PASSED; the 12 macros with their masters, locations, orientations and
+status, and every supply shape and via from M1 to M7, as in the base. It
+is the first run of that check on an ECO database; the database is not
+yet routed in detail.
+
+``make late-route LATE_FROM_ROUTE=1 BASE_VARIANT=south_eco_vt_n
+LATE_CORES=10 LATE_ROUTE_END_ITERATION=8`` started at 03:53 from that
+database; at 04:19 its iteration 0 stood at 23,661 violations at 30%.
+
 Not done
 ========
 
@@ -216,5 +254,6 @@ Not done
   026's detailed route, run 028's hold ECO and threshold swaps, and this
   run's route of one net and two hold swaps. Whether ``make signoff``
   rebuilds it, and so meets the same short, has not been tried.
-- The late change revision on this base (section 9 of the integration
-  notes and ``signoff/pending``).
+- The late change revision: its detailed route, sign-off and views
+  (``signoff/pending``). Its ECO ran on ``south_eco_vt_n``, not on the
+  signed ``south_eco_vt_n_h``.
