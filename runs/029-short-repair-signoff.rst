@@ -244,7 +244,12 @@ yet routed in detail.
 
 ``make late-route LATE_FROM_ROUTE=1 BASE_VARIANT=south_eco_vt_n
 LATE_CORES=10 LATE_ROUTE_END_ITERATION=8`` started at 03:53 from that
-database; at 04:19 its iteration 0 stood at 23,661 violations at 30%.
+database, beside the continuous integration run: iteration 0 took 58 min
+54 s (27.7 GB at its peak) and ended at 85,524 violations (11,583 M2 and
+6,051 M3 shorts, 20,901 M2 end-of-line keep-out markers among them),
+iteration 1 at 22,515, against 96,565 and 30,638 on the base of run 019
+(runs/022). The session was stopped at 06:00 for time, so the route's
+later iterations on this base are not known.
 
 Not done
 ========

@@ -47,7 +47,7 @@ stood at 10,761 violations after iteration 7, two thirds of them in the
 transaction table's rows, where the copied cones crowd rows that the base
 already fills; lower placement densities, placement blockages and
 substitution points found by simulation routed worse (runs/022 to
-runs/024). Its detailed route on the current base was started in run 029 and is stated there. So `pfa_eco` has no routed database, GDS or
+runs/024). On the current base its detailed route stood at 85,524 and 22,515 violations after iterations 0 and 1 (against 96,565 and 30,638 on the earlier base) and was stopped (runs/029). So `pfa_eco` has no routed database, GDS or
 sign-off. Every open item stands in `signoff/pending` with its figure, and
 no release has been made.
 
